@@ -1,0 +1,557 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and behaviour at the boundary
+.. ===========================================================================
+
+=====================================
+Saponite-LX interface specification
+=====================================
+
+1. Overview
+===========
+
+Saponite-LX exchanges per-destination partial sums between nine emulator chips.
+Each chip carries eight radio nodes. The convolver beside the block delivers one
+stream of partial sums for each of the eight peer chips and one for the chip's
+own nodes. Saponite-LX packs each peer stream into packets on that peer's 64-bit
+PHY, adds every sum that arrives for its own nodes into an accumulator bank
+indexed by epoch, and plays each epoch out at a programmed latency through
+per-node delay lines.
+
+A word is 64 bits and holds two complex samples, one for each node of a node
+pair. Bits 31:0 belong to the even node of the pair and bits 63:32 to the odd
+node. In each 32-bit sample, bits 15:0 are I and bits 31:16 are Q, both signed
+two's complement.
+
+Epochs arrive at 122.88 MS/s, one every 9.155 cycles of the 1.125 GHz core
+clock. Each epoch brings 32 words from the eight links and 4 from the local
+stream.
+
+This document defines what is seen at the ports and through the register
+ring, fully enough to verify the block from it. doc/specification.rst derives
+the sizes, budgets and floorplan.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+All clocks are asynchronous to each other. Mode ``func`` is the main mode and
+``shift`` is scan shift, in which every clock runs at 250 MHz.
+
+The clocks are listed in the following table.
+
+============================  ==================  ===========  ============
+clock (top)                   clock (port)        func period  shift period
+============================  ==================  ===========  ============
+``core_clk``                  ``core_clk``        0.8889 ns    4.0 ns
+``phyN_rx_clk`` (N = 0 to 7)  ``phy_rx_clk``      1.28 ns      4.0 ns
+``phyN_tx_clk``               ``phy_tx_clk``      1.28 ns      4.0 ns
+``ring_clk``                  ``ring_clk``        10.0 ns      4.0 ns
+============================  ==================  ===========  ============
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset. Assertion is asynchronous and
+release passes through a two-flop reset synchroniser in the domain. Every other
+flop has a synchronous reset. The resets are listed in the following table.
+
+====================  ===========================================  ==================
+reset                 clears                                       minimum length
+====================  ===========================================  ==================
+``core_rst_n``        the core domain of the top and of all ports  4 ``core_clk``
+``phyN_rx_rst_n``     the receive domain of port N                 4 ``phyN_rx_clk``
+``phyN_tx_rst_n``     the transmit domain of port N                4 ``phyN_tx_clk``
+``ring_rst_n``        the ring domain of the top and of all ports  4 ``ring_clk``
+====================  ===========================================  ==================
+
+The minimum length is counted in cycles of the domain's own clock, which must
+be running. The reset does not have to cover the handshake with the other side
+of a crossing, because the session protocol of section 2.3 keeps the side
+closed until that handshake has ended.
+
+No port accepts a transfer while the logic behind it is in reset or its
+session is not up. In that state ``convN_ready``, ``rxw_ready`` and
+``txw_ready`` are low, ``rxw_valid``, ``txw_valid``, ``node_valid`` and
+``phyN_tx_valid`` are low, and a packet that arrives on ``phyN_rx_`` is
+dropped and counted as in section 4.4.
+
+SRAM contents survive every reset. After a core reset, the top clears every
+accumulator row and delay-line row (section 5.6) before any stream is ready.
+
+2.3 Crossing sessions
+---------------------
+
+Every clock crossing has two sides, each with a session state machine. The
+crossings are the receive FIFO (receive to core), the transmit FIFO (core to
+transmit), and the register ring's connection to each domain (ring to core,
+receive and transmit in a port, ring to core in the top).
+
+Each side publishes a flush flag, a flop in its own domain, which the other
+side sees through a two-flop synchroniser. The states are listed in the
+following table.
+
+=======  ====  ===============================================================
+state    flag  behaviour
+=======  ====  ===============================================================
+UP       0     Normal operation. The own reset leads to FLUSH. A synchronised
+               peer flag of 1 leads to ACK.
+FLUSH    1     Entered by the own reset and held while it lasts. Once the
+               peer flag reads 1, the side zeroes its own published count,
+               and then goes to DROP.
+ACK      1     Zeroes its own published count at once. Goes to UP when the
+               peer flag reads 0.
+DROP     0     Goes to UP when the peer flag reads 0.
+=======  ====  ===============================================================
+
+In every state but UP, a side transfers nothing, discards any partial packet
+or epoch pair that it holds, and holds its synchronised copy of the peer's
+count, every stage of it, at zero. A published count is never cleared by the
+reset itself, only by the state machine, so that the peer sees the flag before
+any change of the count. When both sides are reset together, both enter FLUSH,
+both see the other's flag, and both pass through DROP to UP.
+
+The session is up again within 16 cycles of the slower clock of the crossing
+after the last reset is released.
+
+2.4 Scan
+--------
+
+In ``shift``, ``scan_en`` and ``test_mode`` are 1. ``test_mode`` enables every
+clock gate. Each scan chain holds the flops of one clock only, so no lockup
+latch is needed. The reset synchronisers' flops are not scanned. A chain never
+ends on the first stage of a synchroniser. SDFH scan flops have an inverted
+output, so each chain inverts.
+
+The chains are listed in the following table. In the RTL the scan outputs of
+the top's own chains and of the ports are tied low, and the chains are stitched
+after placement.
+
+=====================  ==============  ======================
+top chain index        port chain      clock
+=====================  ==============  ======================
+0                                      top ``core_clk``
+1                                      top ``ring_clk``
+2 + 4N                 0               port N ``core_clk``
+3 + 4N                 1               port N ``phy_rx_clk``
+4 + 4N                 2               port N ``phy_tx_clk``
+5 + 4N                 3               port N ``ring_clk``
+=====================  ==============  ======================
+
+3. Top-level ports
+==================
+
+The ports of the top level ``saponite`` are listed in the following table. N
+runs from 0 to 7 for the PHYs and from 0 to 8 for the convolver streams
+(0 to 7 are the peers, 8 is the local stream).
+
+=====================  ====  =====  ================  ======================
+name                   dir   width  clock             budget
+=====================  ====  =====  ================  ======================
+``core_clk``           in    1
+``core_rst_n``         in    1                        asynchronous
+``phyN_rx_clk``        in    1
+``phyN_rx_rst_n``      in    1                        asynchronous
+``phyN_rx_data``       in    64     ``phyN_rx_clk``   560 ps input, at pin
+``phyN_rx_valid``      in    1      ``phyN_rx_clk``   560 ps input, at pin
+``phyN_rx_sop``        in    1      ``phyN_rx_clk``   560 ps input, at pin
+``phyN_tx_clk``        in    1
+``phyN_tx_rst_n``      in    1                        asynchronous
+``phyN_tx_data``       out   64     ``phyN_tx_clk``   520 ps output, at pin
+``phyN_tx_valid``      out   1      ``phyN_tx_clk``   520 ps output, at pin
+``phyN_tx_sop``        out   1      ``phyN_tx_clk``   520 ps output, at pin
+``convN_data``         in    64     ``core_clk``      400 ps input
+``convN_epoch``        in    16     ``core_clk``      400 ps input
+``convN_valid``        in    1      ``core_clk``      400 ps input
+``convN_last``         in    1      ``core_clk``      400 ps input
+``convN_ready``        out   1      ``core_clk``      400 ps output
+``time_tick``          in    1      ``core_clk``      400 ps input
+``time_epoch``         in    16     ``core_clk``      400 ps input
+``node_valid``         out   1      ``core_clk``      360 ps output
+``node_epoch``         out   16     ``core_clk``      360 ps output
+``node_data``          out   256    ``core_clk``      360 ps output
+``ring_clk``           in    1
+``ring_rst_n``         in    1                        asynchronous
+``ring_in_data``       in    8      ``ring_clk``      4 ns input
+``ring_in_frame``      in    1      ``ring_clk``      4 ns input
+``ring_out_data``      out   8      ``ring_clk``      4 ns output
+``ring_out_frame``     out   1      ``ring_clk``      4 ns output
+``scan_en``            in    1                        static in each mode
+``test_mode``          in    1                        static in each mode
+``scan_in``            in    34     chain clock       1.6 ns in ``shift``
+``scan_out``           out   34     chain clock       1.6 ns in ``shift``
+=====================  ====  =====  ================  ======================
+
+Budgets "at pin" count from the clock's input pin. The others count from the
+mean arrival of the clock at the block's registers. Every output is driven
+directly by a flop.
+
+4. Link port
+============
+
+4.1 Partition ports
+-------------------
+
+Each port partition (``port_west`` for ports 0 to 3, ``port_south`` for ports
+4 to 7) contains one ``link_port``. Both variants have the ports listed in the
+following table. Their names follow the top's without the port number, with
+``scan_in[3:0]`` and ``scan_out[3:0]``.
+
+=================  ====  =====  ===============  ============================
+name               dir   width  clock            budget at the partition
+=================  ====  =====  ===============  ============================
+``rxw_valid``      out   1      ``core_clk``     450 ps output
+``rxw_ready``      in    1      ``core_clk``     450 ps input
+``rxw_data``       out   64     ``core_clk``     450 ps output
+``rxw_epoch``      out   16     ``core_clk``     450 ps output
+``rxw_pair``       out   2      ``core_clk``     450 ps output
+``txw_valid``      in    1      ``core_clk``     450 ps input
+``txw_ready``      out   1      ``core_clk``     450 ps output
+``txw_data``       in    64     ``core_clk``     450 ps input
+``txw_epoch``      in    16     ``core_clk``     450 ps input
+``txw_pair``       in    2      ``core_clk``     450 ps input
+=================  ====  =====  ===============  ============================
+
+The ``phy_``, ``ring_``, ``scan_``, ``test_mode`` and core ports are as at the
+top. ``rxw_`` and ``txw_`` are valid/ready interfaces. A word moves in a cycle
+in which both valid and ready are high. Valid never depends on ready in the
+same cycle, and a valid word is held unchanged until it moves.
+
+4.2 Packet format
+-----------------
+
+A packet is ten beats of 64 bits on ``phy_tx_valid`` (or ``phy_rx_valid``)
+cycles, which may be consecutive or gapped. ``sop`` is high on beat 0 only.
+The beats are listed in the following table.
+
+=====  ==============================================================
+beat   contents
+=====  ==============================================================
+0      bits 15:0 timestamp T (even), bits 31:16 sequence number, bits
+       63:32 zero
+1-4    the words of epoch T, pairs 0 to 3
+5-8    the words of epoch T + 1, pairs 0 to 3
+9      bits 31:0 CRC-32 of beats 0 to 8, bits 63:32 zero
+=====  ==============================================================
+
+The CRC is the IEEE 802.3 CRC-32 (reflected polynomial 0xEDB88320, initial
+value 0xFFFFFFFF, final XOR 0xFFFFFFFF) over the 72 bytes of beats 0 to 8.
+Each beat is taken as eight bytes from bits 7:0 upwards. The CRC of the ASCII
+string "123456789" is 0xCBF43926.
+
+At 79% link load a packet is sent every two epochs, which is 10 beats in
+12.72 cycles of the 781.25 MHz PHY clock.
+
+4.3 Transmit
+------------
+
+The core side of the port takes ``txw_`` words into a 16-word crossing FIFO.
+Words must arrive as the four pairs of an even epoch E in order, then the four
+pairs of E + 1. A word that breaks this order discards the partial group,
+which is counted in ``TX_DISCARDS``. If that word is itself pair 0 of an even
+epoch it starts a new group, otherwise it is discarded too. Each complete
+group of eight words steps a Gray count of groups that crosses to the
+transmit domain.
+
+The transmit domain sends one packet for each counted group, with timestamp E
+and the current sequence number, which then steps by one (16 bits, wrapping).
+It sends the ten beats back to back. A packet that has started is always
+finished, so a flush from the core side takes effect at the next packet
+boundary. After a transmit reset the sequence number restarts at 0.
+
+``txw_ready`` is high while the FIFO has a free entry and the session is up.
+
+4.4 Receive
+-----------
+
+The receive domain registers ``phy_rx_`` and writes each data beat of a packet
+into the receive FIFO as it arrives, tagged with its epoch (T for beats 1 to
+4, T + 1 for beats 5 to 8) and its pair. An entry is 82 bits (data, epoch,
+pair). At beat 9 the packet is judged, and the outcomes are listed in the
+following table in order of precedence.
+
+==================================================  =====================  =============
+condition                                           outcome                counter
+==================================================  =====================  =============
+fewer than 8 free entries at ``sop``, or session    dropped whole          ``DROPPED``
+not up at ``sop``
+``sop`` before beat 9 of the current packet         current packet         ``CRC_ERRORS``
+                                                    rewound, new packet
+                                                    starts
+odd timestamp                                       rewound                ``CRC_ERRORS``
+CRC mismatch                                        rewound                ``CRC_ERRORS``
+repeat: (L - T) mod 65536 in 0 to 255               rewound                ``SEQ_ERRORS``
+accepted, sequence number not S + 1, and no CRC     committed              ``SEQ_GAPS``,
+error since the last accepted packet                                       ``RX_PACKETS``
+accepted otherwise                                  committed              ``RX_PACKETS``
+==================================================  =====================  =============
+
+L and S are the timestamp and sequence number of the last accepted packet.
+They are undefined after a receive reset and after a session flush, and the
+first packet after either is not judged a repeat. Valid beats without ``sop``
+outside a packet are ignored.
+
+A committed packet steps a Gray count of committed packets by one. Only that
+count crosses to the core, because a word pointer would move by eight and
+change two Gray bits at once. A rewound packet returns the local write
+pointer to the last committed position. The core side reads eight words for
+each counted packet, one word per cycle while ``rxw_ready`` is high, and then
+steps its own Gray count of read packets, which crosses back to the receive
+side to free the space.
+
+The FIFO depth is ``RX_FIFO_DEPTH`` entries (16, a multiple of 8).
+doc/specification.rst derives why fewer than 16 drops every second packet at
+79% load.
+
+5. Top
+======
+
+5.1 Streams
+-----------
+
+Each convolver stream is a valid/ready interface. A word moves in a cycle in
+which ``convN_valid`` and ``convN_ready`` are both high. ``convN_epoch`` is
+the epoch of the word and is held with it. The convolver sends the four words
+of an epoch in pair order, with ``convN_last`` on pair 3, and after a stall it
+may discard only whole epochs. The top tags each word with its pair, which is
+the count of words since the last ``convN_last`` or since a change of
+``convN_epoch``, whichever is later.
+
+Streams 0 to 7 go to port N's ``txw_`` interface. Stream 8 (local) joins the
+accumulator crossbar beside the eight ports' ``rxw_`` outputs. ``convN_ready``
+is registered.
+
+``time_tick`` is a one-cycle pulse at each epoch, and ``time_epoch`` is that
+epoch's number, valid with the pulse. Consecutive ticks carry consecutive
+numbers. Any other step is treated as a change of latency (section 5.4).
+
+5.2 Accumulator banks
+---------------------
+
+An epoch e and pair p map to bank 4 x e[0] + p and row e[7:1]. The eight words
+of one packet therefore fall in eight different banks, and the eight banks
+hold a 256-epoch window.
+
+Every word passes the pipeline stages listed in the following table, with no
+stall when there is no contention.
+
+=====  ======================================================================
+cycle  stage
+=====  ======================================================================
+0      top input register at the partition boundary, a skid pair
+1      spine transport register
+2      source queue head at the corner, requesting its bank
+3      bank input register after round-robin grant among the nine sources;
+       window check; SRAM read address
+4      SRAM read data, same-slot forward, saturating add, SRAM write
+=====  ======================================================================
+
+Each bank grants one request per cycle. A playout clear (section 5.4) has
+priority. Among the nine sources the grant is round robin, starting after the
+source granted last in that bank. Each source queue holds
+``SOURCE_QUEUE_DEPTH`` words and presents its oldest word only.
+
+A word is accepted if (e - P) mod 65536 lies in 1 to 256, where P is the last
+epoch cleared by the playout (section 5.4), as it stands when the word enters
+stage 3. A word with (e - P) mod 65536 equal to 0 or at least 32768 is late,
+otherwise it is early. Late and early words are dropped and counted in
+``LATE_DROPS`` and ``EARLY_DROPS``.
+
+Stage 4 adds the word to the row, each of the four 16-bit lanes separately,
+saturating at -32768 and 32767. When the previous operation in the same bank
+wrote the same row in the cycle before, the read has returned the value from
+before that write, and the forward register, which holds that operation's
+result, replaces it.
+
+Saturation makes the sum depend on the order of its terms when their signs
+are mixed near full scale. The order is the bank's arrival order at stage 3.
+With terms of one sign the order is free.
+
+5.3 Throughput
+--------------
+
+Each bank has 9.155 slots per epoch, or 73.2 over the eight banks. An epoch
+needs 36 accumulations and 4 playout clears, so the banks are 55% busy. The
+block sustains 36 accumulations per epoch with all eight links at 79% load and
+the local stream running, without a dropped packet.
+
+5.4 Playout
+-----------
+
+The playout sequencer keeps the play pointer P, the last epoch cleared. At
+each ``time_tick`` it sets the target T = ``time_epoch`` - ``LATENCY``
+(mod 65536).
+
+Whenever (T - P) mod 65536 lies in 1 to 32767, the sequencer clears epoch
+P + 1 and advances P by one. A clear is a read-and-clear request for the four
+banks of that epoch (bank 4 x e[0] + p for p = 0 to 3), issued to all four in
+the same cycle with priority over words. It reads the row and writes zero, and
+the forward path covers it like any other operation. The clear is played when
+P + 1 equals T at issue, and skipped otherwise. Clears issue at most one every
+4 cycles. In normal operation T moves one epoch per tick and every clear is
+played. When ``LATENCY`` is lowered by k, the sequencer clears k skipped epochs
+before it plays again. When ``LATENCY`` is raised by k, P holds for k ticks
+and no epoch is played. No epoch is played twice and none is skipped silently.
+
+The window of section 5.2 follows P from the cycle after the clear.
+
+5.5 Delay lines and node outputs
+--------------------------------
+
+Delay line p (p = 0 to 3) holds node pair p, with 256 words addressed by
+epoch[7:0]. Every clear, played or skipped, writes the word it read into the
+delay line of its pair at its own epoch address. For a played epoch E, each
+delay line then reads the sample of node 2p at address E - ``NODE_DELAY[2p]``
+and the sample of node 2p + 1 at address E - ``NODE_DELAY[2p+1]`` (mod 256).
+A delay of 0 gives the sample of epoch E itself.
+
+The node outputs are registered. ``node_valid`` is high for one cycle for each
+played epoch, with ``node_epoch`` equal to E and ``node_data[32n+31:32n]``
+equal to node n's sample. ``node_valid`` stays low for skipped epochs. A
+played epoch appears at the outputs a fixed number of cycles after its clear.
+
+5.6 Clear sweep
+---------------
+
+After a core reset the top writes zero into all 128 rows of the eight banks in
+parallel (128 cycles) and into all 256 rows of the four delay lines in
+parallel (256 cycles). During the sweep and until the first ``time_tick``
+after it, every ``convN_ready`` and every ``rxw_ready`` is low and nothing is
+played. At that first tick the sequencer sets P = T without playing, so the
+window opens at epochs T + 1 to T + 256.
+
+6. Register ring
+================
+
+6.1 Frames
+----------
+
+The ring is byte wide and runs on ``ring_clk``. A frame is seven bytes on
+consecutive cycles with ``ring_in_frame`` high. The bytes are listed in the
+following table.
+
+====  ===========================================================
+byte  contents
+====  ===========================================================
+0     hop count
+1     command: bit 0 write (1) or read (0), bit 6 error, bit 7 done
+2     address: bits 7:4 domain, bits 3:0 register
+3-6   data, bits 31:24 first
+====  ===========================================================
+
+The nodes in ring order are the top (hop 0) and ports 0 to 7 (hops 1 to 8).
+After port 7 the frame passes back through the top to ``ring_out_``. Each node
+stores the whole frame and then forwards it with the hop count decremented by
+one, modulo 256. The node that receives hop 0 executes the access, sets done,
+sets error if the access failed, and for a read replaces the data with the
+register's value. A frame therefore leaves ``ring_out_`` with its hop count
+reduced by 9. One frame is in flight at a time. The host sends the next frame
+only after the previous one has left ``ring_out_``.
+
+6.2 Domain access
+-----------------
+
+Registers live in the domain given by the address, which is listed in the
+following table.
+
+======  ==============
+domain  clock
+======  ==============
+0       ``ring_clk``
+1       receive
+2       transmit
+3       core
+======  ==============
+
+For each of its other domains a node keeps a ready bit in the ring domain.
+Ready is set when the ring session with that domain is up (section 2.3) and
+the domain's clock is seen running, and cleared by the domain's reset (through
+the session flag) and by a clock-activity timeout. The domain toggles an
+activity flag every 16 of its own cycles, and the ring declares the clock
+stopped after 16 ring cycles without a change of that flag.
+
+An access to a domain that is not ready completes at once with done and error
+set and no side effect. So does an access to an unmapped address or a write
+to a read-only register. An access to a ready domain is a four-phase
+request/acknowledge handshake with address, data and command held in ring
+registers.
+
+If the domain's clock stops during an access, the timeout ends the access with
+error set. The ring then holds the domain side's handshake flops cleared, by
+an asynchronous clear from a ring flop, until the clock is seen running again,
+and runs the session handshake before ready is set again. An access that ends
+with a timeout may have taken effect before the clock stopped, and never takes
+effect afterwards.
+
+6.3 Register map
+----------------
+
+Every register is 32 bits. Unused bits read as zero. A write to a counter
+loads the written value. Counters wrap. The registers of each port node are
+listed in the following table.
+
+=======  =================  ======  =====  ==================================
+address  name               access  reset  contents
+=======  =================  ======  =====  ==================================
+0x00     ``NODE_ID``        R       see    0x534C0001
+0x01     ``READY``          R       0      bit 1 receive, bit 2 transmit,
+                                           bit 3 core ready
+0x10     ``RX_PACKETS``     RW      0      packets committed
+0x11     ``CRC_ERRORS``     RW      0      CRC errors and malformed packets
+0x12     ``SEQ_ERRORS``     RW      0      repeated or old packets dropped
+0x13     ``SEQ_GAPS``       RW      0      sequence gaps accepted
+0x14     ``DROPPED``        RW      0      packets dropped whole
+0x20     ``TX_PACKETS``     RW      0      packets sent
+0x30     ``TX_DISCARDS``    RW      0      words discarded by the group check
+=======  =================  ======  =====  ==================================
+
+The registers of the top's node are listed in the following table.
+
+=========  =================  ======  =====  ================================
+address    name               access  reset  contents
+=========  =================  ======  =====  ================================
+0x00       ``NODE_ID``        R       see    0x534C0000
+0x01       ``READY``          R       0      bit 3 core ready
+0x30       ``LATENCY``        RW      8      bits 7:0, playout latency in
+                                             epochs
+0x31-0x38  ``NODE_DELAY0-7``  RW      0      bits 7:0, delay of node n in
+                                             epochs
+0x39       ``LATE_DROPS``     RW      0      late words dropped
+0x3A       ``EARLY_DROPS``    RW      0      early words dropped
+0x3B       ``PLAYED``         RW      0      epochs played
+0x3C       ``SKIPPED``        RW      0      epochs cleared and skipped
+0x3D       ``STATUS``         R       0      bit 0 sweep done, bit 1 window
+                                             open, bits 31:16 P
+=========  =================  ======  =====  ================================
+
+A register write in the core domain takes effect in the cycle after the
+handshake delivers it. A ``LATENCY`` write changes T from the next tick.
+
+7. Ordering where requests meet
+===============================
+
+Where two requests can meet on one address or resource, the outcome is listed
+in the following table.
+
+=================================================  ==========================================
+case                                               outcome
+=================================================  ==========================================
+two words for one bank row in consecutive cycles   both added, the second through the
+                                                   forward register
+two sources request one bank in one cycle          round robin, the loser waits in its queue
+playout clear and a word for the same bank         the clear goes first, the word waits
+word for epoch P + 1 arriving as P + 1 is cleared  a word at stage 3 in the cycle of the clear
+                                                   or later is late and dropped; one in
+                                                   stage 4 with the clear behind it is
+                                                   added before the clear reads the row
+saturation with mixed signs                        the bank's arrival order at stage 3
+saturation with one sign                           order free
+core reset during traffic                          every port's core side and the top restart,
+                                                   sessions flush both FIFOs, the sweep runs,
+                                                   nothing is delivered twice
+receive or transmit reset during traffic           that port's session flushes, the other
+                                                   ports continue
+ring access to a domain in reset or unclocked      done and error at once, no side effect
+register write and the logic it controls           takes effect in the cycle after delivery
+=================================================  ==========================================

@@ -1,0 +1,23 @@
+// ============================================================================
+// delay_line_ram.sv : 256x64 single-port delay line SRAM
+// ============================================================================
+
+module delay_line_ram (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write_enable,
+  input  logic [7:0]  address,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_sram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write_enable),
+    .addr_in(address),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,28 @@
+// ============================================================================
+// sync_bit.sv : two-flop synchroniser for one level signal
+// ============================================================================
+
+module sync_bit (
+  input  logic clk,
+  input  logic clear,
+  input  logic async_in,
+  output logic sync_out
+);
+
+  logic sync_stage1;
+  logic sync_stage2;
+
+  // clear forces both stages low, so a flushed copy never shows the old value
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      sync_stage1 <= 1'b0;
+      sync_stage2 <= 1'b0;
+    end else begin
+      sync_stage1 <= async_in;
+      sync_stage2 <= sync_stage1;
+    end
+  end
+
+  assign sync_out = sync_stage2;
+
+endmodule
