@@ -27,8 +27,8 @@ clock. Each epoch brings 32 words from the eight links and 4 from the local
 stream.
 
 This document defines what is seen at the ports and through the register
-ring, fully enough to verify the block from it. doc/specification.rst derives
-the sizes, budgets and floorplan.
+ring, fully enough to verify the block from it. The sizes, budgets and
+floorplan are derived in the Saponite-LX design specification.
 
 2. Clocks, resets and modes
 ===========================
@@ -55,7 +55,8 @@ clock (top)                   clock (port)        func period  shift period
 
 Each clock domain has its own active-low reset. Assertion is asynchronous and
 release passes through a two-flop reset synchroniser in the domain. Every other
-flop has a synchronous reset. The resets are listed in the following table.
+flop that needs a reset has a synchronous one, except the ring's handshake
+flops of section 6.2, which have an asynchronous clear. The resets are listed in the following table.
 
 ====================  ===========================================  ==================
 reset                 clears                                       minimum length
@@ -95,8 +96,8 @@ following table.
 =======  ====  ===============================================================
 state    flag  behaviour
 =======  ====  ===============================================================
-UP       0     Normal operation. The own reset leads to FLUSH. A synchronised
-               peer flag of 1 leads to ACK.
+UP       0     Normal operation. A synchronised peer flag of 1 leads to
+               ACK.
 FLUSH    1     Entered by the own reset and held while it lasts. Once the
                peer flag reads 1, the side zeroes its own published count,
                and then goes to DROP.
@@ -105,7 +106,8 @@ ACK      1     Zeroes its own published count at once. Goes to UP when the
 DROP     0     Goes to UP when the peer flag reads 0.
 =======  ====  ===============================================================
 
-In every state but UP, a side transfers nothing, discards any partial packet
+The own reset leads to FLUSH from every state. In every state but UP, a side
+transfers nothing, discards any partial packet
 or epoch pair that it holds, and holds its synchronised copy of the peer's
 count, every stage of it, at zero. A published count is never cleared by the
 reset itself, only by the state machine, so that the peer sees the flag before
@@ -120,9 +122,10 @@ after the last reset is released.
 
 In ``shift``, ``scan_en`` and ``test_mode`` are 1. ``test_mode`` enables every
 clock gate. Each scan chain holds the flops of one clock only, so no lockup
-latch is needed. The reset synchronisers' flops are not scanned. A chain never
-ends on the first stage of a synchroniser. SDFH scan flops have an inverted
-output, so each chain inverts.
+latch is needed. The reset synchronisers' flops and the ring's asynchronously
+cleared handshake flops (section 6.2) are not scanned. A chain never ends on
+the first stage of a synchroniser. SDFH scan flops have an inverted output, so
+every stage inverts and a chain with an odd number of flops inverts.
 
 The chains are listed in the following table. In the RTL the scan outputs of
 the top's own chains and of the ports are tied low, and the chains are stitched
@@ -179,8 +182,8 @@ name                   dir   width  clock             budget
 ``ring_out_frame``     out   1      ``ring_clk``      4 ns output
 ``scan_en``            in    1                        static in each mode
 ``test_mode``          in    1                        static in each mode
-``scan_in``            in    34     chain clock       1.6 ns in ``shift``
-``scan_out``           out   34     chain clock       1.6 ns in ``shift``
+``scan_in``            in    34     chain clock       40% of the period
+``scan_out``           out   34     chain clock       40% of the period
 =====================  ====  =====  ================  ======================
 
 Budgets "at pin" count from the clock's input pin. The others count from the
@@ -248,9 +251,9 @@ At 79% link load a packet is sent every two epochs, which is 10 beats in
 
 The core side of the port takes ``txw_`` words into a 16-word crossing FIFO.
 Words must arrive as the four pairs of an even epoch E in order, then the four
-pairs of E + 1. A word that breaks this order discards the partial group,
-which is counted in ``TX_DISCARDS``. If that word is itself pair 0 of an even
-epoch it starts a new group, otherwise it is discarded too. Each complete
+pairs of E + 1. A word that breaks this order discards the partial group.
+If that word is itself pair 0 of an even epoch it starts a new group,
+otherwise it is discarded too. ``TX_DISCARDS`` counts every discarded word. Each complete
 group of eight words steps a Gray count of groups that crosses to the
 transmit domain.
 
@@ -268,8 +271,8 @@ boundary. After a transmit reset the sequence number restarts at 0.
 The receive domain registers ``phy_rx_`` and writes each data beat of a packet
 into the receive FIFO as it arrives, tagged with its epoch (T for beats 1 to
 4, T + 1 for beats 5 to 8) and its pair. An entry is 82 bits (data, epoch,
-pair). At beat 9 the packet is judged, and the outcomes are listed in the
-following table in order of precedence.
+pair). A packet is judged at ``sop`` for space and at beat 9 for the rest. The
+outcomes are listed in the following table in order of precedence.
 
 ==================================================  =====================  =============
 condition                                           outcome                counter
@@ -282,14 +285,16 @@ not up at ``sop``
 odd timestamp                                       rewound                ``CRC_ERRORS``
 CRC mismatch                                        rewound                ``CRC_ERRORS``
 repeat: (L - T) mod 65536 in 0 to 255               rewound                ``SEQ_ERRORS``
-accepted, sequence number not S + 1, and no CRC     committed              ``SEQ_GAPS``,
-error since the last accepted packet                                       ``RX_PACKETS``
+accepted, sequence number not S + 1, and no         committed              ``SEQ_GAPS``,
+counted packet since the last accepted one                                 ``RX_PACKETS``
 accepted otherwise                                  committed              ``RX_PACKETS``
 ==================================================  =====================  =============
 
 L and S are the timestamp and sequence number of the last accepted packet.
 They are undefined after a receive reset and after a session flush, and the
-first packet after either is not judged a repeat. Valid beats without ``sop``
+first packet after either is neither a repeat nor a gap. A counted packet is
+one counted in ``DROPPED``, ``CRC_ERRORS`` or ``SEQ_ERRORS``. Malformed
+packets count as CRC errors. Valid beats without ``sop``
 outside a packet are ignored.
 
 A committed packet steps a Gray count of committed packets by one. Only that
@@ -300,9 +305,9 @@ each counted packet, one word per cycle while ``rxw_ready`` is high, and then
 steps its own Gray count of read packets, which crosses back to the receive
 side to free the space.
 
-The FIFO depth is ``RX_FIFO_DEPTH`` entries (16, a multiple of 8).
-doc/specification.rst derives why fewer than 16 drops every second packet at
-79% load.
+The FIFO depth is ``RX_FIFO_DEPTH`` entries (16, a multiple of 8). The design
+specification (section on sizes) derives why fewer than 16 drops every second
+packet at 79% load.
 
 5. Top
 ======
@@ -350,7 +355,7 @@ cycle  stage
 Each bank grants one request per cycle. A playout clear (section 5.4) has
 priority. Among the nine sources the grant is round robin, starting after the
 source granted last in that bank. Each source queue holds
-``SOURCE_QUEUE_DEPTH`` words and presents its oldest word only.
+``SOURCE_QUEUE_DEPTH`` words (4) and presents its oldest word only.
 
 A word is accepted if (e - P) mod 65536 lies in 1 to 256, where P is the last
 epoch cleared by the playout (section 5.4), as it stands when the word enters
@@ -446,7 +451,8 @@ stores the whole frame and then forwards it with the hop count decremented by
 one, modulo 256. The node that receives hop 0 executes the access, sets done,
 sets error if the access failed, and for a read replaces the data with the
 register's value. A frame therefore leaves ``ring_out_`` with its hop count
-reduced by 9. One frame is in flight at a time. The host sends the next frame
+reduced by 9. A frame whose hop count reaches no node passes through with
+done clear. One frame is in flight at a time. The host sends the next frame
 only after the previous one has left ``ring_out_``.
 
 6.2 Domain access
@@ -541,10 +547,10 @@ two words for one bank row in consecutive cycles   both added, the second throug
                                                    forward register
 two sources request one bank in one cycle          round robin, the loser waits in its queue
 playout clear and a word for the same bank         the clear goes first, the word waits
-word for epoch P + 1 arriving as P + 1 is cleared  a word at stage 3 in the cycle of the clear
-                                                   or later is late and dropped; one in
-                                                   stage 4 with the clear behind it is
-                                                   added before the clear reads the row
+word for epoch P + 1 arriving as P + 1 is cleared  a word that enters stage 3 after the clear
+                                                   is late and dropped; one that entered
+                                                   before it is added, and the clear reads
+                                                   the sum through the forward register
 saturation with mixed signs                        the bank's arrival order at stage 3
 saturation with one sign                           order free
 core reset during traffic                          every port's core side and the top restart,

@@ -1,0 +1,214 @@
+.. ===========================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ===========================================================================
+
+=========================
+Saponite-LX design review
+=========================
+
+1. First review of the plan
+===========================
+
+Before any design work the plan was worked through concrete cases: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Every fault
+that could be shown with a failing case was fixed in the plan. The findings
+are listed in the following table. The fix is as it now stands in the
+Saponite-LX interface specification and the Saponite-LX design specification,
+and a covering test or run that does not exist yet is marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The receive commit moved a Gray word pointer by eight. At depth 16 a
+       good CRC moves the 5-bit pointer from 8 to 16, Gray 01100 to 11000, so
+       two bits change on one edge. The core can sample 11100 (23), see 15
+       words instead of 8, and read stale or unchecked entries into the banks.
+     - high
+     - A Gray count of committed packets crosses, one step per packet, and the
+       core reads eight words per count. The depth is a multiple of 8
+       (interface specification, section 4.4, and design specification,
+       section 3.3).
+     - RTL assertion that a published count changes at most one bit per edge,
+       ``sync_jitter``, the Murphi link model. Open.
+   * - R2
+     - A reset of one domain flushed only its side of a crossing. With the
+       receive write pointer at 24 and the read pointer at 20, ``core_rst_n``
+       alone restarts the read side at 0. It sees 24 words in a 16-entry store
+       and reads 20 delivered words again, which are still inside the window
+       and are added twice. The transmit FIFO resends entries under a new
+       sequence number in the same way.
+     - high
+     - Every crossing runs a session. A reset side flushes, the other side
+       acknowledges, both counts return to zero through the session state
+       machine, and nothing is transferred until the session is up (interface
+       specification, sections 2.2 and 2.3).
+     - ``resets_alone``, ``resets_together``. Open.
+   * - R3
+     - Bank rows and delay lines were never cleared after reset, and latency
+       changes skipped or repeated epochs. SRAMs that start at all ones make
+       every lane of the first 256 played epochs read the sum less one. A core
+       reset held for 12 epochs leaves rows unplayed whose sums leak into
+       epochs 256 later. ``LATENCY`` lowered from 43 to 40 leaves three rows
+       uncleared, and raised from 40 to 43 plays an epoch twice with
+       ``node_epoch`` running backwards.
+     - high
+     - A clear sweep of every bank and delay-line row after a core reset, with
+       the window closed. A play pointer that advances by exactly one epoch
+       per clear, with skipped clears when the latency is lowered and a held
+       pointer when it is raised (interface specification, sections 5.4 and
+       5.6).
+     - Gate-level simulation of the testbench from all ones and from random
+       states, ``resets_alone`` (core reset in mid-traffic), ``latency``.
+       Open.
+   * - R4
+     - A ring access into an unclocked or reset domain stalled the ring. With
+       ``phy5_rx_clk`` stopped, a read of port 5's CRC error counter waits
+       forever, and every later frame waits behind it. If the clock returns,
+       the pending request executes in the first cycle after reset.
+     - high
+     - A ready bit per domain in the ring clock, cleared by the domain's reset
+       and by a clock-activity timeout. An access to a domain that is not
+       ready completes at once with an error and no side effect (interface
+       specification, section 6.2).
+     - ``link_down``, ``resets_alone`` (ring access in the first cycle after
+       each reset). Open.
+   * - R5
+     - A receive FIFO below 16 entries drops every second packet at 79% load.
+       A packet's 8 entries stay held until about 27 ns after its start, while
+       the next packet starts 16.28 ns after it, so the next finds fewer than
+       8 free entries and is dropped whole. Accumulations per epoch fall from
+       36 to 20. With all links in step, arbitration waits take the margin
+       left at 16 entries.
+     - high
+     - Depth 16 or 24, chosen after the first synthesis and the aligned case,
+       with the floor derived. Source queues at the corner sized together with
+       the port FIFO for the aligned case (design specification, sections 3.3
+       and 3.4).
+     - ``workload`` (no dropped packet, 36 accumulations per epoch),
+       ``aligned``. Open.
+   * - R6
+     - A repeated packet with a good CRC was committed and added twice. A peer
+       that resends the packet of epochs 100 and 101 gets it counted as a
+       sequence error, but all eight words are accumulated again. A packet
+       lost to a CRC error was also counted again as a gap on the next good
+       packet.
+     - medium
+     - A repeat is dropped like a bad packet and counted in ``SEQ_ERRORS``. A
+       gap is accepted and counted once, and not after a CRC error (interface
+       specification, section 4.4, with the repeat rule of case S1 below).
+     - ``link_errors`` (a duplicated packet adds its words once and raises
+       ``SEQ_ERRORS`` by one), the Murphi link model. Open.
+   * - R7
+     - The delay lines did not fit beside the notch-edge pins.
+       ``fakeram_256x64`` is 16.72 x 42 um and cannot be rotated. It does not
+       fit the 20 um south spine, and four stacked in the west spine take 168
+       um with their pins 1.6 um from a port.
+     - medium
+     - Delay lines unrotated in the corner region beside the inner corner,
+       node pins and output registers at the corner ends of the notch edges
+       (design specification, section 6.3).
+     - Top placement, floorplan check of macro region and orientation, spine
+       congestion at global routing, placed timing of ``node_``. Open.
+   * - R8
+     - The read-add-write budget left out OCV and the unshared clock branches.
+       888.9 - 26.7 - 240 - 55 + 90 = 657 ps holds only without the 5% derate.
+       With separate GR and GW subtrees and a 100 ps shared trunk, a 657 ps
+       loop misses by about 42 ps.
+     - medium
+     - A budget of about 610 ps for wire and logic, and a late split of each
+       bank's ``rclk`` and ``wclk`` branches (design specification, sections
+       4.1 and 4.5).
+     - Timing at SS with derates of ``rdata_out`` to ``wdata_in`` after the
+       clock tree. Open.
+   * - R9
+     - A GW offset of -60 ps left no hold margin at FF. Offsets made of cells
+       shrink to about 55% at FF, so -60 ps becomes about -33 ps, and a G0
+       flop on the early side of its group misses the 55 ps SRAM hold. About
+       100 address and enable inputs would each need two buffers, and far more
+       if the write masks were driven.
+     - medium
+     - Offsets planned at SS as GW -110 ps and GR -200 ps (the same 90 ps
+       apart), derived against FF hold and SS setup together. Write masks tied
+       high (design specification, sections 4.2 and 4.3).
+     - Hold at FF of the top after the clock tree, hold-buffer share,
+       latency-group report after the clock tree. Open.
+   * - R10
+     - Clock gates counted in G0 broke its 100 ps skew. A gate over one
+       82-flop FIFO entry needs a buffer below it, so its flops arrive about
+       100 ps after the gate's clock pin, which takes the group's whole skew.
+     - medium
+     - Groups are measured at flop and SRAM clock pins only. Gate pins sit
+       ahead of their flops, and their earlier edge is budgeted on the enable
+       paths (design specification, section 4.5).
+     - Latency-group report after the clock tree, with clock-gate pins listed
+       apart from their flops. Open.
+
+The following items were low and were checked without a change of the plan.
+The west arm came out 1 um short (4 x 38 + 3 x 4 = 164 um against 165 um),
+which the rounded floorplan figures absorb until they are derived again after
+synthesis. The bank load had left out the 4 playout clears per epoch, and is
+40 of 73.2 slots, 55%. The ``node_`` output and ``ring_out_`` budgets had been
+worked as if the clock insertion counted, and the ring budget as if it bound
+``shift``. These budgets count from the mean clock arrival and bind ``func``
+only, so neither fails as planned, and the output registers still sit at the
+pins.
+
+2. Second review
+================
+
+The changes made after the first review were reviewed in the same way. Its
+cases are listed in the following table, each with its fix as taken and the
+test that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 35 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - After a peer's transmit reset its sequence numbers restart at 0, and
+       the receiver dropped good packets as old ones for up to 0.5 ms.
+     - Repeats are detected by timestamp. A packet is a repeat only if (L - T)
+       mod 65536 is 0 to 255, and otherwise it is accepted and the expected
+       sequence number is reloaded from it (interface specification, section
+       4.4).
+     - ``link_errors``, a peer's transmit reset after many packets. Open.
+   * - S2
+     - Convolver words carried no epoch number, so a stalled stream was tagged
+       with the wrong epoch.
+     - ``convN_epoch[15:0]`` is added and held with each word. The convolver
+       may discard only whole epochs (interface specification, section 5.1).
+     - ``stall``. Open.
+   * - S3
+     - A receive-domain reset could make the core add an old FIFO word a
+       second time, because the count and the status crossed through separate
+       synchronisers.
+     - The crossing session protocol. Published counts are cleared only by the
+       session state machine after the peer has stopped, never by the reset
+       (interface specification, section 2.3).
+     - ``resets_alone`` (a reset in each cycle of a crossing),
+       ``sync_jitter``, the Murphi link model. Open.
+   * - S4
+     - Lowering the latency left samples 256 epochs old in the delay lines.
+     - Every clear, played or skipped, writes the delay line at its own epoch
+       address (interface specification, section 5.5).
+     - ``latency`` with non-zero node delays. Open.
+   * - S5
+     - A receive clock that stops during a ring access hung the ring or caused
+       a late write.
+     - A timeout ends the access with an error. The ring holds the domain
+       side's handshake flops cleared asynchronously until the clock runs,
+       then runs the session again before ready is set (interface
+       specification, section 6.2).
+     - ``link_down``. Open.

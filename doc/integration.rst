@@ -1,0 +1,170 @@
+.. ===========================================================================
+.. integration.rst : notes for chip integration of Saponite-LX
+.. ===========================================================================
+
+===================================
+Saponite-LX integration notes
+===================================
+
+1. Levels and placement
+=======================
+
+Saponite-LX is delivered as the hardened top ``saponite``, an L-shaped block
+in a 330 um square bounding box. The notch of 165 by 165 um at the north-east
+is left to the chip's timebase and clock generator, and the block has no
+cell, pin or wire in it. The top contains eight hardened port
+partitions of two variants, which are placed inside it and are not placed by
+the chip.
+
+The partitions are listed in the following table.
+
+==============  ===========================  =============  ==================================
+level           instances                    PHY edge       placement in the top
+==============  ===========================  =============  ==================================
+``port_west``   ``u_port0`` to ``u_port3``   west           west arm, port 0 at the corner
+``port_south``  ``u_port4`` to ``u_port7``   south          south arm, port 4 at the corner
+==============  ===========================  =============  ==================================
+
+Every partition is placed R0. A copy may be mirrored along its PHY edge (MX
+for ``port_west``, MY for ``port_south``), which keeps its pin sides. No
+partition, SRAM or the top itself may be rotated by 90 degrees, because ASAP7
+cells keep one poly direction. The top is therefore placed on the chip in R0
+or mirrored, with its PHY pins on the west and south edges or their mirror
+images. The planned positions and sizes are those of the Saponite-LX design
+specification, section 6.
+
+2. Pins and budgets
+===================
+
+The pins of the top and their budgets are listed in the Saponite-LX interface
+specification, section 3, and the partition pins in section 4.1. Budgets
+marked at pin count from the clock's input pin, and the others from the mean
+arrival of the clock at the block's registers. Every output is driven
+directly by a flop.
+
+The pins sit on the edges listed in the following table.
+
+=======================================================  =====================  ============================
+pins                                                     edge                   position
+=======================================================  =====================  ============================
+``phyN_`` (N = 0 to 3)                                   west                   at port N
+``phyN_`` (N = 4 to 7)                                   south                  at port N
+``convN_`` (N = 0 to 7)                                  notch edge of its arm  beside port N
+``node_``                                                both notch edges       corner ends
+``conv8_``, ``time_``, ``ring_``, ``scan_``,             notch edges            near the inner corner
+``test_mode``, ``core_rst_n``
+``core_clk``                                             inner corner           at the clock generator
+=======================================================  =====================  ============================
+
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driving every input and a 4 fF load
+on every output. The block expects receive data at most 560 ps after the
+receive clock at its pin, and leaves 520 ps before the next transmit clock
+edge for the wire to the PHY and its setup, so PHY N sits at port N's pins.
+
+3. Clocks and latency groups
+============================
+
+``core_clk`` enters at the inner corner of the L from the clock generator in
+the notch. The eight receive clocks, the eight transmit clocks and
+``ring_clk`` are asynchronous to it and to each other. The block builds its
+own core clock tree. Inside it the SRAM clocks run early, in three latency
+groups, so that the accumulator loop meets timing and the SRAM inputs meet
+hold with few or no buffers.
+
+The latency-group plan as handed over is listed in the following table.
+Offsets are at SS, against the G0 arrival. The measured offsets will be added
+from the routed databases.
+
+=====  ===========================================  ===============  ==============
+group  sinks                                        offset, planned  offset, routed
+=====  ===========================================  ===============  ==============
+G0     every core flop of the top and of the ports  0 (about 350 ps  not yet
+                                                    of insertion)    measured
+GW     accumulator ``wclk``, delay-line ``clk``     -110 ps          not yet
+                                                                     measured
+GR     accumulator ``rclk``                         -200 ps          not yet
+                                                                     measured
+=====  ===========================================  ===============  ==============
+
+The block's insertion delay from the ``core_clk`` pin is at most 600 ps at SS
+at any flop or SRAM clock pin. Each group is within 100 ps of skew and within
+25 ps of its planned offset. The budgets of the ``convN_``, ``time_`` and
+``node_`` pins count from the mean arrival of ``core_clk`` at the block's
+registers, about 350 ps after its pin (planned), so the chip clocks the
+convolver, the timebase and the node outputs' receivers to that arrival.
+
+4. Resets
+=========
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a synchroniser in the domain. The resets, what each clears
+and their minimum lengths are listed in the Saponite-LX interface
+specification, section 2.2. The minimum length counts cycles of the domain's
+own clock, which must be running while the reset is held.
+
+A reset of one domain alone is allowed at any time. The crossings that the
+domain shares are flushed on both sides, and the session comes up again
+within 16 cycles of the slower clock of the crossing after the last reset is
+released (interface specification, section 2.3). After a core reset the
+block clears its SRAMs for 256 core cycles and accepts no word until the
+first ``time_tick`` after the clear (interface specification, section 5.6).
+
+5. Scan
+=======
+
+The block has 34 scan chains, two of the top and four in each port, each on
+one clock. The chain order on ``scan_in`` and ``scan_out`` is listed in the
+interface specification, section 2.4.
+
+To shift, hold ``scan_en`` and ``test_mode`` at 1, hold every reset inactive,
+and run every clock at 250 MHz. Drive ``scan_in`` and strobe ``scan_out`` at
+40% of the shift period (1.6 ns) from each chain's clock pin. Every stage of a
+chain inverts, so a pattern leaves a chain inverted when the chain has an odd
+number of flops. The chain lengths are reported from the stitched databases.
+The reset synchronisers and the ring node's asynchronously cleared handshake
+flops are not in any chain.
+
+6. Power
+========
+
+The block's power mesh runs on M8 and M9 and must be joined to the chip's
+grid on those layers. The top routes signals up to M7 and the ports up to M6.
+The block's static IR drop limit of 3% per rail is shared out as 1.0% inside
+each port and 2.0% in the top, counted from the block's M8 and M9 mesh, so
+the chip's own drop to that mesh comes on top of it. For IR the SRAMs are
+taken at 3 mW per accumulator bank and 1.5 mW per delay line, and the
+standard cells at the activity of the ``workload`` testbench run.
+
+7. Hand-off views
+=================
+
+The hand-off views are built by make from the checkout into ``build/``, and
+none of them is committed. Each level has the views listed in the following
+table, where LEVEL is ``saponite``, ``port_west`` or ``port_south``.
+
+===================  ==========================================================
+view                 path
+===================  ==========================================================
+GDS                  ``build/LEVEL/final.gds``
+LEF abstract         ``build/LEVEL/LEVEL.lef``
+Liberty              ``build/LEVEL/LEVEL_slow.lib``, ``LEVEL_typical.lib``,
+                     ``LEVEL_fast.lib``
+netlist              ``build/LEVEL/final.v``
+SPEF                 ``build/LEVEL/final.spef``
+SDC, ``func``        ``build/LEVEL/LEVEL_func.sdc``
+SDC, ``shift``       ``build/LEVEL/LEVEL_shift.sdc``
+===================  ==========================================================
+
+Each Liberty view is written from the routed database in a session that loads
+only its own corner (SS, TT or FF). The SDC of each mode is written from the
+level's constraints of that mode after the clock tree, so it reads with
+propagated clocks.
+
+8. Status
+=========
+
+Sign-off has not been run yet at any level, and no routed database exists.
+The measured offsets of section 3, the chain lengths of section 5 and every
+figure of the hand-off views are therefore still open. The table of targets
+against measured results in the README carries the figures as they are
+measured.
