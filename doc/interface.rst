@@ -89,30 +89,38 @@ crossings are the receive FIFO (receive to core), the transmit FIFO (core to
 transmit), and the register ring's connection to each domain (ring to core,
 receive and transmit in a port, ring to core in the top).
 
-Each side publishes a flush flag, a flop in its own domain, which the other
-side sees through a two-flop synchroniser. The states are listed in the
-following table.
+Each side publishes two flags, flops in its own domain, which the other side
+sees through two-flop synchronisers. The flags are listed in the following
+table.
 
-=======  ====  ===============================================================
-state    flag  behaviour
-=======  ====  ===============================================================
-UP       0     Normal operation. A synchronised peer flag of 1 leads to
-               ACK.
-FLUSH    1     Entered by the own reset and held while it lasts. Once the
-               peer flag reads 1, the side zeroes its own published count,
-               and then goes to DROP.
-ACK      1     Zeroes its own published count at once. Goes to UP when the
-               peer flag reads 0.
-DROP     0     Goes to UP when the peer flag reads 0.
-=======  ====  ===============================================================
+===========  ================================================================
+flag         behaviour
+===========  ================================================================
+FLUSH        Set by the side's own reset. Cleared once the peer's ACK reads 1
+             and the side's own published count is zero.
+ACK          A copy of the peer's FLUSH as last seen.
+===========  ================================================================
 
-The own reset leads to FLUSH from every state. In every state but UP, a side
-transfers nothing, discards any partial packet
-or epoch pair that it holds, and holds its synchronised copy of the peer's
-count, every stage of it, at zero. A published count is never cleared by the
-reset itself, only by the state machine, so that the peer sees the flag before
-any change of the count. When both sides are reset together, both enter FLUSH,
-both see the other's flag, and both pass through DROP to UP.
+A side is up when its own two flags and both of the peer's read 0. A side
+zeroes its own published count while its ACK is set, or while its FLUSH is set
+and the peer's ACK reads 1. In both cases the peer is known to have stopped
+reading that count. The two flags form two independent four-phase
+handshakes, so a side never takes the peer's FLUSH for an acknowledge while
+the peer is still in reset. A side that is finishing a transfer (the transmit
+side in mid-packet) keeps its last view of the peer's flags until the transfer
+ends.
+
+While a side is not up, it transfers nothing, discards any partial packet or
+epoch pair that it holds, and holds its synchronised copy of the peer's count,
+every stage of it, at zero. A published count is never cleared by the reset
+itself, only through the handshake, so that the peer sees the flag before any
+change of the count. When both sides are reset together, or one is released
+long before the other, each waits for the other's acknowledge.
+
+A single flag with the states UP, FLUSH, ACK and DROP is not enough. When both
+sides leave reset at different times, the first side takes the second side's
+reset flag for an acknowledge, and the second then waits for an acknowledge
+that never comes.
 
 The session is up again within 16 cycles of the slower clock of the crossing
 after the last reset is released.
@@ -219,7 +227,8 @@ name               dir   width  clock            budget at the partition
 The ``phy_``, ``ring_``, ``scan_``, ``test_mode`` and core ports are as at the
 top. ``rxw_`` and ``txw_`` are valid/ready interfaces. A word moves in a cycle
 in which both valid and ready are high. Valid never depends on ready in the
-same cycle, and a valid word is held unchanged until it moves.
+same cycle, and a valid word is held unchanged until it moves, except that a
+session flush or reset withdraws it.
 
 4.2 Packet format
 -----------------
@@ -261,9 +270,10 @@ The transmit domain sends one packet for each counted group, with timestamp E
 and the current sequence number, which then steps by one (16 bits, wrapping).
 It sends the ten beats back to back. A packet that has started is always
 finished, so a flush from the core side takes effect at the next packet
-boundary. After a transmit reset the sequence number restarts at 0.
+boundary. Words lost to a flush are not counted. After a transmit reset the sequence number restarts at 0.
 
-``txw_ready`` is high while the FIFO has a free entry and the session is up.
+``txw_ready`` is registered. It is high while the FIFO has at least two free
+entries and the session is up.
 
 4.4 Receive
 -----------
@@ -452,7 +462,8 @@ one, modulo 256. The node that receives hop 0 executes the access, sets done,
 sets error if the access failed, and for a read replaces the data with the
 register's value. A frame therefore leaves ``ring_out_`` with its hop count
 reduced by 9. A frame whose hop count reaches no node passes through with
-done clear. One frame is in flight at a time. The host sends the next frame
+done clear. A frame that arrives while a node still holds the previous one is
+ignored, and a frame cut short by a ring reset is dropped. One frame is in flight at a time. The host sends the next frame
 only after the previous one has left ``ring_out_``.
 
 6.2 Domain access
@@ -494,7 +505,8 @@ effect afterwards.
 ----------------
 
 Every register is 32 bits. Unused bits read as zero. A write to a counter
-loads the written value. Counters wrap. The registers of each port node are
+loads the written value, and wins over an event in the same cycle. Counters
+wrap, and show an event within four cycles of their own clock. The registers of each port node are
 listed in the following table.
 
 =======  =================  ======  =====  ==================================
