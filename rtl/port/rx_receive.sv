@@ -224,7 +224,7 @@ module rx_receive #(
     end else if (accept) begin
       last_valid         <= 1'b1;
       error_since_accept <= 1'b0;
-    end else if (cut_packet || (judge && bad_packet)) begin
+    end else if (cut_packet || (judge && bad_packet) || (judge && repeated_packet) || drop_at_start) begin
       error_since_accept <= 1'b1;
     end
   end
