@@ -330,8 +330,9 @@ which ``convN_valid`` and ``convN_ready`` are both high. ``convN_epoch`` is
 the epoch of the word and is held with it. The convolver sends the four words
 of an epoch in pair order, with ``convN_last`` on pair 3, and after a stall it
 may discard only whole epochs. The top tags each word with its pair, which is
-the count of words since the last ``convN_last`` or since a change of
-``convN_epoch``, whichever is later.
+the count of words since the last ``convN_last`` or since the first word whose
+``convN_epoch`` differs from the previous word's, whichever is later. The first
+word after a core reset is pair 0.
 
 Streams 0 to 7 go to port N's ``txw_`` interface. Stream 8 (local) joins the
 accumulator crossbar beside the eight ports' ``rxw_`` outputs. ``convN_ready``
@@ -365,11 +366,11 @@ cycle  stage
 Each bank grants one request per cycle. A playout clear (section 5.4) has
 priority. Among the nine sources the grant is round robin, starting after the
 source granted last in that bank. Each source queue holds
-``SOURCE_QUEUE_DEPTH`` words (4) and presents its oldest word only.
+``SOURCE_QUEUE_DEPTH`` words (6) and presents its oldest word only.
 
 A word is accepted if (e - P) mod 65536 lies in 1 to 256, where P is the last
-epoch cleared by the playout (section 5.4), as it stands when the word enters
-stage 3. A word with (e - P) mod 65536 equal to 0 or at least 32768 is late,
+epoch cleared by the playout (section 5.4), counting a clear that is in stage
+3 of any bank in the same cycle as the word. A word with (e - P) mod 65536 equal to 0 or at least 32768 is late,
 otherwise it is early. Late and early words are dropped and counted in
 ``LATE_DROPS`` and ``EARLY_DROPS``.
 
@@ -405,11 +406,10 @@ the same cycle with priority over words. It reads the row and writes zero, and
 the forward path covers it like any other operation. The clear is played when
 P + 1 equals T at issue, and skipped otherwise. Clears issue at most one every
 4 cycles. In normal operation T moves one epoch per tick and every clear is
-played. When ``LATENCY`` is lowered by k, the sequencer clears k skipped epochs
-before it plays again. When ``LATENCY`` is raised by k, P holds for k ticks
+played. When ``LATENCY`` is lowered by k, the sequencer clears k skipped epochs, plus
+one more for each tick that arrives before it has caught up, and then plays
+again. When ``LATENCY`` is raised by k, P holds for k ticks
 and no epoch is played. No epoch is played twice and none is skipped silently.
-
-The window of section 5.2 follows P from the cycle after the clear.
 
 5.5 Delay lines and node outputs
 --------------------------------
@@ -424,7 +424,9 @@ A delay of 0 gives the sample of epoch E itself.
 The node outputs are registered. ``node_valid`` is high for one cycle for each
 played epoch, with ``node_epoch`` equal to E and ``node_data[32n+31:32n]``
 equal to node n's sample. ``node_valid`` stays low for skipped epochs. A
-played epoch appears at the outputs a fixed number of cycles after its clear.
+played epoch appears at the outputs 6 cycles after its clear enters stage 3.
+``node_epoch`` and ``node_data`` are defined only while ``node_valid`` is
+high.
 
 5.6 Clear sweep
 ---------------
@@ -559,10 +561,11 @@ two words for one bank row in consecutive cycles   both added, the second throug
                                                    forward register
 two sources request one bank in one cycle          round robin, the loser waits in its queue
 playout clear and a word for the same bank         the clear goes first, the word waits
-word for epoch P + 1 arriving as P + 1 is cleared  a word that enters stage 3 after the clear
-                                                   is late and dropped; one that entered
-                                                   before it is added, and the clear reads
-                                                   the sum through the forward register
+word for epoch P + 1 arriving as P + 1 is cleared  a word that enters stage 3 with or after
+                                                   the clear is late and dropped; one that
+                                                   entered before it is added, and the clear
+                                                   reads the sum through the forward
+                                                   register
 saturation with mixed signs                        the bank's arrival order at stage 3
 saturation with one sign                           order free
 core reset during traffic                          every port's core side and the top restart,
