@@ -1,0 +1,55 @@
+# ============================================================================
+# setup.tcl : libraries, parasitics and cell limits for a stage
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "slow"}]
+set corner_tag [dict get {slow SS fast FF} $corner]
+
+# ----------------------------------------------------------------------------
+# Liberty of one corner
+# ----------------------------------------------------------------------------
+
+# Timing groups on output pins in the SIMPLE libraries
+suppress_message STA 1212
+
+# One corner a session, so a view or a report never mixes slow and fast
+# delays. Releases are named, because a newer SIMPLE RVT FF file sits beside
+# the platform's own.
+foreach vt {LVT RVT SLVT} {
+    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$release.lib*]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Cells the resizer leaves alone
+# ----------------------------------------------------------------------------
+
+# The stock list plus DFFHQx4, which has no scan twin
+proc set_flow_dont_use {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+}
+
+# ----------------------------------------------------------------------------
+# Wire parasitics
+# ----------------------------------------------------------------------------
+
+proc set_flow_parasitics {} {
+    global platform
+    source $platform/setRC.tcl
+
+    # Clock trunks run on M5, whose resistance is far below the platform's
+    # clock estimate of 51 ohm/um
+    set_wire_rc -clock -layer M5
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The flow times the shift paths too, so scan_en and test_mode stay free
+proc read_flow_sdc {} {
+    set ::env(SDC_TEST_PINS) free
+    read_sdc $::env(STAGE_SDC)
+}
