@@ -32,7 +32,26 @@ level           instances                    PHY edge    cells (planned)    SRAM
 ``saponite``    one                                      18,000 own         8 accumulator banks, 4 delay lines
 ==============  ===========================  ==========  =================  ====================================
 
-The block as placed is about 8 x 23,000 + 18,000 = 202,000 cells and 12 SRAMs.
+The block as planned is about 8 x 23,000 + 18,000 = 202,000 cells and 12 SRAMs.
+
+The first synthesis corrected these estimates. Its counts are listed in the
+following table (ORFS synthesis at the slow corner, before scan and repair).
+
+==============  ==================  ==========================================
+level           cells (synthesis)   note
+==============  ==================  ==========================================
+``port_west``   14,148              ``RX_FIFO_DEPTH`` 16 (16,197 at 24)
+``port_south``  14,148              same RTL
+``saponite``    about 34,000 own    Yosys count of the top's own logic
+==============  ==================  ==========================================
+
+The ports came out at 61% of the estimate, and no function was left out of
+them, so the planned port size is corrected to about 14,100 cells and the
+port outline to 115.8 x 38.9 um (section 7.2). The top's own logic came out
+at about twice its estimate. Most of the excess is the corner source queues,
+which hold a whole packet for each source (section 3.4), and the spine
+registers. The block as synthesised is about 8 x 14,100 + 34,000 = 147,000
+cells and 12 SRAMs.
 
 1.2 SRAMs
 ---------
@@ -148,9 +167,11 @@ before the CRC beat can take 2.72 x 1.28 = 3.48 ns of it. The core may
 therefore hold back the reads of a packet by at most 1.76 ns, two core cycles.
 At 24 entries the margin grows by a whole packet slot of 16.28 ns.
 
-``RX_FIFO_DEPTH`` is planned at 16. It is set to 16 or 24 after the first
-synthesis of the port, from the cell count against the 23,000-cell estimate
-and from the ``aligned`` run of the testbench (section 10.2). A third slot adds
+``RX_FIFO_DEPTH`` is set to 16. Neither depth comes near the 23,000-cell
+estimate (14,148 cells at 16 and 16,197 at 24), and the corner source queues
+absorb the aligned-links wait (section 3.4), so the third slot would add area
+without a gain in throughput. The ``aligned`` run of the testbench (section
+10.2) confirms the choice. A third slot adds
 8 x 82 = 656 storage flops and their read multiplexer.
 
 The transmit FIFO holds 16 words, two groups of eight. One group fills over
@@ -170,8 +191,12 @@ the corner. The reads are held back only by the part of the wait that this
 room does not absorb.
 
 Section 3.3 allows two cycles at 16 entries, so the room must be at least
-8 - 2 = 6 words and ``SOURCE_QUEUE_DEPTH`` at least 3. It is planned at 4 and
-is confirmed by the ``aligned`` run with no dropped packet. At 24 entries the
+8 - 2 = 6 words and ``SOURCE_QUEUE_DEPTH`` at least 3 by this estimate. A unit
+bench of the top with all links aligned measured up to 16 cycles (12.5 on
+average) to accept a packet's eight words with 4 entries, because the waits
+of successive words add up. With 6 entries and the skid pair a whole packet is
+absorbed in 9 cycles, so ``SOURCE_QUEUE_DEPTH`` is 6. The ``aligned`` run of
+the testbench confirms it with no dropped packet. At 24 entries the
 port FIFO absorbs the wait by itself.
 
 4. Bank pipeline timing
