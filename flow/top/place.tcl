@@ -1,0 +1,143 @@
+# ============================================================================
+# place.tcl : port buffers, design repair and detailed placement
+# ============================================================================
+
+source $::env(FLOW_DIR)/top/setup.tcl
+
+read_db $::env(STAGE_DIR)/3_gplace.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+read_flow_sdc
+set_flow_parasitics
+set_flow_dont_use
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# A PHY pin runs straight to its partition, whose own port buffer serves
+# it, so only the pins of the top's logic get a buffer here.
+set straight {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set cells 0
+    foreach iterm [$net getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
+    }
+    if {$cells == 0} { lappend straight [$net getName] }
+}
+set_dont_touch [get_nets $straight]
+buffer_ports -inputs -outputs
+unset_dont_touch [get_nets $straight]
+
+repair_design
+
+# ----------------------------------------------------------------------------
+# Legalisation
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set reports $::env(STAGE_DIR)/reports
+
+report_checks -path_delay max -group_path_count 5 -fields {fanout slew capacitance} \
+    -format full_clock > $reports/3_place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+
+# Setup slack of each path group; crossings and reset bounds form "path delay".
+# Each search frees the paths of the one before, so slacks are read at once.
+# The free test pins reach every domain at once and bind only the flow, so a
+# second table leaves them out.
+proc group_slacks {groups from} {
+    set lines {}
+    foreach group $groups {
+        set worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1 {*}$from]
+        if {[llength $worst] == 0} continue
+        set wns [get_property [lindex $worst 0] slack]
+        set tns 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1000000 \
+                          -endpoint_path_count 1 -slack_max 0 {*}$from] {
+            set tns [expr {$tns + [get_property $path slack]}]
+            incr failing
+        }
+        lappend lines [format "%-14s  %10.1f  %10.1f  %8d" $group $wns $tns $failing]
+    }
+    return $lines
+}
+
+set groups {}
+foreach clock [all_clocks] { lappend groups [get_name $clock] }
+lappend groups {path delay} {gated clock} asynchronous
+set functional_inputs {}
+foreach port [all_inputs] {
+    if {[get_name $port] ni {scan_en test_mode}} { lappend functional_inputs $port }
+}
+set summary [group_slacks $groups {}]
+set functional [group_slacks $groups [list -from [concat [all_registers] $functional_inputs]]]
+
+# Cells without taps, end caps and macros; utilisation counts them all over
+# the L-shaped core
+set cells 0
+set cell_area 0
+set macro_area 0
+set all_area 0
+set slvt 0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set all_area [expr {$all_area + $area}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match TAPCELL* [$master getName]]} continue
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    if {[string match SDF* [$master getName]] || [string match DFF* [$master getName]]} { incr flops }
+}
+
+set points [[$block getCoreAreaPolygon] getPoints]
+set twice 0.0
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    set next [$points get [expr {($index + 1) % [$points size]}]]
+    set twice [expr {$twice + double([$point getX]) * [$next getY] - double([$next getX]) * [$point getY]}]
+}
+set core_area [expr {abs($twice) / 2 / $dbu / $dbu}]
+
+set file [open $reports/3_place_summary.txt w]
+puts $file "saponite after detailed placement (flow/top/place.tcl), slow corner, ideal clocks"
+puts $file ""
+puts $file "All paths"
+puts $file [format "%-14s  %10s  %10s  %8s" group "WNS (ps)" "TNS (ps)" failing]
+foreach line $summary { puts $file $line }
+puts $file ""
+puts $file "Paths that start at registers, macros and functional inputs"
+puts $file [format "%-14s  %10s  %10s  %8s" group "WNS (ps)" "TNS (ps)" failing]
+foreach line $functional { puts $file $line }
+puts $file ""
+puts $file [format "cells          %8d" $cells]
+puts $file [format "flops          %8d" $flops]
+puts $file [format "cell area      %8.1f um2" $cell_area]
+puts $file [format "macro area     %8.1f um2" $macro_area]
+puts $file [format "core area      %8.1f um2" $core_area]
+puts $file [format "utilisation    %8.1f %%" [expr {100.0 * $all_area / $core_area}]]
+puts $file [format "SLVT share     %8.1f %%" [expr {100.0 * $slvt / $cells}]]
+close $file
+
+write_db  $::env(STAGE_DIR)/3_place.odb
+write_def $::env(STAGE_DIR)/3_place.def

@@ -1,0 +1,140 @@
+# ============================================================================
+# top.mk : synthesis and placement of the saponite top
+# ============================================================================
+
+TOP_DIR      = $(BUILD)/saponite
+TOP_RTL      = $(sort $(wildcard rtl/saponite.sv rtl/top/*.sv rtl/lib/*.sv rtl/port/*.sv))
+TOP_SDC      = constraints/saponite_func.sdc
+TOP_THREADS  = 4
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# On make's command line, because the platform overwrites DONT_USE_CELLS.
+# DFFHQx4 has no scan twin, and the RTL's own ICG instances stay untouched.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_SRAM_LEFS = $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef
+TOP_SRAM_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+# Partition views written by the port flow
+TOP_PORT_LEFS      = $(BUILD)/port_west/3_place.lef $(BUILD)/port_south/3_place.lef
+TOP_PORT_LIBS_SLOW = $(BUILD)/port_west/3_place_slow.lib $(BUILD)/port_south/3_place_slow.lib
+TOP_PORT_LIBS_FAST = $(BUILD)/port_west/3_place_fast.lib $(BUILD)/port_south/3_place_fast.lib
+
+TOP_TCL = flow/top/setup.tcl flow/common/setup.tcl
+
+# Power of one partition in the IR estimate, an estimate scaled from the
+# top's own cells until the port flow reports its power
+TOP_PARTITION_MW = 17
+
+.PHONY: synth-saponite place-saponite ir-saponite
+all: place-saponite
+
+synth-saponite: $(TOP_DIR)/1_synth.v ;
+
+place-saponite: $(TOP_DIR)/3_place.odb runs/saponite_place.png runs/saponite_place.txt ;
+
+.PRECIOUS: $(TOP_DIR)/1_synth.v $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/2_grid.odb \
+           $(TOP_DIR)/2_scan.odb $(TOP_DIR)/3_gplace.odb $(TOP_DIR)/3_place.odb \
+           $(TOP_DIR)/stamps/synth.sha $(TOP_DIR)/stamps/floorplan.sha $(TOP_DIR)/stamps/grid.sha \
+           $(TOP_DIR)/stamps/scan.sha $(TOP_DIR)/stamps/global_place.sha \
+           $(TOP_DIR)/stamps/place.sha $(TOP_DIR)/stamps/picture.sha
+
+# openroad on one stage script: $(call top_stage,SCRIPT)
+top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=saponite \
+	STAGE_DIR=$(TOP_DIR) STAGE_SDC=$(TOP_SDC) STAGE_CORNER=slow \
+	SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
+	SAPONITE_MACRO_LIBS_SLOW="$(TOP_PORT_LIBS_SLOW) $(TOP_SRAM_LIBS)" \
+	SAPONITE_MACRO_LIBS_FAST="$(TOP_PORT_LIBS_FAST) $(TOP_SRAM_LIBS)" \
+	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) \
+	$(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	-log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+TOP_ORFS = $(TOP_DIR)/orfs
+
+# The stamp leaves the SDC out: synthesis reads only its clock period, which
+# config.mk sets.
+$(TOP_DIR)/stamps/synth.sha: $(TOP_RTL) flow/top/config.mk flow/common/orfs.mk FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),saponite $(TOP_DONT_USE))
+
+# synth.v is the name that the sign-off configuration reads
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
+	rm -rf $(TOP_ORFS)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	  WORK_HOME=$(abspath $(TOP_ORFS)) \
+	  SAPONITE_VERILOG="$(abspath $(TOP_RTL))" \
+	  SAPONITE_SDC=$(abspath $(TOP_SDC)) \
+	  SAPONITE_SRAM_LEFS="$(TOP_SRAM_LEFS)" \
+	  SAPONITE_SRAM_LIBS="$(TOP_SRAM_LIBS)" \
+	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	  NUM_CORES=$(TOP_THREADS) \
+	  do-yosys-canonicalize do-yosys
+	mkdir -p $(TOP_DIR)/reports
+	cp $(TOP_ORFS)/reports/asap7/saponite/base/synth_stat.txt $(TOP_DIR)/reports/1_synth_stat.txt
+	cp $(TOP_ORFS)/results/asap7/saponite/base/1_2_yosys.v $(TOP_DIR)/synth.v
+	cp $(TOP_DIR)/synth.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_TCL) \
+                                 $(TOP_PORT_LEFS) $(TOP_PORT_LIBS_SLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
+	$(call top_stage,floorplan)
+
+$(TOP_DIR)/stamps/grid.sha: $(TOP_DIR)/2_floorplan.odb flow/top/grid.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_grid.odb: $(TOP_DIR)/stamps/grid.sha
+	$(call top_stage,grid)
+
+$(TOP_DIR)/stamps/scan.sha: $(TOP_DIR)/2_grid.odb flow/top/scan.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/2_scan.odb: $(TOP_DIR)/stamps/scan.sha
+	$(call top_stage,scan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/stamps/global_place.sha: $(TOP_DIR)/2_scan.odb flow/top/global_place.tcl $(TOP_TCL) \
+                                    $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/3_gplace.odb: $(TOP_DIR)/stamps/global_place.sha
+	$(call top_stage,global_place)
+
+$(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/3_gplace.odb flow/top/place.tcl $(TOP_TCL) \
+                             $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+# place.tcl also writes 3_place.def for the picture
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sha
+	$(call top_stage,place)
+
+runs/saponite_place.txt: $(TOP_DIR)/3_place.odb
+	cp $(TOP_DIR)/reports/3_place_summary.txt $@
+
+# Static IR drop of the placed grid, reports/3_place_ir_VDD.csv and VSS
+ir-saponite: $(TOP_DIR)/3_place.odb
+	$(call top_stage,ir)
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+$(TOP_DIR)/stamps/picture.sha: $(TOP_DIR)/3_place.odb flow/top/image.py FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+runs/saponite_place.png: $(TOP_DIR)/stamps/picture.sha
+	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
+	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/3_place.def $@
