@@ -1,0 +1,94 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs and their results
+.. ===========================================================================
+
+=================
+Saponite-LX runs
+=================
+
+1. Table of runs
+================
+
+Each run is listed in the following table with the stage it reached. Timing
+is at the slow corner (SS, 0.63 V, 100 C) with 5% derates and the setup
+uncertainty of the constraints. Before the clock tree, clocks are ideal.
+Figures that rest on the typical-only SRAM views are estimates. Hold, overflow
+and DRC are given from the stage that measures them on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage
+     - core WNS (ps)
+     - core TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - cell area (um2)
+   * - place-1
+     - b7e5b09
+     - ``port_west``
+     - detailed placement
+     - +35.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 14,096
+     - 2,348.5
+   * - place-1
+     - b7e5b09
+     - ``port_south``
+     - detailed placement
+     - +33.6
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 13,917
+     - 2,280.4
+   * - place-1
+     - 7b62cb4
+     - ``saponite``
+     - detailed placement
+     - -2.0 (functional paths), -1,871.7 (all paths)
+     - -5.6 (functional), -131,900 (all)
+     - not timed
+     - not routed
+     - not routed
+     - 45,788
+     - 7,502
+
+2. Records
+==========
+
+2.1 place-1, first placement of every level
+-------------------------------------------
+
+Both port variants and the top were synthesised at full size and placed with
+the project's stages (make place-ports, make place-saponite). The per-level
+reports are runs/port_west_place.txt, runs/port_south_place.txt and
+runs/saponite_place.txt, and the pictures are the PNG files of the same
+names.
+
+Every clock of the ports meets setup at placement. The worst core paths run
+from partition inputs (``txw_valid`` to the registered ``txw_ready``, 8
+cells after the 450 ps input budget, and ``rxw_ready`` to the FIFO read
+data). An earlier RTL snapshot missed the ``txw_valid`` path by 63.8 ps
+through 11 gates, two of them majority cells.
+
+At the top the functional core paths miss by 2.0 ps on four endpoints, in the
+bank read-add-write loop (``u_bank5`` SRAM read data to write data), before
+the latency groups give that loop its planned 90 ps. The report over all
+paths is dominated by the flow-only bound on ``scan_en``, whose 11,000-flop
+net ``repair_design`` buffered as a serial chain of about 60 buffers. This is
+open and does not bind sign-off, which holds ``scan_en`` constant in each
+mode.
+
+Global placement density at the top was raised from 0.60 to 0.75, which took
+the worst register-to-register core path from -127 ps to -43 ps on the same
+netlist with placeholder partition views.
