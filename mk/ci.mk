@@ -59,7 +59,8 @@ ci-step-early_port_south:
 # The top is judged on its netlist, against the partitions' placed views
 ci-step-early_saponite:
 	$(MAKE) --no-print-directory $(BUILD)/saponite/1_synth.v \
-	    $(TOP_PORT_LEFS) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST)
+	    $(TOP_PORT_LEFS) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) \
+	    $(BUILD)/port_west/3_place_typical.lib $(BUILD)/port_south/3_place_typical.lib
 	$(SIGNOFF) run signoff/saponite.toml --early $(BUILD)/saponite/synth.v -j $(CI_THREADS)
 
 # ----------------------------------------------------------------------------

@@ -27,6 +27,7 @@ place-port_%: $(BUILD)/port_%/3_place.odb $(BUILD)/port_%/3_place.lef $(BUILD)/p
 .PRECIOUS: $(BUILD)/port_%/1_synth.odb $(BUILD)/port_%/2_floorplan.odb $(BUILD)/port_%/2_grid.odb \
            $(BUILD)/port_%/2_scan.odb $(BUILD)/port_%/3_gplace.odb $(BUILD)/port_%/3_place.odb \
            $(BUILD)/port_%/3_place_slow.lib $(BUILD)/port_%/3_place_fast.lib $(BUILD)/port_%/3_place.lef \
+           $(BUILD)/port_%/3_place_typical.lib \
            $(BUILD)/port_%/stamps/synth.sha $(BUILD)/port_%/stamps/floorplan.sha \
            $(BUILD)/port_%/stamps/grid.sha $(BUILD)/port_%/stamps/scan.sha \
            $(BUILD)/port_%/stamps/global_place.sha $(BUILD)/port_%/stamps/place.sha \
@@ -128,6 +129,15 @@ $(BUILD)/port_%/3_place.lef: $(BUILD)/port_%/3_place_slow.lib ;
 $(BUILD)/port_%/3_place_fast.lib: $(BUILD)/port_%/3_place_slow.lib
 	$(call port_stage,port_$*,views,fast)
 
+$(BUILD)/port_%/3_place_typical.lib: $(BUILD)/port_%/3_place_fast.lib
+	$(call port_stage,port_$*,views,typical)
+
+# A reader names a LEF library after its file and refuses a second one of the
+# same name, so the views are also kept under their macro's name
+$(BUILD)/views/port_%.lef: $(BUILD)/port_%/3_place.lef
+	mkdir -p $(@D)
+	cp $< $@
+
 $(BUILD)/port_%/stamps/picture.sha: $(BUILD)/port_%/3_place.odb flow/port/picture.tcl FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
@@ -140,3 +150,165 @@ $(RUNS)/port_%_place.png: $(BUILD)/port_%/stamps/picture.sha
 
 ci-port: $(BUILD)/port_west/3_gplace.odb
 	$(call port_stage,port_west,ci_check)
+
+# ----------------------------------------------------------------------------
+# Clock tree, global route, detailed route and final database
+# ----------------------------------------------------------------------------
+
+.PHONY: route-ports final-ports signoff-ports
+route-ports: $(addprefix route-,$(PORT_LEVELS))
+final-ports: $(addprefix final-,$(PORT_LEVELS))
+
+route-port_%: $(BUILD)/port_%/5_route.odb ;
+
+final-port_%: $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/6_final.lef $(BUILD)/port_%/6_final_slow.lib \
+              $(BUILD)/port_%/6_final_typical.lib $(BUILD)/port_%/6_final_fast.lib \
+              $(RUNS)/port_%_cts.txt $(RUNS)/port_%_final.txt ;
+
+.PRECIOUS: $(BUILD)/port_%/4_cts.odb $(BUILD)/port_%/5_grt.odb $(BUILD)/port_%/5_route.odb \
+           $(BUILD)/port_%/6_final.odb $(BUILD)/port_%/6_final.gds \
+           $(BUILD)/port_%/6_final.lef $(BUILD)/port_%/6_final_slow.lib \
+           $(BUILD)/port_%/6_final_typical.lib $(BUILD)/port_%/6_final_fast.lib \
+           $(BUILD)/port_%/stamps/cts.sha $(BUILD)/port_%/stamps/global_route.sha \
+           $(BUILD)/port_%/5_route.spef $(BUILD)/port_%/6_final.spef \
+           $(BUILD)/port_%/stamps/route.sha $(BUILD)/port_%/stamps/finish.sha $(BUILD)/port_%/stamps/final_report.sha \
+           $(BUILD)/port_%/stamps/gds.sha $(BUILD)/port_%/stamps/handoff.sha \
+           $(BUILD)/port_%/stamps/signoff.sha $(BUILD)/signoff/port_%/report.json \
+           $(RUNS)/port_%_cts.txt $(RUNS)/port_%_final.txt
+
+# Timing repair and the reports load both corners in one session
+PORT_REPAIR_CORNERS = slow fast
+
+# openroad on a stage script with both corners: $(call port_stage_repair,LEVEL,SCRIPT)
+port_stage_repair = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
+	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=$(1) \
+	STAGE_DIR=$(BUILD)/$(1) STAGE_SDC=$(PORT_SDC) STAGE_CORNER="$(PORT_REPAIR_CORNERS)" \
+	QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -exit -no_splash -no_init -threads $(PORT_THREADS) \
+	-log $(BUILD)/$(1)/logs/$(2).log flow/port/$(2).tcl
+
+PORT_REPORT_TCL = flow/port/report.tcl
+
+$(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+
+$(BUILD)/port_%/4_cts.odb: $(BUILD)/port_%/stamps/cts.sha
+	$(call port_stage_repair,port_$*,cts)
+
+$(BUILD)/port_%/stamps/global_route.sha: $(BUILD)/port_%/4_cts.odb flow/port/global_route.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+
+$(BUILD)/port_%/5_grt.odb: $(BUILD)/port_%/stamps/global_route.sha
+	$(call port_stage_repair,port_$*,global_route)
+
+# The router reads no timing, so one corner serves
+$(BUILD)/port_%/stamps/route.sha: $(BUILD)/port_%/5_grt.odb flow/port/route.tcl flow/port/fill.tcl $(PORT_TCL) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(BUILD)/port_%/5_route.odb: $(BUILD)/port_%/stamps/route.sha
+	$(call port_stage,port_$*,route)
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database that it reads
+$(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/5_route.odb flow/port/extract.tcl
+	$(call port_stage,port_$*,extract)
+
+$(BUILD)/port_%/stamps/finish.sha: $(BUILD)/port_%/5_route.odb $(BUILD)/port_%/5_route.spef flow/port/finish.tcl \
+                                   flow/port/fill.tcl $(PORT_TCL) $(PORT_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+
+# Also writes 6_final.def and 6_final.v
+$(BUILD)/port_%/6_final.odb: $(BUILD)/port_%/stamps/finish.sha
+	$(call port_stage_repair,port_$*,finish)
+
+$(BUILD)/port_%/stamps/final_report.sha: $(BUILD)/port_%/6_final.odb flow/port/final_report.tcl $(PORT_REPORT_TCL) \
+                                         $(PORT_TCL) $(PORT_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+
+# Also writes the summary that runs/ keeps
+$(BUILD)/port_%/6_final.spef: $(BUILD)/port_%/stamps/final_report.sha
+	$(call port_stage_repair,port_$*,final_report)
+
+$(RUNS)/port_%_cts.txt: $(BUILD)/port_%/4_cts.odb
+	mkdir -p $(RUNS)
+	cp $(BUILD)/port_$*/reports/4_cts_summary.txt $@
+
+$(RUNS)/port_%_final.txt: $(BUILD)/port_%/6_final.spef
+	mkdir -p $(RUNS)
+	cp $(BUILD)/port_$*/reports/6_final_summary.txt $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PORT_KLAYOUT  ?= klayout
+PYTHON_EXE    ?= python3
+PORT_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+PORT_LEFS      = $(PORT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(PORT_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PORT_GDS_CELLS = $(foreach vt,L R SL,$(PORT_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/port_%/stamps/gds.sha: $(BUILD)/port_%/6_final.odb FORCE
+	$(call content_stamp,$(BUILD)/port_$*/6_final.def $(PORT_LEFS) $(PORT_GDS_CELLS))
+
+# The technology file is a run-time copy of the platform's, with LEF paths
+# relative to the DEF's folder, where KLayout looks for them. The flow's
+# merge script keeps the standard cells as instances of their own GDS.
+$(BUILD)/port_%/6_final.gds: $(BUILD)/port_%/stamps/gds.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/port_$*/klayout.lyt \
+	  --lef-files $(PORT_LEFS) \
+	  --reference-dir $(BUILD)/port_$*
+	QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
+	  -rd design_name=port_$* \
+	  -rd in_def=$(BUILD)/port_$*/6_final.def \
+	  -rd in_files="$(PORT_GDS_CELLS)" \
+	  -rd seal_file= \
+	  -rd out_file=$(BUILD)/port_$*/6_final.gds.new \
+	  -rd tech_file=$(BUILD)/port_$*/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/port_$*/logs/gds.log 2>&1
+	mv -f $(BUILD)/port_$*/6_final.gds.new $@
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed port
+# ----------------------------------------------------------------------------
+
+$(BUILD)/port_%/stamps/handoff.sha: $(BUILD)/port_%/6_final.odb $(BUILD)/port_%/6_final.spef flow/port/handoff.tcl \
+                                    $(PORT_TCL) $(PORT_SDC) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+# As for the placed views, the slow session also writes the abstract LEF,
+# and the other corners follow it
+$(BUILD)/port_%/6_final_slow.lib: $(BUILD)/port_%/stamps/handoff.sha
+	$(call port_stage,port_$*,handoff,slow)
+
+$(BUILD)/port_%/6_final.lef: $(BUILD)/port_%/6_final_slow.lib ;
+
+$(BUILD)/port_%/6_final_typical.lib: $(BUILD)/port_%/6_final_slow.lib
+	$(call port_stage,port_$*,handoff,typical)
+
+$(BUILD)/port_%/6_final_fast.lib: $(BUILD)/port_%/6_final_typical.lib
+	$(call port_stage,port_$*,handoff,fast)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+PORT_SIGNOFF_INPUTS = $(BUILD)/port_$*/6_final.gds $(BUILD)/port_$*/1_synth.v \
+                      signoff/port_$*.toml signoff/port_$*.limits.toml designs/port_$*.json \
+                      $(wildcard signoff/pending) $(wildcard constraints/port_*.sdc) \
+                      $(sort $(wildcard rtl/*.sv rtl/*/*.sv rtl/models/*.v tb/*.sv))
+
+$(BUILD)/port_%/stamps/signoff.sha: $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/6_final.odb FORCE
+	$(call content_stamp,$(PORT_SIGNOFF_INPUTS))
+
+$(BUILD)/signoff/port_%/report.json: $(BUILD)/port_%/stamps/signoff.sha
+	$(SIGNOFF) run signoff/port_$*.toml -j 8
+
+signoff-port_%: $(BUILD)/signoff/port_%/report.json ;
+
+# Each sign-off run takes the whole thread budget, so the ports run in turn
+signoff-ports: final-ports
+	$(foreach level,$(PORT_LEVELS),$(MAKE) --no-print-directory signoff-$(level) &&) true

@@ -16,7 +16,7 @@ TOP_SRAM_LEFS = $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_PLATFORM)/lef/f
 TOP_SRAM_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
 # Partition views written by the port flow
-TOP_PORT_LEFS      = $(BUILD)/port_west/3_place.lef $(BUILD)/port_south/3_place.lef
+TOP_PORT_LEFS      = $(BUILD)/views/port_west.lef $(BUILD)/views/port_south.lef
 TOP_PORT_LIBS_SLOW = $(BUILD)/port_west/3_place_slow.lib $(BUILD)/port_south/3_place_slow.lib
 TOP_PORT_LIBS_FAST = $(BUILD)/port_west/3_place_fast.lib $(BUILD)/port_south/3_place_fast.lib
 

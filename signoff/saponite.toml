@@ -75,13 +75,13 @@ model = ["rtl/models/fakeram_256x64.v"]
 
 [[macro]]
 name = "port_west"
-lef  = "build/port_west/3_place.lef"
+lef  = "build/views/port_west.lef"
 gds  = "build/port_west/6_final.gds"
 lib  = { slow = "build/port_west/3_place_slow.lib", typical = "build/port_west/3_place_typical.lib", fast = "build/port_west/3_place_fast.lib" }
 
 [[macro]]
 name = "port_south"
-lef  = "build/port_south/3_place.lef"
+lef  = "build/views/port_south.lef"
 gds  = "build/port_south/6_final.gds"
 lib  = { slow = "build/port_south/3_place_slow.lib", typical = "build/port_south/3_place_typical.lib", fast = "build/port_south/3_place_fast.lib" }
 

@@ -3,22 +3,28 @@
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
-set corner [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "slow"}]
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corners [expr {[info exists ::env(STAGE_CORNER)] ? $::env(STAGE_CORNER) : "slow"}]
 
 # ----------------------------------------------------------------------------
-# Liberty of one corner
+# Liberty
 # ----------------------------------------------------------------------------
 
 # Timing groups on output pins in the SIMPLE libraries
 suppress_message STA 1212
 
 # One corner a session, so a view or a report never mixes slow and fast
-# delays. Releases are named, because a newer SIMPLE RVT FF file sits beside
-# the platform's own.
-foreach vt {LVT RVT SLVT} {
-    foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$release.lib*]
+# delays. Only timing repair after the clock tree loads "slow fast", so that
+# setup and hold are repaired together. Releases are named, because a newer
+# SIMPLE RVT FF file sits beside the platform's own.
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set corner_tag [dict get {slow SS typical TT fast FF} $corner]
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach {family release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            read_liberty {*}$corner_option \
+                [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_$release.lib*]
+        }
     }
 }
 

@@ -8,8 +8,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+
+# read_lef names a library after its file and refuses a second library of
+# the same name, so each macro view is read from a run-time copy named after
+# its macro.
+file mkdir $::env(STAGE_DIR)/lef
 foreach lef $::env(SAPONITE_MACRO_LEFS) {
-    read_lef $lef
+    set file [open $lef]
+    regexp -line {^MACRO\s+(\S+)} [read $file] -> macro
+    close $file
+    file copy -force $lef $::env(STAGE_DIR)/lef/$macro.lef
+    read_lef $::env(STAGE_DIR)/lef/$macro.lef
 }
 read_verilog $::env(STAGE_DIR)/1_synth.v
 link_design saponite

@@ -4,7 +4,10 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 
-# Partition views of the stage corner; the SRAMs have a typical view only
-foreach library $::env(SAPONITE_MACRO_LIBS_[string toupper $corner]) {
-    read_liberty $library
+# Partition views of each stage corner; the SRAMs have a typical view only
+foreach corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach library $::env(SAPONITE_MACRO_LIBS_[string toupper $corner]) {
+        read_liberty {*}$corner_option $library
+    }
 }
