@@ -37,7 +37,9 @@ and a covering test or run that does not exist yet is marked open.
        (interface specification, section 4.4, and design specification,
        section 3.3).
      - RTL assertion that a published count changes at most one bit per edge,
-       ``sync_jitter``, the Murphi link model. Open.
+       ``sync_jitter``, the Murphi link model. The assertion and
+       ``sync_jitter`` pass on the RTL. The Murphi model of the two-flag
+       session is open.
    * - R2
      - A reset of one domain flushed only its side of a crossing. With the
        receive write pointer at 24 and the read pointer at 20, ``core_rst_n``
@@ -50,7 +52,7 @@ and a covering test or run that does not exist yet is marked open.
        acknowledges, both counts return to zero through the session state
        machine, and nothing is transferred until the session is up (interface
        specification, sections 2.2 and 2.3).
-     - ``resets_alone``, ``resets_together``. Open.
+     - ``resets_alone``, ``resets_together``. Both pass on the RTL.
    * - R3
      - Bank rows and delay lines were never cleared after reset, and latency
        changes skipped or repeated epochs. SRAMs that start at all ones make
@@ -66,8 +68,9 @@ and a covering test or run that does not exist yet is marked open.
        pointer when it is raised (interface specification, sections 5.4 and
        5.6).
      - Gate-level simulation of the testbench from all ones and from random
-       states, ``resets_alone`` (core reset in mid-traffic), ``latency``.
-       Open.
+       states, ``resets_alone`` (core reset in mid-traffic), ``latency``. The
+       two runs pass on the RTL. Gate-level simulation has not been run and
+       is open.
    * - R4
      - A ring access into an unclocked or reset domain stalled the ring. With
        ``phy5_rx_clk`` stopped, a read of port 5's CRC error counter waits
@@ -79,7 +82,7 @@ and a covering test or run that does not exist yet is marked open.
        ready completes at once with an error and no side effect (interface
        specification, section 6.2).
      - ``link_down``, ``resets_alone`` (ring access in the first cycle after
-       each reset). Open.
+       each reset). Both pass on the RTL.
    * - R5
      - A receive FIFO below 16 entries drops every second packet at 79% load.
        A packet's 8 entries stay held until about 27 ns after its start, while
@@ -93,7 +96,8 @@ and a covering test or run that does not exist yet is marked open.
        the port FIFO for the aligned case (design specification, sections 3.3
        and 3.4).
      - ``workload`` (no dropped packet, 36 accumulations per epoch),
-       ``aligned``. Open.
+       ``aligned``. Both pass on the RTL, and ``workload`` measures 36.00
+       accumulations per epoch.
    * - R6
      - A repeated packet with a good CRC was committed and added twice. A peer
        that resends the packet of epochs 100 and 101 gets it counted as a
@@ -105,7 +109,8 @@ and a covering test or run that does not exist yet is marked open.
        gap is accepted and counted once, and not after a CRC error (interface
        specification, section 4.4, with the repeat rule of case S1 below).
      - ``link_errors`` (a duplicated packet adds its words once and raises
-       ``SEQ_ERRORS`` by one), the Murphi link model. Open.
+       ``SEQ_ERRORS`` by one), the Murphi link model. ``link_errors`` passes
+       on the RTL. The Murphi model of the two-flag session is open.
    * - R7
      - The delay lines did not fit beside the notch-edge pins.
        ``fakeram_256x64`` is 16.72 x 42 um and cannot be rotated. It does not
@@ -116,7 +121,8 @@ and a covering test or run that does not exist yet is marked open.
        node pins and output registers at the corner ends of the notch edges
        (design specification, section 6.3).
      - Top placement, floorplan check of macro region and orientation, spine
-       congestion at global routing, placed timing of ``node_``. Open.
+       congestion at global routing, placed timing of ``node_``. Placement
+       and the floorplan check pass (run place-1). Global routing is open.
    * - R8
      - The read-add-write budget left out OCV and the unshared clock branches.
        888.9 - 26.7 - 240 - 55 + 90 = 657 ps holds only without the 5% derate.
@@ -183,13 +189,14 @@ test that covers it.
        mod 65536 is 0 to 255, and otherwise it is accepted and the expected
        sequence number is reloaded from it (interface specification, section
        4.4).
-     - ``link_errors``, a peer's transmit reset after many packets. Open.
+     - ``link_errors``, a peer's transmit reset after many packets. Passes on
+       the RTL.
    * - S2
      - Convolver words carried no epoch number, so a stalled stream was tagged
        with the wrong epoch.
      - ``convN_epoch[15:0]`` is added and held with each word. The convolver
        may discard only whole epochs (interface specification, section 5.1).
-     - ``stall``. Open.
+     - ``stall``. Passes on the RTL.
    * - S3
      - A receive-domain reset could make the core add an old FIFO word a
        second time, because the count and the status crossed through separate
@@ -198,12 +205,13 @@ test that covers it.
        session state machine after the peer has stopped, never by the reset
        (interface specification, section 2.3).
      - ``resets_alone`` (a reset in each cycle of a crossing),
-       ``sync_jitter``, the Murphi link model. Open.
+       ``sync_jitter``, the Murphi link model. The two runs pass on the RTL.
+       The Murphi model of the two-flag session is open.
    * - S4
      - Lowering the latency left samples 256 epochs old in the delay lines.
      - Every clear, played or skipped, writes the delay line at its own epoch
        address (interface specification, section 5.5).
-     - ``latency`` with non-zero node delays. Open.
+     - ``latency`` with non-zero node delays. Passes on the RTL.
    * - S5
      - A receive clock that stops during a ring access hung the ring or caused
        a late write.
@@ -211,4 +219,38 @@ test that covers it.
        side's handshake flops cleared asynchronously until the clock runs,
        then runs the session again before ready is set (interface
        specification, section 6.2).
-     - ``link_down``. Open.
+     - ``link_down``. Passes on the RTL.
+
+3. Findings during implementation
+=================================
+
+Two faults of the plan were found while the RTL was written and tested. They
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 35 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - I1
+     - The first crossing session had one flag per side with the states UP,
+       FLUSH, ACK and DROP. At power-up the core side leaves its reset
+       synchroniser about 20 ns before the ring side, takes the ring's reset
+       flag for an acknowledge and goes to DROP. The ring side then waits in
+       FLUSH for an acknowledge that never comes, and ``READY`` stays 0. A
+       unit bench of the ring node hung on its first trial.
+     - Each side publishes FLUSH and ACK, two independent four-phase
+       handshakes (interface specification, section 2.3). 400 random reset
+       trials of a unit bench recovered with no deadlock.
+     - ``resets_together`` (resets from a random start), ``resets_alone``.
+       Both pass on the RTL.
+   * - I2
+     - Source queues of 4 words at the corner did not absorb the wait when
+       all eight links are in step. A unit bench measured up to 16 cycles to
+       accept a packet's eight words, more than the 16-entry port FIFO
+       leaves.
+     - ``SOURCE_QUEUE_DEPTH`` is 6 (design specification, section 3.4).
+     - ``aligned``. Passes on the RTL.
