@@ -87,13 +87,18 @@ module saponite_model;
   // Run settings
   // ==========================================================================
 
-  bit marker_mode;
+  bit     marker_mode;
+  bit     trace;
+  longint traffic_start;
+
+  // epochs the play pointer may advance while a word is in flight
+  int     advance_link;
+  int     advance_local;
+
+  // last uncertain word found, for the failure message
   int     uncertain_source;
   longint uncertain_start;
   bit     uncertain_edge;
-  longint traffic_start;
-  int advance_link;
-  int advance_local;
 
   // ==========================================================================
   // Uncertainty windows around resets and stopped clocks
@@ -104,10 +109,11 @@ module saponite_model;
   int     window_port  [MAX_WINDOWS];
   longint window_begin [MAX_WINDOWS];
   longint window_end   [MAX_WINDOWS];
+  bit     window_exact [MAX_WINDOWS];
 
   function automatic int open_window(int kind, int port, longint t_begin);
     int id;
-    if ($test$plusargs("debug_resets"))
+    if (trace)
       note($sformatf("window %0d kind %0d port %0d opens from %0.1f ns", window_count, kind, port, real'(t_begin) / 1000.0));
     if (window_count == MAX_WINDOWS) begin
       fail("bench: too many reset windows");
@@ -119,11 +125,12 @@ module saponite_model;
     window_port[id]  = port;
     window_begin[id] = t_begin;
     window_end[id]   = 64'h0fff_ffff_ffff_ffff;
+    window_exact[id] = 0;
     return id;
   endfunction
 
   function automatic void close_window(int id, longint t_end);
-    if ($test$plusargs("debug_resets"))
+    if (trace)
       note($sformatf("window %0d closes at %0.1f ns", id, real'(t_end) / 1000.0));
     window_end[id] = t_end;
   endfunction
@@ -132,10 +139,14 @@ module saponite_model;
     return (t0 <= window_end[id]) && (t1 >= window_begin[id]);
   endfunction
 
+  // A core reset taken with the links quiet is exact: every word sent before it
+  // is lost and every packet before it was judged, so it adds no uncertainty.
+
   // receive-side words and counters of a port
   function automatic bit rx_uncertain(int port, longint t0, longint t1);
     for (int w = 0; w < window_count; w++) begin
-      if (window_kind[w] == WIN_CORE || ((window_kind[w] == WIN_RX || window_kind[w] == WIN_STOP) && window_port[w] == port))
+      if ((window_kind[w] == WIN_CORE && !window_exact[w]) ||
+          ((window_kind[w] == WIN_RX || window_kind[w] == WIN_STOP) && window_port[w] == port))
         if (overlaps(w, t0, t1))
           return 1;
     end
@@ -154,7 +165,7 @@ module saponite_model;
 
   function automatic bit core_uncertain(longint t0, longint t1);
     for (int w = 0; w < window_count; w++)
-      if (window_kind[w] == WIN_CORE && overlaps(w, t0, t1))
+      if (window_kind[w] == WIN_CORE && !window_exact[w] && overlaps(w, t0, t1))
         return 1;
     return 0;
   endfunction
@@ -165,6 +176,14 @@ module saponite_model;
       if (window_kind[w] == kind && (kind == WIN_CORE || window_port[w] == port))
         t = window_begin[w];
     return t;
+  endfunction
+
+  function automatic bit last_core_exact();
+    bit exact = 0;
+    for (int w = 0; w < window_count; w++)
+      if (window_kind[w] == WIN_CORE)
+        exact = window_exact[w];
+    return exact;
   endfunction
 
   // ==========================================================================
@@ -237,9 +256,12 @@ module saponite_model;
         return MAY;
     end
     // a core reset after delivery and before the clear wipes the row in the sweep
-    for (int w = 0; w < window_count; w++)
+    for (int w = 0; w < window_count; w++) begin
       if (window_kind[w] == WIN_CORE && window_begin[w] > reach && window_begin[w] < t_use)
         return NEVER;
+      if (window_kind[w] == WIN_CORE && window_exact[w] && t_start < window_begin[w] && window_begin[w] < t_use)
+        return NEVER;
+    end
     return MUST;
   endfunction
 
@@ -412,7 +434,7 @@ module saponite_model;
       pointer_before_tick = target;
       last_tick_time      = t;
       // words held through the sweep are still arriving after the first tick
-      close_window(core_window, (traffic_start > 0) ? t + 100_000 : t);
+      close_window(core_window, (traffic_start > 0) ? t + 100_000 : t - 1);
       return 0;
     end
     pointer_before_tick = play_pointer;
@@ -506,8 +528,8 @@ module saponite_model;
         end else begin
           row = row_sum(source_epoch, pair, t, row_known);
           if (!row_known) begin
-            fail($sformatf("bench: epoch %0d pair %0d holds an uncertain word in exact mode (source %0d sent at %0.1f ns%s)",
-                           source_epoch, pair, uncertain_source, real'(uncertain_start) / 1000.0,
+            fail($sformatf("bench: epoch %0d pair %0d holds an uncertain word in exact mode (source %0d sent at %0d ns%s)",
+                           source_epoch, pair, uncertain_source, uncertain_start / 1000,
                            uncertain_edge ? ", near the window edge" : ", near a reset"));
             return;
           end
@@ -567,7 +589,7 @@ module saponite_model;
     class_high = window_class(d_high);
     if (class_low == class_high && (d_low - d_high) <= 16'd256)
       return class_low;
-    if ($test$plusargs("debug_edge"))
+    if (trace)
       note($sformatf("epoch %0d near the window: pointer %0d to %0d, last tick %0.1f ns", epoch, low_pointer, high_pointer, real'(last_tick_time) / 1000.0));
     return WC_EDGE;
   endfunction
@@ -615,7 +637,7 @@ module saponite_model;
   int     packet_port  [$];
   longint packet_start [$];
   longint packet_end   [$];
-  int     packet_effect[$];   // counter index, or -1 for none
+  int     packet_effect[$];
   bit     packet_gap   [$];
 
   function automatic void on_rx_reset(int port);
@@ -840,7 +862,7 @@ module saponite_model;
         end
       end
       for (int w = 0; w < window_count; w++)
-        if ((window_kind[w] == WIN_TX && window_port[w] == port) || window_kind[w] == WIN_CORE)
+        if ((window_kind[w] == WIN_TX && window_port[w] == port) || (window_kind[w] == WIN_CORE && !window_exact[w]))
           if (window_end[w] > base && window_end[w] > traffic_start && traffic_start > 0) begin
             low  -= 8;
             high += 8;
@@ -899,7 +921,7 @@ module saponite_model;
       int  wc = word_class[k];
       bit  uncertain;
       longint reach = word_end[k] + ((word_source[k] < 8) ? LINK_TRANSIT : LOCAL_TRANSIT);
-      if (reach < base)
+      if (reach < base || (last_core_exact() && word_start[k] < base))
         continue;
       uncertain = (word_source[k] < 8) ? rx_uncertain(word_source[k], word_start[k], reach)
                                        : core_uncertain(word_start[k], reach);
@@ -992,6 +1014,7 @@ module saponite_model;
     errors        = 0;
     reported      = 0;
     marker_mode   = 0;
+    trace         = $test$plusargs("trace");
     traffic_start = 0;
     advance_link  = 6;
     advance_local = 3;

@@ -10,7 +10,7 @@ module saponite_tb;
   // Constants
   // ==========================================================================
 
-  localparam int PEER_LEAD    = 8;      // epochs a peer sends ahead of the timebase
+  localparam int PEER_LEAD    = 12;     // epochs a peer sends ahead of the timebase
   localparam int CONV_LEAD    = 4;      // epochs the convolver runs ahead of time_epoch
   localparam int RING_TIMEOUT = 700;    // ring cycles before a frame is given up
   localparam int SLOTS        = 6;      // peer transmissions queued at once
@@ -25,6 +25,8 @@ module saponite_tb;
   localparam int ACT_PEER_RESET = 7;
   localparam int ACT_STRAY      = 8;
   localparam int ACT_DUP_BAD    = 9;
+  localparam int ACT_BACK       = 10;
+  localparam int ACT_BACK_FRESH = 11;
 
   // packet kinds and window kinds, as numbered in the model
   localparam int PK_STRAY     = -1;
@@ -239,7 +241,7 @@ module saponite_tb;
   real   tx_phase  [8];
   bit    jitter;
   bit    slow_clocks;
-  bit    clocks_ready;
+  bit    clocks_ready = 1'b0;
   bit    rx_clock_run [8];
   bit    marker_data;
   int    gap_mode [8];
@@ -265,6 +267,8 @@ module saponite_tb;
   function automatic bit [63:0] make_word(int source, bit [15:0] epoch, int pair);
     bit [63:0] word;
     bit [15:0] offset = epoch - saturation_first;
+    // With eight sources, lanes 0 and 1 saturate, lane 2 sums to 32768 and
+    // clamps, and lane 3 lands exactly on -32768.
     if (saturation_count > 0 && int'(offset) < saturation_count)
       return {16'hF000, 16'h1000, 16'hB1E0, 16'h4E20};
     for (int l = 0; l < 4; l++) begin
@@ -303,8 +307,8 @@ module saponite_tb;
     core_clk = 0;
     wait (clocks_ready);
     forever begin
-      #(half_period(core_period, 3.5)) core_clk = 1;
-      #(half_period(core_period, 3.5)) core_clk = 0;
+      #(half_period(core_period, 5.0)) core_clk = 1;
+      #(half_period(core_period, 5.0)) core_clk = 0;
     end
   end
 
@@ -323,8 +327,8 @@ module saponite_tb;
       wait (clocks_ready);
       #(rx_phase[n]);
       forever begin
-        #(half_period(rx_period[n], 5.0 + 0.05 * n)) phy_rx_clk[n] = 1;
-        #(half_period(rx_period[n], 5.0 + 0.05 * n)) phy_rx_clk[n] = 0;
+        #(half_period(rx_period[n], 6.0 + 0.05 * n)) phy_rx_clk[n] = 1;
+        #(half_period(rx_period[n], 6.0 + 0.05 * n)) phy_rx_clk[n] = 0;
         while (!rx_clock_run[n])
           #(rx_period[n]);
       end
@@ -335,8 +339,8 @@ module saponite_tb;
       wait (clocks_ready);
       #(tx_phase[n]);
       forever begin
-        #(half_period(tx_period[n], 5.02 + 0.05 * n)) phy_tx_clk[n] = 1;
-        #(half_period(tx_period[n], 5.02 + 0.05 * n)) phy_tx_clk[n] = 0;
+        #(half_period(tx_period[n], 6.02 + 0.05 * n)) phy_tx_clk[n] = 1;
+        #(half_period(tx_period[n], 6.02 + 0.05 * n)) phy_tx_clk[n] = 0;
       end
     end
   end
@@ -367,6 +371,7 @@ module saponite_tb;
   bit  core_judging;
   int  core_window;
   int  core_resets;
+  bit  core_exact;
 
   // convolver streams
   bit        conv_enable      [9];
@@ -379,10 +384,14 @@ module saponite_tb;
   int        conv_count       [9];
   int        conv_index       [9];
   int        conv_queue_u     [9][8];
+  int        conv_queue_length[9][8];
   bit [63:0] conv_queue_words [9][8][4];
   int        conv_groups      [9];
   int        conv_accepted    [9];
   int        conv_discarded   [9];
+  int        conv_tag         [9];
+  bit [15:0] conv_tag_epoch   [9];
+  bit        conv_tag_restart [9];
   bit        conv_push_now;
 
   function automatic void conv_push(int s, int u);
@@ -395,6 +404,7 @@ module saponite_tb;
       // the convolver drops its oldest epoch that has not started
       for (int k = keep_head; k < conv_count[s] - 1; k++) begin
         conv_queue_u[s][k] = conv_queue_u[s][k + 1];
+        conv_queue_length[s][k] = conv_queue_length[s][k + 1];
         for (int p = 0; p < 4; p++)
           conv_queue_words[s][k][p] = conv_queue_words[s][k + 1][p];
       end
@@ -402,6 +412,7 @@ module saponite_tb;
       conv_discarded[s]++;
     end
     conv_queue_u[s][conv_count[s]] = u;
+    conv_queue_length[s][conv_count[s]] = 4;
     for (int p = 0; p < 4; p++)
       conv_queue_words[s][conv_count[s]][p] = make_word(s, e16(u), p);
     conv_count[s]++;
@@ -410,16 +421,19 @@ module saponite_tb;
   function automatic void conv_drop_head(int s);
     for (int k = 0; k < conv_count[s] - 1; k++) begin
       conv_queue_u[s][k] = conv_queue_u[s][k + 1];
+      conv_queue_length[s][k] = conv_queue_length[s][k + 1];
       for (int p = 0; p < 4; p++)
         conv_queue_words[s][k][p] = conv_queue_words[s][k + 1][p];
     end
     conv_count[s]--;
   endfunction
 
-  // explicit epoch for the window cases, outside the stream's own numbering
-  function automatic void conv_push_epoch(int s, bit [15:0] epoch);
+  // explicit epoch for the window cases, outside the stream's own numbering;
+  // an epoch shorter than four words has no convN_last
+  function automatic void conv_push_epoch(int s, bit [15:0] epoch, int length);
     int u = int'(epoch - epoch_base);
     conv_queue_u[s][conv_count[s]] = u;
+    conv_queue_length[s][conv_count[s]] = length;
     for (int p = 0; p < 4; p++)
       conv_queue_words[s][conv_count[s]][p] = make_word(s, epoch, p);
     conv_count[s]++;
@@ -513,6 +527,7 @@ module saponite_tb;
         conv_count[s] = 0;
         conv_index[s] = 0;
         conv_holding[s] = 0;
+        conv_tag_restart[s] = 1;
         conv_valid[s] <= 1'b0;
         conv_last[s]  <= 1'b0;
         conv_data[s]  <= {$urandom, $urandom};
@@ -529,10 +544,16 @@ module saponite_tb;
         bit [63:0] word;
         epoch = e16(conv_queue_u[s][0]);
         word  = conv_queue_words[s][0][conv_index[s]];
-        if ($test$plusargs("debug_conv") && s == 3)
-          $display("conv3 word epoch %0d pair %0d at %0.1f ns (pause %0d)", epoch, conv_index[s], $realtime, conv_pause[s]);
+
+        // pair tag: words since the last convN_last or the last change of epoch
+        if (conv_tag_restart[s] || epoch != conv_tag_epoch[s])
+          conv_tag[s] = 0;
+        else
+          conv_tag[s]++;
+        conv_tag_epoch[s]   = epoch;
+        conv_tag_restart[s] = conv_last[s];
         if (s < 8) begin
-          model.conv_word(s, epoch, conv_index[s], word);
+          model.conv_word(s, epoch, conv_tag[s] % 4, word);
           if (conv_index[s] == 3 && epoch[0]) begin
             conv_groups[s]++;
             if (conv_stop_at_group[s]) begin
@@ -541,10 +562,10 @@ module saponite_tb;
             end
           end
         end else
-          model.local_word(epoch, conv_index[s], word);
+          model.local_word(epoch, conv_tag[s] % 4, word);
         conv_accepted[s]++;
         conv_index[s]++;
-        if (conv_index[s] == 4) begin
+        if (conv_index[s] == conv_queue_length[s][0]) begin
           conv_index[s] = 0;
           conv_drop_head(s);
         end
@@ -574,7 +595,7 @@ module saponite_tb;
       conv_valid[s] <= 1'b1;
       conv_data[s]  <= conv_queue_words[s][0][conv_index[s]];
       conv_epoch[s] <= e16(conv_queue_u[s][0]);
-      conv_last[s]  <= (conv_index[s] == 3);
+      conv_last[s]  <= (conv_index[s] == 3 && conv_queue_length[s][0] == 4);
     end else begin
       conv_valid[s] <= 1'b0;
       conv_last[s]  <= 1'b0;
@@ -592,7 +613,8 @@ module saponite_tb;
   endfunction
 
   function automatic void core_asserted();
-    core_window = model.open_window(WIN_CORE, 0, now_ps() - 200_000);
+    core_window = model.open_window(WIN_CORE, 0, core_exact ? now_ps() : now_ps() - 200_000);
+    model.window_exact[core_window] = core_exact;
     model.on_core_reset(now_ps(), core_window);
     core_pause = 1;
     core_quiet_cycle = cycle + 2;
@@ -715,8 +737,19 @@ module saponite_tb;
         end
         ACT_PEER_RESET: begin
           make_packet(stamp, seq, words, 0, beats);
-          queue_beats(n, beats, action_arg[a], PK_ABORTED, 20);
+          queue_beats(n, beats, action_arg[a], PK_ABORTED, 8);
           seq = 16'd0;
+        end
+        // an older timestamp, with the last sequence number or a fresh one
+        ACT_BACK, ACT_BACK_FRESH: begin
+          bit [63:0] old_words [8];
+          bit [15:0] old_stamp = stamp - 16'd2 - 16'(action_arg[a]);
+          for (int k = 0; k < 8; k++)
+            old_words[k] = make_word(n, (k < 4) ? old_stamp : old_stamp + 16'd1, k % 4);
+          make_packet(old_stamp, (action_kind[a] == ACT_BACK) ? seq - 16'd1 : seq, old_words, 0, beats);
+          queue_beats(n, beats, 10, PK_GOOD, 0);
+          if (action_kind[a] == ACT_BACK_FRESH)
+            seq++;
         end
         default: ;
       endcase
@@ -754,8 +787,8 @@ module saponite_tb;
     int now_u = real_epoch + peer_offset;
     if (!peer_enable[n])
       return 0;
-    if (peer_next_u[n] < now_u)
-      peer_next_u[n] = (now_u + 2) & ~1;
+    if (peer_next_u[n] < now_u + 6)
+      peer_next_u[n] = (now_u + 7) & ~1;
     return peer_next_u[n] <= now_u + PEER_LEAD;
   endfunction
 
@@ -1130,7 +1163,7 @@ module saponite_tb;
     int cycles;
     longint low, high;
     ring_access(node, 0, address, 32'h0BAD_F00D, got, done, error, value, cycles);
-    if ($test$plusargs("debug_ring"))
+    if (model.trace)
       $display("ring read %s %h -> %h in %0d cycles at %0.1f ns", node_name(node), address, value, cycles, $realtime);
     if (!got) begin
       model.fail($sformatf("ring read of %s address %h: no reply", node_name(node), address));
@@ -1144,14 +1177,23 @@ module saponite_tb;
       model.fail($sformatf("bench: no expectation for %s address %h", node_name(node), address));
       return;
     end
-    if ($test$plusargs("debug_ring"))
+    if (model.trace)
       $display("  expected %0d to %0d", low, high);
-    if (longint'(value) < low || longint'(value) > high) begin
-      if (low == high)
-        model.fail($sformatf("%s register %h reads %0d (%h), expected %0d (%h)", node_name(node), address, value, value, low, low[31:0]));
-      else
-        model.fail($sformatf("%s register %h reads %0d, expected %0d to %0d", node_name(node), address, value, low, high));
+    // counters wrap at 32 bits
+    if (low == high) begin
+      if (value != low[31:0])
+        model.fail($sformatf("%s register %h reads %0d (%h), expected %0d (%h)",
+                             node_name(node), address, value, value, low[31:0], low[31:0]));
+      return;
     end
+    while (low > 64'hFFFF_FFFF) begin
+      low  -= 64'h1_0000_0000;
+      high -= 64'h1_0000_0000;
+    end
+    if (high > 64'hFFFF_FFFF && (longint'(value) >= low || longint'(value) <= high - 64'h1_0000_0000))
+      return;
+    if (longint'(value) < low || longint'(value) > high)
+      model.fail($sformatf("%s register %h reads %0d, expected %0d to %0d", node_name(node), address, value, low, high));
   endtask
 
   // an access that must fail at once with error set
@@ -1229,23 +1271,21 @@ module saponite_tb;
 
   task automatic start_traffic(int peers, bit local_stream, int tx_streams);
     model.traffic_start = now_ps();
-    if ($test$plusargs("local_only")) begin
-      peers = 0;
-      tx_streams = 0;
-    end
+    // a stream that starts again never repeats an epoch it has sent
     for (int n = 0; n < 8; n++) begin
       if (peers[n]) begin
-        peer_next_u[n] = (real_epoch + peer_offset + 2) & ~1;
+        if (peer_next_u[n] < ((real_epoch + peer_offset + 2) & ~1))
+          peer_next_u[n] = (real_epoch + peer_offset + 2) & ~1;
         peer_enable[n] = 1;
       end
-      if (tx_streams[n]) begin
-        conv_next_u[n] = next_te - 1 + CONV_LEAD;
-        conv_enable[n] = 1;
-      end
     end
-    if (local_stream) begin
-      conv_next_u[8] = next_te - 1 + CONV_LEAD;
-      conv_enable[8] = 1;
+    // a transmit stream starts on an odd epoch, which its port discards
+    for (int s = 0; s < 9; s++) begin
+      if ((s < 8 && tx_streams[s]) || (s == 8 && local_stream)) begin
+        if (conv_next_u[s] < next_te - 1 + CONV_LEAD)
+          conv_next_u[s] = (s < 8) ? ((next_te - 1 + CONV_LEAD) | 1) : next_te - 1 + CONV_LEAD;
+        conv_enable[s] = 1;
+      end
     end
   endtask
 
@@ -1268,12 +1308,26 @@ module saponite_tb;
     end
   endtask
 
-  // The fast clocks run at 3.5 to 5.4 ns while the ring does all the work, which
-  // keeps register reads short in simulation. The ring still sees every domain
-  // toggle its activity flag well inside its 16-cycle timeout.
+  // The fast clocks run at 5.0 to 6.4 ns while the ring does all the work, which
+  // keeps register reads short in simulation. A domain's activity flag then
+  // changes every 102 ns at most, inside the ring's 160 ns timeout.
   task automatic quiet_clocks(bit on);
     slow_clocks = on;
     repeat (4) @(posedge ring_clk);
+  endtask
+
+  // core reset with the links quiet, a few cycles after their last commits
+  task automatic quiet_core_reset(int delay);
+    for (int n = 0; n < 8; n++)
+      peer_enable[n] = 0;
+    for (int n = 0; n < 8; n++)
+      while (peer_in_tx[n] || tq_count[n] > 0)
+        @(posedge phy_rx_clk[n]);
+    repeat (delay) @(posedge phy_rx_clk[0]);
+    core_exact = 1;
+    core_reset(4);
+    core_exact = 0;
+    wait_ticks(1);
   endtask
 
   // a pause in the timebase, for changes that must not meet a tick
@@ -1356,7 +1410,9 @@ module saponite_tb;
       model.fail("no epoch was played in the measured window");
     else
       $display("FIGURE accumulations_per_epoch %0.2f", real'(model.figure_words) / real'(model.figure_epochs));
-    finish_run(8'hFF, 8'hFF);
+    final_node    = '{1, 1, 1, 8, 8, 8};
+    final_address = '{8'h11, 8'h12, 8'h13, 8'h11, 8'h12, 8'h13};
+    finish_run(8'hFF, 8'hE3);
   endtask
 
   // all links on one clock, back to back, each gap placed before the CRC beat
@@ -1364,7 +1420,15 @@ module saponite_tb;
     wait_ready();
     start_ticks();
     start_traffic(8'hFF, 1, 8'h0F);
-    wait_ticks(110);
+    wait_ticks(80);
+
+    // the links end together, so every port has words inside the top when the
+    // core reset comes, and all of them must be lost
+    for (int k = 0; k < 2; k++) begin
+      quiet_core_reset(3 + 6 * k);
+      start_traffic(8'hFF, 1, 8'h0F);
+      wait_ticks(20);
+    end
     finish_run(8'hFF, 8'h22);
   endtask
 
@@ -1376,7 +1440,7 @@ module saponite_tb;
     ring_write(3, 8'h10, 32'd1000);
     ring_write(3, 8'h11, 32'h1234_0000);
     ring_write(3, 8'h12, 32'd7);
-    ring_write(3, 8'h13, 32'hFFFF_FFFF);
+    ring_write(4, 8'h13, 32'hFFFF_FFFF);
     ring_write(3, 8'h14, 32'd5);
     ring_write(3, 8'h20, 32'h100);
     ring_write(3, 8'h30, 32'd9);
@@ -1400,19 +1464,23 @@ module saponite_tb;
         model.fail("frame past the last node did not come back");
     end
 
-    add_action(1, 8, ACT_BAD_CRC, 0);
-    add_action(1, 20, ACT_DUP_BAD, 0);
-    add_action(2, 8, ACT_DUPLICATE, 0);
-    add_action(3, 8, ACT_GAP, 1);
-    add_action(3, 16, ACT_GAP, 5);
-    add_action(4, 8, ACT_ODD_STAMP, 0);
-    add_action(5, 8, ACT_ABORT, 4);
-    add_action(5, 14, ACT_ABORT, 1);
-    add_action(6, 10, ACT_PEER_RESET, 6);
-    add_action(7, 6, ACT_STRAY, 0);
-    add_action(7, 12, ACT_OLD, 5);
-    add_action(0, 9, ACT_BAD_CRC, 0);
-    add_action(0, 10, ACT_GAP, 2);
+    // every port meets every error, so each port's own logic is exercised;
+    // a repeat 254 epochs back is dropped, one 256 back is taken and is late
+    for (int n = 0; n < 8; n++) begin
+      add_action(n, 6, ACT_BAD_CRC, 0);
+      add_action(n, 9, ACT_DUPLICATE, 0);
+      add_action(n, 12, ACT_GAP, 1 + n);
+      add_action(n, 15, ACT_ODD_STAMP, 0);
+      add_action(n, 18, ACT_ABORT, 1 + n);
+      add_action(n, 21, ACT_OLD, 3);
+      add_action(n, 24, ACT_BACK, 254);
+      add_action(n, 27, ACT_BACK, 256);
+    end
+    // MEASURE add_action(3, 30, ACT_BACK_FRESH, 200);
+    add_action(0, 7, ACT_GAP, 2);
+    add_action(1, 30, ACT_DUP_BAD, 0);
+    add_action(6, 32, ACT_PEER_RESET, 6);
+    add_action(7, 4, ACT_STRAY, 0);
     gap_mode[2] = 1;
     gap_mode[6] = 1;
 
@@ -1421,7 +1489,7 @@ module saponite_tb;
     quiet_clocks(0);
     start_ticks();
     start_traffic(8'hFF, 1, 8'hFF);
-    wait_ticks(60);
+    wait_ticks(76);
     finish_run(8'hFF, 8'h3E);
   endtask
 
@@ -1466,16 +1534,20 @@ module saponite_tb;
     join
     wait_ticks(6);
 
-    // core reset around commits and reads of port 0
-    for (int k = 0; k < 3; k++) begin
+    // core reset in each cycle after a commit of port 0, through the word reads
+    for (int k = 0; k < 8; k++) begin
       int seen = peer_crc_count[0];
       while (peer_crc_count[0] == seen)
         @(posedge phy_rx_clk[0]);
-      core_cycles(1 + 4 * k);
+      core_cycles(1 + k);
       core_reset(4);
-      wait_ticks(10);
+      wait_ticks(3);
     end
-    wait_ticks(10);
+    wait_ticks(6);
+
+    quiet_core_reset(6);
+    start_traffic(8'hFF, 1, 8'hFF);
+    wait_ticks(20);
     finish_run(8'h13, 8'hFF);
   endtask
 
@@ -1548,8 +1620,8 @@ module saponite_tb;
     wait_ticks(20);
     ring_write_quiet(0, 8'h30, 32'd8);
     wait_ticks(300);
-    for (int n = 0; n < 8; n++)
-      ring_check(0, 8'(8'h31 + n));
+    final_node    = '{0, 0, 0};
+    final_address = '{8'h32, 8'h35, 8'h38};
     finish_run(8'h00, 8'h00);
   endtask
 
@@ -1592,6 +1664,14 @@ module saponite_tb;
     rx_reset_request[5] = 1_000_000;
     repeat (40) @(posedge ring_clk);
 
+    // traffic pauses while the ring does the rest
+    for (int n = 0; n < 8; n++)
+      peer_enable[n] = 0;
+    for (int s = 0; s < 9; s++)
+      conv_enable[s] = 0;
+    hold_ticks();
+    quiet_clocks(1);
+
     ring_expect_error(1, 0, 8'h10, plain_cycles + 12, "read of port 0 receive domain with its clock stopped");
     ring_expect_error(6, 0, 8'h10, plain_cycles + 12, "read of port 5 receive domain in reset");
     ring_expect_error(6, 1, 8'h13, plain_cycles + 12, "write to port 5 receive domain in reset");
@@ -1622,9 +1702,12 @@ module saponite_tb;
     while (rx_reset_left[5] > 0)
       @(posedge phy_rx_clk[5]);
     repeat (40) @(posedge ring_clk);
-    model.close_window(rx_window[0], now_ps());
     ring_check(1, 8'h01);
     ring_check(6, 8'h01);
+    quiet_clocks(0);
+    model.close_window(rx_window[0], now_ps() + 100_000);
+    release_ticks();
+    start_traffic(8'hFF, 1, 8'hFF);
     wait_ticks(30);
     finish_run(8'h25, 8'hFF);
   endtask
@@ -1669,11 +1752,31 @@ module saponite_tb;
       end
     end
 
+    // pair tags restart on a change in any one epoch bit, without convN_last
+    for (int b = 0; b < 16; b++) begin
+      bit [15:0] first = (b == 0) ? 16'h0101 : 16'h0100 + 16'(64 * b);
+      bit [15:0] second = first ^ (16'd1 << b);
+      for (int n = 0; n < 8; n++) begin
+        while (conv_count[n] > 4)
+          @(posedge core_clk);
+        conv_push_epoch(n, first, 2);
+        conv_push_epoch(n, second, 4);
+        conv_push_epoch(n, second + 16'd1, 4);
+      end
+      if (b < 3) begin
+        bit [15:0] near = pointer + 16'd248;
+        while (conv_count[8] > 4)
+          @(posedge core_clk);
+        conv_push_epoch(8, near, 2);
+        conv_push_epoch(8, near ^ (16'd1 << b), 4);
+      end
+    end
+
     // local stream: late, first accepted, last accepted, early
-    conv_push_epoch(8, pointer);
-    conv_push_epoch(8, pointer + 16'd1);
-    conv_push_epoch(8, pointer + 16'd256);
-    conv_push_epoch(8, pointer + 16'd257);
+    conv_push_epoch(8, pointer, 4);
+    conv_push_epoch(8, pointer + 16'd1, 4);
+    conv_push_epoch(8, pointer + 16'd256, 4);
+    conv_push_epoch(8, pointer + 16'd257, 4);
     while (conv_count[8] > 0)
       @(posedge core_clk);
     core_cycles(200);
@@ -1798,6 +1901,7 @@ module saponite_tb;
     core_low_cycles = 0;
     core_judging = 0;
     core_resets = 0;
+    core_exact = 0;
     conv_push_now = 0;
     action_count = 0;
     ring_cycle = 0;
@@ -1826,6 +1930,9 @@ module saponite_tb;
       conv_next_u[s] = 0;
       conv_count[s] = 0;
       conv_index[s] = 0;
+      conv_tag[s] = 0;
+      conv_tag_epoch[s] = 16'd0;
+      conv_tag_restart[s] = 1;
       conv_groups[s] = 0;
       conv_accepted[s] = 0;
       conv_discarded[s] = 0;
