@@ -1,0 +1,56 @@
+# =============================================================================
+# model.mk    Murphi models of the link and the bank
+# =============================================================================
+#
+# Included by the top Makefile, or run alone from the repository root as
+# make -f mk/model.mk model. Needs rumur (Debian package rumur) and a C
+# compiler.
+
+MODEL_NAMES   := link bank
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= cc
+
+# Clock edges and core cycles are always enabled, so no state lacks a
+# successor. A hang shows up as the progress invariant of link.m or the
+# liveness property of bank.m failing instead.
+MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
+MODEL_CFLAGS      := -O2 -mcx16
+
+MODEL_SOURCES  := $(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(MODEL_NAMES)))
+MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
+MODEL_RUNS     := $(addprefix model-,$(MODEL_NAMES))
+
+.PHONY: model $(MODEL_RUNS)
+
+model: $(MODEL_RUNS)
+
+$(MODEL_BUILD):
+	mkdir -p $@
+
+$(MODEL_SOURCES): $(MODEL_BUILD)/%.c: models/%.m | $(MODEL_BUILD)
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BINARIES): $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+# A verifier exits non-zero on an error, a failed invariant, liveness or
+# cover property, and timeout exits 124 when the limit is reached.
+$(MODEL_RUNS): model-%: $(MODEL_BUILD)/%
+	@echo "model $*: running, limit $(MODEL_TIMEOUT) s, log $(MODEL_BUILD)/$*.log"
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/$*.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model $*: FAIL, no result within $(MODEL_TIMEOUT) s"; \
+	  exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$*.log; then \
+	  echo "model $*: FAIL, exit status $$status"; \
+	  grep -A2 "error trace for the error" $(MODEL_BUILD)/$*.log; \
+	  sed -n '/^Status:/,$$p' $(MODEL_BUILD)/$*.log; \
+	  exit 1; \
+	fi; \
+	echo "model $*: pass, $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
