@@ -35,7 +35,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 ci-step-function:
-	$(SIGNOFF) run signoff/saponite.toml --only lock,design,bench --out $(CI_DIR)/function -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/saponite.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
 # ----------------------------------------------------------------------------
 # Port flow through global placement

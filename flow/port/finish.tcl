@@ -25,9 +25,8 @@ set_flow_dont_use
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Scan paths lose up to 4 ps of hold between the global route estimate and
-# extraction. The few that fail get buffers here, and only the nets that
-# the change touched are routed again.
+# A scan path that still fails hold on extracted parasitics gets a buffer
+# here, and only the nets that the change touched are routed again
 set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max 0]]
 puts "hold failures on extracted parasitics: $failing"
@@ -42,16 +41,23 @@ if {$failing > 0} {
     global_route -start_incremental
     repair_timing -hold -hold_margin 2 -verbose
 
-    # Only the new buffers are legalised. Moving the old cells would leave
-    # wires of untouched nets over their pins.
+    # Only the new buffers are legalised, one site clear of their neighbours.
+    # Moving old cells would leave wires of untouched nets over their pins,
+    # and an abutting buffer can block a neighbour's pin access.
     set locked {}
+    set added {}
     foreach inst [$block getInsts] {
-        if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        if {![dict exists $before [$inst getName]]} {
+            lappend added $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
+    set added_names [lmap inst $added {$inst getName}]
+    set_placement_padding -instances [get_cells $added_names] -left 1 -right 1
     detailed_placement
+    set_placement_padding -instances [get_cells $added_names] -left 0 -right 0
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
     # New and resized cells lose the wires of all their nets

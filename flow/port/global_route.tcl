@@ -39,9 +39,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
+# Scan paths read up to 5 ps less hold slack at FF once extracted than on
+# these parasitics, so hold keeps 5 ps in hand here
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 3 -verbose
+repair_timing -hold -hold_margin 5 -verbose
 
 global_route -start_incremental
 detailed_placement
