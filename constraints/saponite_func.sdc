@@ -32,6 +32,12 @@ if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
         set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
     }
     set_max_delay 2400 -from [get_ports {scan_en test_mode}]
+
+    # The pins are static while the clocks run, and the flow needs only
+    # their setup bound. Their input delay counts from the clock's source
+    # edge, so once the tree is built every scan enable and gate enable
+    # would read a hold miss of the whole insertion (175 ps at FF).
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
     # Scan muxes select functional data and clock gates follow their enables
     set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -26,7 +26,8 @@ TOP_TCL = flow/top/setup.tcl flow/common/setup.tcl
 # top's own cells until the port flow reports its power
 TOP_PARTITION_MW = 17
 
-.PHONY: synth-saponite place-saponite ir-saponite
+.PHONY: synth-saponite place-saponite ir-saponite offsets-saponite cts-saponite \
+        global-route-saponite route-saponite latency-groups-saponite latency-groups-case-saponite
 all: place-saponite
 
 synth-saponite: $(TOP_DIR)/1_synth.v ;
@@ -39,16 +40,20 @@ place-saponite: $(TOP_DIR)/3_place.odb runs/saponite_place.png runs/saponite_pla
            $(TOP_DIR)/stamps/scan.sha $(TOP_DIR)/stamps/global_place.sha \
            $(TOP_DIR)/stamps/place.sha $(TOP_DIR)/stamps/picture.sha
 
-# openroad on one stage script: $(call top_stage,SCRIPT)
-top_stage = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
+# openroad on one script in the top's environment:
+# $(call top_run,SCRIPT,LOG,CORNERS); the corners default to slow
+top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=saponite \
-	STAGE_DIR=$(TOP_DIR) STAGE_SDC=$(TOP_SDC) STAGE_CORNER=slow \
+	STAGE_DIR=$(TOP_DIR) STAGE_SDC=$(TOP_SDC) STAGE_CORNER="$(or $(3),slow)" \
 	SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
 	SAPONITE_MACRO_LIBS_SLOW="$(TOP_PORT_LIBS_SLOW) $(TOP_SRAM_LIBS)" \
 	SAPONITE_MACRO_LIBS_FAST="$(TOP_PORT_LIBS_FAST) $(TOP_SRAM_LIBS)" \
 	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
-	-log $(TOP_DIR)/logs/$(1).log flow/top/$(1).tcl
+	-log $(TOP_DIR)/logs/$(2).log $(1)
+
+# openroad on one stage script: $(call top_stage,SCRIPT[,CORNERS])
+top_stage = $(call top_run,flow/top/$(1).tcl,$(1),$(2))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -138,3 +143,109 @@ $(TOP_DIR)/stamps/picture.sha: $(TOP_DIR)/3_place.odb flow/top/image.py FORCE
 runs/saponite_place.png: $(TOP_DIR)/stamps/picture.sha
 	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
 	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/3_place.def $@
+
+# ----------------------------------------------------------------------------
+# Latency-group offsets
+# ----------------------------------------------------------------------------
+
+# Slack intervals of the SRAM clock pins at the placed database and their
+# clustering into groups; flow/top/groups.tcl holds the offsets chosen
+offsets-saponite: runs/saponite_offsets.txt ;
+
+$(TOP_DIR)/reports/3_place_offsets.txt: $(TOP_DIR)/3_place.odb flow/top/offsets.tcl $(TOP_TCL)
+	$(call top_stage,offsets,$(TOP_REPAIR_CORNERS))
+
+runs/saponite_offsets.txt: $(TOP_DIR)/reports/3_place_offsets.txt
+	cp $< $@
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# The trees are built and tuned at the slow corner, where the offsets are
+# planned. Timing repair and the later stages load both corners.
+TOP_REPAIR_CORNERS = slow fast
+TOP_CTS_TCL        = flow/top/cts.tcl flow/top/groups.tcl
+TOP_REPORT_TCL     = flow/top/report.tcl
+
+cts-saponite: $(TOP_DIR)/4_cts.odb runs/saponite_cts.png runs/saponite_cts.txt ;
+
+.PRECIOUS: $(TOP_DIR)/4_tree.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_route.odb \
+           $(TOP_DIR)/stamps/cts.sha $(TOP_DIR)/stamps/cts_repair.sha \
+           $(TOP_DIR)/stamps/global_route.sha $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/stamps/cts_picture.sha
+
+$(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) $(TOP_TCL) $(TOP_SDC) \
+                           $(TOP_PORT_LIBS_SLOW) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/4_tree.odb: $(TOP_DIR)/stamps/cts.sha
+	$(call top_stage,cts)
+
+$(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl $(TOP_REPORT_TCL) \
+                                  $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+
+# cts_repair.tcl also writes 4_cts.def for the picture
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts_repair.sha
+	$(call top_stage,cts_repair,$(TOP_REPAIR_CORNERS))
+
+runs/saponite_cts.txt: $(TOP_DIR)/4_cts.odb
+	cp $(TOP_DIR)/reports/4_cts_summary.txt $@
+
+$(TOP_DIR)/stamps/cts_picture.sha: $(TOP_DIR)/4_cts.odb flow/top/image.py FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+runs/saponite_cts.png: $(TOP_DIR)/stamps/cts_picture.sha
+	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
+	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/4_cts.def $@
+
+# ----------------------------------------------------------------------------
+# Latency groups
+# ----------------------------------------------------------------------------
+
+# make latency-groups-saponite [LATENCY_ODB=...]; the clock tree database by
+# default. Every sink's insertion goes to reports/latency_groups_sinks.txt.
+LATENCY_ODB ?= $(TOP_DIR)/4_cts.odb
+
+latency-groups-saponite: $(LATENCY_ODB)
+	export CHECK_ODB=$(LATENCY_ODB) CHECK_SINKS=$(TOP_DIR)/reports/latency_groups_sinks.txt; \
+	$(call top_run,tools/latency_groups.tcl,latency_groups)
+
+# The check must fail a tree whose bank 0 read clock is 170 ps late
+latency-groups-case-saponite: $(TOP_DIR)/4_cts.odb
+	export CASE_INPUT=$(TOP_DIR)/4_cts.odb CASE_OUTPUT=$(TOP_DIR)/case_late_bank.odb; \
+	$(call top_run,tests/cases/latency_groups_late_bank.tcl,case_late_bank)
+	if $(MAKE) --no-print-directory latency-groups-saponite LATENCY_ODB=$(TOP_DIR)/case_late_bank.odb \
+	    > $(TOP_DIR)/logs/case_late_bank_check.log 2>&1; then \
+	    echo "the latency-group check passed a late bank clock"; exit 1; \
+	fi
+	grep "FAIL GR_skew" $(TOP_DIR)/logs/case_late_bank_check.log
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+global-route-saponite: $(TOP_DIR)/5_grt.odb runs/saponite_grt.txt ;
+
+route-saponite: $(TOP_DIR)/5_route.odb runs/saponite_route.txt ;
+
+$(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_REPORT_TCL) \
+                                    $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+
+# Stops on any overflow, before the detailed router
+$(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/global_route.sha
+	$(call top_stage,global_route,$(TOP_REPAIR_CORNERS))
+
+runs/saponite_grt.txt: $(TOP_DIR)/5_grt.odb
+	cp $(TOP_DIR)/reports/5_grt_summary.txt $@
+
+# The router reads no timing, so one corner serves
+$(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/5_grt.odb flow/top/route.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha
+	$(call top_stage,route)
+
+runs/saponite_route.txt: $(TOP_DIR)/5_route.odb
+	cp $(TOP_DIR)/reports/5_route_summary.txt $@

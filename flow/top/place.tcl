@@ -17,21 +17,101 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
-# A PHY pin runs straight to its partition, whose own port buffer serves
-# it, so only the pins of the top's logic get a buffer here.
-set straight {}
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set cells 0
-    foreach iterm [$net getITerms] {
-        if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
+# scan_en and test_mode reach every scan flop, clock gate and partition. The
+# repair inside timing-driven global placement strung scan_en into one serial
+# chain of about 60 buffers that reached u_port3 after 2.87 ns. Those buffers
+# are removed, and both nets get a placed tree after the port buffers.
+proc tree_buffers {port} {
+    set block [ord::get_db_block]
+    set buffers {}
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+                lappend buffers [$inst getName]
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
     }
-    if {$cells == 0} { lappend straight [$net getName] }
+    return $buffers
 }
-set_dont_touch [get_nets $straight]
+
+foreach port {scan_en test_mode} {
+    set buffers [tree_buffers $port]
+    if {[llength $buffers]} { remove_buffers {*}$buffers }
+}
+
+# Only the pins of the top's logic get a buffer
+set straight [get_nets [straight_nets]]
+set_dont_touch $straight
 buffer_ports -inputs -outputs
-unset_dont_touch [get_nets $straight]
+unset_dont_touch $straight
+
+# Loads are grouped in square bins, one bin size a level, and each group of
+# at most fanout loads is driven by a buffer placed near its centroid.
+set test_tree_levels {
+    {10  24 BUFx4f_ASAP7_75t_L}
+    {40  12 BUFx12f_ASAP7_75t_L}
+    {160  8 BUFx16f_ASAP7_75t_L}
+}
+
+proc build_test_tree {port levels} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set input_buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+    set net [get_nets [[[$input_buffer findITerm Y] getNet] getName]]
+    set level 0
+    foreach setting $levels {
+        lassign $setting bin fanout cell
+        set bins {}
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            set key [expr {int($x / ($bin * $dbu))}],[expr {int($y / ($bin * $dbu))}]
+            dict lappend bins $key [list $pin $x $y]
+        }
+        if {[dict size $bins] == 1 && [llength [lindex [dict values $bins] 0]] <= $fanout} break
+
+        dict for {key loads} $bins {
+            set loads [lsort -integer -index 1 $loads]
+            set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
+            set size [expr {([llength $loads] + $groups - 1) / $groups}]
+            for {set first 0} {$first < [llength $loads]} {incr first $size} {
+                set group [lrange $loads $first [expr {$first + $size - 1}]]
+                set pins {}
+                set sum_x 0
+                set sum_y 0
+                foreach load $group {
+                    lassign $load pin x y
+                    lappend pins $pin
+                    incr sum_x $x
+                    incr sum_y $y
+                }
+                set center_x [expr {$sum_x / double([llength $group])}]
+                set center_y [expr {$sum_y / double([llength $group])}]
+
+                # The load nearest the centroid, because a centroid of both
+                # arms can fall in the notch
+                set nearest {}
+                foreach load $group {
+                    lassign $load pin x y
+                    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+                    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                        set nearest [list $distance [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+                    }
+                }
+                set location [lrange $nearest 1 2]
+                insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
+                    -buffer_name ${port}_tree${level}_ -net_name ${port}_tree${level}_
+            }
+        }
+        incr level
+    }
+}
+
+build_test_tree scan_en   $test_tree_levels
+build_test_tree test_mode $test_tree_levels
 
 repair_design
 

@@ -1,0 +1,51 @@
+# ============================================================================
+# cts_repair.tcl : timing repair at both corners after the clock trees
+# ============================================================================
+
+source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+
+read_db $::env(STAGE_DIR)/4_tree.odb
+set block [ord::get_db_block]
+
+read_flow_sdc
+set_flow_parasitics
+set_flow_dont_use
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# The budgets count from the mean clock arrival, which exists only now, so
+# the SDC is read again with the tree marked as built
+set ::clock_tree_built 1
+read_flow_sdc
+estimate_parasitics -placement
+
+set before [slack_table {slow fast} $own_groups]
+
+# ----------------------------------------------------------------------------
+# Timing repair at both corners
+# ----------------------------------------------------------------------------
+
+# Most scan paths (QN straight to the next SI) miss hold at FF by 25 to
+# 30 ps and take a buffer or two each: a margin of 5 ps cost 7,652 buffers
+# (6.8% of the cell area), so the margin is the ports' 3 ps.
+set_dont_touch [get_nets [straight_nets]]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 3 -verbose
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+write_stage_summary 4_cts cts_repair "after the clock trees and timing repair" {slow fast} \
+    [concat [list "Slack of the same groups before repair"] $before]
+
+write_db  $::env(STAGE_DIR)/4_cts.odb
+write_def $::env(STAGE_DIR)/4_cts.def

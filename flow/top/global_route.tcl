@@ -1,0 +1,78 @@
+# ============================================================================
+# global_route.tcl : global route and timing repair on its parasitics
+# ============================================================================
+
+source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+
+read_db $::env(STAGE_DIR)/4_cts.odb
+set reports $::env(STAGE_DIR)/reports
+
+read_flow_sdc
+set_flow_parasitics
+set_flow_dont_use
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+read_flow_sdc
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_first.rpt -verbose
+
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+# The straight PHY nets stay as they are, and legalisation moves cells, so
+# each repair ends with an incremental route of the nets it touched
+set_dont_touch [get_nets [straight_nets]]
+set before [slack_table {slow fast} $own_groups]
+
+repair_design
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 3 -verbose
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
+
+check_placement -verbose
+global_connect
+
+# A full route of the repaired netlist gives the guides for the detailed
+# router and the overflow that the summary records
+utl::teeStringBegin
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion.rpt -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+) /\s+(\d+) /\s+(\d+)} $log -> max_h max_v overflow]} {
+    error "no congestion report in the global route log"
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+
+write_stage_summary 5_grt global_route "after global route and repair" {slow fast} \
+    [concat [list "global route overflow  $overflow, worst edge $max_h horizontal and $max_v vertical" "" \
+        "Slack of the same groups before repair"] $before]
+
+write_db $::env(STAGE_DIR)/5_grt.odb
