@@ -63,6 +63,40 @@ and DRC are given from the stage that measures them on.
      - 45,788
      - 7,502
 
+   * - place-2
+     - 3304785
+     - ``saponite``
+     - detailed placement, scan_en tree
+     - -2.0 (all paths)
+     - -5.6
+     - not timed
+     - not routed
+     - not routed
+     - 45,620
+     - 7,347.4
+   * - route-1
+     - 2bd720c
+     - ``port_west``
+     - routed, filled, extracted
+     - +22.8
+     - 0
+     - -0.7 (FF, 5 endpoints)
+     - see record
+     - see record
+     - 15,699
+     - 2,533.0
+   * - route-1
+     - 2bd720c
+     - ``port_south``
+     - clock tree and repair
+     - +11.9
+     - 0
+     - +0.3 (FF)
+     - not routed
+     - not routed
+     - see record
+     - see record
+
 2. Records
 ==========
 
@@ -92,3 +126,31 @@ mode.
 Global placement density at the top was raised from 0.60 to 0.75, which took
 the worst register-to-register core path from -127 ps to -43 ps on the same
 netlist with placeholder partition views.
+
+2.2 place-2, the scan_en tree of the top
+----------------------------------------
+
+The record is runs/saponite_scan_en.rst. Timing-driven global placement had
+strung 831 buffers along the 11,150-load ``scan_en`` net, which missed its
+flow-only bound by 1.87 ns. After the buffers were removed and a placed tree
+built, the bound is met with 703 ps to spare, and the all-paths report of the
+top shows the same -2.0 ps as its functional paths (runs/saponite_place.txt).
+
+2.3 route-1, first clock tree and route of the ports
+----------------------------------------------------
+
+The ports' four clocks were built as trees and repaired at both corners
+(runs/port_west_cts.txt, runs/port_south_cts.txt). The core clock arrives at
+227 to 245 ps on average with 10 to 15 ps of skew, and its clock gates sit
+about 100 ps ahead of their flops. ``port_west`` was then routed to M6,
+filled and extracted. Its summary reads::
+
+   corner   check         WNS        TNS  failing
+   slow     setup        22.8        0.0        0
+   fast     hold         -0.7       -1.9        5   u_rx_fifo.g_entry[10].entry[17] SI
+   hold buffers       1223, 89.2 um2, 3.52 % of cell area
+
+The five hold misses are scan inputs of receive FIFO entries after
+extraction. A whole ``signoff`` run of the port had not been made when this
+record was written, so DRC, LVS and the sign-off timing of the routed port are
+not yet known.
