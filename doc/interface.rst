@@ -304,7 +304,10 @@ L and S are the timestamp and sequence number of the last accepted packet.
 They are undefined after a receive reset and after a session flush, and the
 first packet after either is neither a repeat nor a gap. A counted packet is
 one counted in ``DROPPED``, ``CRC_ERRORS`` or ``SEQ_ERRORS``. Malformed
-packets count as CRC errors. Valid beats without ``sop``
+packets count as CRC errors. The repeat rule therefore holds within one
+receive session only. A packet that a peer sent before a receive reset and
+sends again after it would be accepted twice, so a peer never resends a
+packet. Valid beats without ``sop``
 outside a packet are ignored.
 
 A committed packet steps a Gray count of committed packets by one. Only that
@@ -382,7 +385,8 @@ result, replaces it.
 
 Saturation makes the sum depend on the order of its terms when their signs
 are mixed near full scale. The order is the bank's arrival order at stage 3.
-With terms of one sign the order is free.
+For example, +20000, +20000 and -20000 give 12767 in that order, and 20000
+with -20000 first. With terms of one sign the order is free.
 
 5.3 Throughput
 --------------
