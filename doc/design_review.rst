@@ -254,3 +254,16 @@ are listed in the following table.
        leaves.
      - ``SOURCE_QUEUE_DEPTH`` is 6 (design specification, section 3.4).
      - ``aligned``. Passes on the RTL.
+   * - I3
+     - The two-flag session lets one side come up a few cycles before the
+       other. If the first side stepped its published count twice in that
+       time, the second side's copy, released from zero, would change two
+       Gray bits at once, and the core could read three packets ahead with
+       two in the FIFO. The Murphi link model finds this trace with its
+       clock-ratio bound of two reading edges per count step.
+     - None yet. At the design's clocks two steps take 25.6 ns (receive) or
+       14.2 ns (transmit) against about three cycles for the second side to
+       come up, and the interface specification (section 2.3) states this
+       margin. A protocol in which no count steps until both sides are up is
+       still to be designed and model-checked.
+     - Murphi link model, which fails (a listed miss). Open.

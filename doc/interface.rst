@@ -125,6 +125,14 @@ that never comes.
 The session is up again within 16 cycles of the slower clock of the crossing
 after the last reset is released.
 
+The two sides do not come up in the same cycle. The session relies on the
+side that comes up first not stepping its published count twice before the
+other side is up, because the other side's copy of that count is released
+from zero only then. Two receive commits take at least 20 beats (25.6 ns) and
+two transmit groups at least 16 core cycles (14.2 ns), against about three
+cycles of the slower clock for the second side to come up. The Murphi link
+model shows the failure when this margin is not assumed.
+
 2.4 Scan
 --------
 

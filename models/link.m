@@ -4,7 +4,9 @@
 --
 -- One peer's packets cross a faulty channel into the receive domain, are
 -- committed into the crossing FIFO and are read by the core domain, while
--- either domain can be reset at any edge. Reduced against the design:
+-- either domain can be reset at any edge. The session is the two-flag
+-- handshake of crossing_session.sv (FLUSH and ACK on each side). Reduced
+-- against the design:
 --
 --   packet          header, 2 data words, CRC beat (design: 8 data words)
 --   FIFO            2 packets of 2 words (design: RX_FIFO_DEPTH 16 or 24)
@@ -20,12 +22,21 @@
 --                   nothing in the data path
 --   clocks          every rule is one edge of one domain; a synchroniser
 --                   shows a change after 1 or 2 edges of its own domain, each
---                   bit on its own
+--                   bit on its own, and is cleared in one edge
+--   busy            tied low, as on the receive to core crossing
 --   clock ratio     a Gray count steps again only after two edges of the
 --                   reading domain (design: one step per 10 beats or 8 reads)
 --   reset           up to 2 resets of either domain after the start, each
 --                   of one or more edges, at any edge; the power-up resets of
 --                   both domains overlap
+--
+-- This model fails. When the receive side comes up a few core edges before
+-- the core side and commits two packets in that time, the core's cleared
+-- copy of the commit count changes two Gray bits at once and can read 3
+-- packets ahead. The design needs 20 beats (25.6 ns) for two commits against
+-- about 3 core cycles for the core to come up, but the model's clock-ratio
+-- bound of two reading edges allows it, and the protocol itself does not
+-- rule it out.
 --
 -- The state, serial number and copy flag of each FIFO entry stand for the
 -- pointers and data of the design, and the variables under "checks" exist
@@ -42,7 +53,7 @@ const
   ENTRIES     : 4;
   STAMPS      : 8;
   REPEAT_SPAN : 3;
-  ROUNDS      : 11;
+  ROUNDS      : 16;
   RESETS      : 2;
 
 type
@@ -56,7 +67,6 @@ type
   key_t     : 0..4*PACKETS-1;
   round_t   : 0..ROUNDS;
 
-  session_t     : enum { UP, FLUSH, ACK };
   entry_state_t : enum { EMPTY, WRITTEN, LIVE, STALE };
   action_t      : enum { GAP, SEND, CUT };
 
@@ -68,13 +78,11 @@ type
   gray_sync_t : array [0..1] of sync_t;
 
   side_t : record
-    session    : session_t;
+    flush      : boolean;
+    ack        : boolean;
     count      : count_t;
-    phase      : boolean;
-    echo       : boolean;
-    peer_flag  : sync_t;
-    peer_phase : sync_t;
-    peer_echo  : sync_t;
+    peer_flush : sync_t;
+    peer_ack   : sync_t;
     peer_count : gray_sync_t;
   end;
 
@@ -161,9 +169,9 @@ begin
   return (count % DEPTH) * WORDS + word;
 end;
 
-function Flag(s : side_t) : boolean;
+function Up(s : side_t) : boolean;
 begin
-  return s.session = FLUSH;
+  return !s.flush & !s.ack & !s.peer_flush.value & !s.peer_ack.value;
 end;
 
 -- Each synchroniser bit catches its source on every edge and shows the
@@ -175,18 +183,30 @@ begin
   bit.caught := source;
 end;
 
-procedure SampleAll(var s : side_t; peer : side_t);
+procedure ClearBit(var bit : sync_t);
 begin
-  Sample(s.peer_flag, Flag(peer));
-  Sample(s.peer_phase, peer.phase);
-  Sample(s.peer_echo, peer.echo);
-  Sample(s.peer_count[1], GrayBit(peer.count, 1));
-  Sample(s.peer_count[0], GrayBit(peer.count, 0));
+  bit.caught := false;
+  bit.value := false;
+end;
+
+-- The copy of the peer count is held clear on every edge that starts with
+-- the side not up (hold_peer_copy_clear).
+procedure SampleAll(var s : side_t; peer : side_t; was_up : boolean);
+begin
+  Sample(s.peer_flush, peer.flush);
+  Sample(s.peer_ack, peer.ack);
+  if was_up then
+    Sample(s.peer_count[1], GrayBit(peer.count, 1));
+    Sample(s.peer_count[0], GrayBit(peer.count, 0));
+  else
+    ClearBit(s.peer_count[1]);
+    ClearBit(s.peer_count[0]);
+  endif;
 end;
 
 -- A count may jump by more than one Gray bit, but never while the peer uses
 -- its copy.
-procedure Publish(var s : side_t; peer_session : session_t; n : count_t);
+procedure Publish(var s : side_t; peer_up : boolean; n : count_t);
 var changed : 0..2;
 begin
   changed := 0;
@@ -195,7 +215,7 @@ begin
       changed := changed + 1;
     endif;
   endfor;
-  if changed > 1 & peer_session = UP then
+  if changed > 1 & peer_up then
     error "published count changes two Gray bits while the peer uses it";
   endif;
   s.count := n;
@@ -235,55 +255,43 @@ end;
 -- Session machine
 -- -----------------------------------------------------------------------------
 
--- A flush request is the flag plus a phase that toggles once per request.
--- The peer echoes the phase once it has stopped with its count at zero, and
--- the requester waits for an echo equal to its own phase. A level
--- acknowledge is not enough, because a stale acknowledge of an earlier
--- request, or the flag of a peer that is flushing too, looks the same.
-procedure Handshake(var s : side_t; peer_session : session_t);
-var flush_seen : boolean;
-    acked      : boolean;
+-- Each edge uses the synchronised peer flags as they stand before it. The
+-- count is zeroed while ACK is set, or while FLUSH is set and the peer's ACK
+-- reads 1, and FLUSH falls only on an edge that starts with the count zero.
+procedure Handshake(var s : side_t; peer_up : boolean);
+var zero : boolean;
 begin
-  flush_seen := s.peer_flag.value;
-  acked := s.peer_echo.value = s.phase;
-  if flush_seen & s.session != UP & s.count = 0 then
-    s.echo := s.peer_phase.value;
+  zero := s.ack | (s.flush & s.peer_ack.value);
+  if s.peer_ack.value & s.count = 0 then
+    s.flush := false;
   endif;
-  switch s.session
-  case UP:
-    if flush_seen then
-      s.session := ACK;
-    endif;
-  case ACK:
-    Publish(s, peer_session, 0);
-    if !flush_seen then
-      s.session := UP;
-    endif;
-  case FLUSH:
-    if flush_seen | acked then
-      Publish(s, peer_session, 0);
-    endif;
-    if acked & s.count = 0 then
-      s.session := flush_seen ? ACK : UP;
-    endif;
-  endswitch;
+  s.ack := s.peer_flush.value;
+  if zero then
+    Publish(s, peer_up, 0);
+  endif;
 end;
 
--- Reset holds the machine in FLUSH. The count, phase, echo and synchronisers
--- are left out of the reset. A new request toggles the phase, and a request
--- that is still waiting for its echo keeps it.
-procedure ResetSide(var s : side_t);
+-- Reset sets FLUSH, clears ACK and clears every synchroniser of the side.
+-- The count has no reset and is zeroed only by the handshake.
+procedure ResetSide(var s : side_t; peer_up : boolean);
 begin
-  if s.session = UP then
+  if s.ack | (s.flush & s.peer_ack.value) then
+    Publish(s, peer_up, 0);
+  endif;
+  s.flush := true;
+  s.ack := false;
+  ClearBit(s.peer_flush);
+  ClearBit(s.peer_ack);
+  ClearBit(s.peer_count[1]);
+  ClearBit(s.peer_count[0]);
+end;
+
+-- Committed words are given up once either side leaves up.
+procedure Dropped(rx_was_up : boolean; core_was_up : boolean);
+begin
+  if (rx_was_up & !Up(rx)) | (core_was_up & !Up(core)) then
     Restart();
   endif;
-  if s.peer_flag.value & s.session != UP & s.count = 0 then
-    s.echo := s.peer_phase.value;
-  endif;
-  if s.session != FLUSH then
-    s.phase := !s.phase;
-  endif;
-  s.session := FLUSH;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -430,7 +438,7 @@ begin
     too_fast := true;
   endif;
   rx_count_seen := 0;
-  Publish(rx, core.session, (rx.count + 1) % 4);
+  Publish(rx, Up(core), (rx.count + 1) % 4);
   rx_last := Stamp(rx_serial);
   rx_last_valid := true;
 end;
@@ -443,13 +451,13 @@ begin
   undefine rx_copy;
 end;
 
-procedure Header(old : session_t; serial : packet_t; copy : boolean);
+procedure Header(old : boolean; serial : packet_t; copy : boolean);
 begin
   if rx_taking then
     Rewind();
     StopTaking();
   endif;
-  if old = UP & Ahead(rx.count, FromGray(rx.peer_count)) < DEPTH then
+  if old & Ahead(rx.count, FromGray(rx.peer_count)) < DEPTH then
     rx_taking := true;
     rx_beat := 1;
     rx_serial := serial;
@@ -511,7 +519,7 @@ end;
 -- The beat that the channel puts on this receive edge, if any. The header
 -- of a cut packet's successor arrives on the edge of the cut.
 procedure Arrive(action : action_t; bad : boolean; repeat : boolean;
-                 old : session_t; live : boolean);
+                 old : boolean; live : boolean);
 var serial : packet_t;
     copy   : boolean;
 begin
@@ -547,18 +555,18 @@ ruleset action : action_t; bad : boolean; repeat : boolean do
   rule "receive edge"
     ChannelAllows(action, bad, repeat)
   ==>
-  var old : session_t;
+  var old      : boolean;
+      core_old : boolean;
   begin
-    old := rx.session;
-    Handshake(rx, core.session);
-    if old != UP then
+    old := Up(rx);
+    core_old := Up(core);
+    Handshake(rx, core_old);
+    if !old then
       Drop();
     endif;
     Arrive(action, bad, repeat, old, true);
-    if old = UP & rx.session != UP then
-      Restart();
-    endif;
-    SampleAll(rx, core);
+    SampleAll(rx, core, old);
+    Dropped(old, core_old);
     rx_in_reset := false;
     Seen(true);
     Tick(true);
@@ -568,15 +576,19 @@ ruleset action : action_t; bad : boolean; repeat : boolean do
     ChannelAllows(action, bad, repeat)
   & (rx_in_reset | resets_left > 0)
   ==>
+  var old      : boolean;
+      core_old : boolean;
   begin
+    old := Up(rx);
+    core_old := Up(core);
     if !rx_in_reset then
       resets_left := resets_left - 1;
       rx_in_reset := true;
     endif;
-    Arrive(action, bad, repeat, FLUSH, false);
+    Arrive(action, bad, repeat, false, false);
     Drop();
-    ResetSide(rx);
-    SampleAll(rx, core);
+    ResetSide(rx, core_old);
+    Dropped(old, core_old);
     Seen(true);
     Quiet();
   end;
@@ -612,7 +624,7 @@ begin
       too_fast := true;
     endif;
     core_count_seen := 0;
-    Publish(core, rx.session, (core.count + 1) % 4);
+    Publish(core, Up(rx), (core.count + 1) % 4);
   else
     core_word := core_word + 1;
   endif;
@@ -621,21 +633,21 @@ end;
 ruleset ready : boolean do
 
   rule "core edge"
-  var old : session_t;
+  var old    : boolean;
+      rx_old : boolean;
   begin
-    old := core.session;
-    Handshake(core, rx.session);
-    if old = UP then
+    old := Up(core);
+    rx_old := Up(rx);
+    Handshake(core, rx_old);
+    if old then
       if ready & Ahead(FromGray(core.peer_count), core.count) > 0 then
         Read();
       endif;
     else
       core_word := 0;
     endif;
-    if old = UP & core.session != UP then
-      Restart();
-    endif;
-    SampleAll(core, rx);
+    SampleAll(core, rx, old);
+    Dropped(rx_old, old);
     core_in_reset := false;
     Seen(false);
     Tick(false);
@@ -644,14 +656,18 @@ ruleset ready : boolean do
   rule "core edge in reset"
     !ready & (core_in_reset | resets_left > 0)
   ==>
+  var old    : boolean;
+      rx_old : boolean;
   begin
+    old := Up(core);
+    rx_old := Up(rx);
     if !core_in_reset then
       resets_left := resets_left - 1;
       core_in_reset := true;
     endif;
     core_word := 0;
-    ResetSide(core);
-    SampleAll(core, rx);
+    ResetSide(core, rx_old);
+    Dropped(rx_old, old);
     Seen(false);
     Quiet();
   end;
@@ -667,42 +683,50 @@ begin
   return bit.value != bit.caught;
 end;
 
-procedure Resolve(var s : side_t; b : 0..4);
+procedure Resolve(var s : side_t; b : 0..3);
 begin
   switch b
-  case 0: s.peer_flag.value := s.peer_flag.caught;
-  case 1: s.peer_phase.value := s.peer_phase.caught;
-  case 2: s.peer_echo.value := s.peer_echo.caught;
-  case 3: s.peer_count[1].value := s.peer_count[1].caught;
-  case 4: s.peer_count[0].value := s.peer_count[0].caught;
+  case 0: s.peer_flush.value := s.peer_flush.caught;
+  case 1: s.peer_ack.value := s.peer_ack.caught;
+  case 2: s.peer_count[1].value := s.peer_count[1].caught;
+  case 3: s.peer_count[0].value := s.peer_count[0].caught;
   endswitch;
 end;
 
-function Early(s : side_t; b : 0..4) : boolean;
+function Early(s : side_t; b : 0..3) : boolean;
 begin
   switch b
-  case 0: return Pending(s.peer_flag);
-  case 1: return Pending(s.peer_phase);
-  case 2: return Pending(s.peer_echo);
-  case 3: return Pending(s.peer_count[1]);
+  case 0: return Pending(s.peer_flush);
+  case 1: return Pending(s.peer_ack);
+  case 2: return Pending(s.peer_count[1]);
   else    return Pending(s.peer_count[0]);
   endswitch;
 end;
 
-ruleset b : 0..4 do
+ruleset b : 0..3 do
 
   rule "receive synchroniser resolves early"
     Early(rx, b)
   ==>
+  var old      : boolean;
+      core_old : boolean;
   begin
+    old := Up(rx);
+    core_old := Up(core);
     Resolve(rx, b);
+    Dropped(old, core_old);
   end;
 
   rule "core synchroniser resolves early"
     Early(core, b)
   ==>
+  var old    : boolean;
+      rx_old : boolean;
   begin
+    old := Up(core);
+    rx_old := Up(rx);
     Resolve(core, b);
+    Dropped(rx_old, old);
   end;
 
 end;
@@ -711,18 +735,23 @@ end;
 -- Start states
 -- -----------------------------------------------------------------------------
 
-procedure Settle(var s : side_t; peer : side_t);
+procedure Settle(var s : side_t; peer : side_t; in_reset : boolean);
 begin
-  s.peer_flag.caught := Flag(peer);
-  s.peer_phase.caught := peer.phase;
-  s.peer_echo.caught := peer.echo;
-  s.peer_count[1].caught := GrayBit(peer.count, 1);
-  s.peer_count[0].caught := GrayBit(peer.count, 0);
-  s.peer_flag.value := s.peer_flag.caught;
-  s.peer_phase.value := s.peer_phase.caught;
-  s.peer_echo.value := s.peer_echo.caught;
-  s.peer_count[1].value := s.peer_count[1].caught;
-  s.peer_count[0].value := s.peer_count[0].caught;
+  if in_reset then
+    ClearBit(s.peer_flush);
+    ClearBit(s.peer_ack);
+    ClearBit(s.peer_count[1]);
+    ClearBit(s.peer_count[0]);
+  else
+    s.peer_flush.caught := peer.flush;
+    s.peer_ack.caught := peer.ack;
+    s.peer_count[1].caught := GrayBit(peer.count, 1);
+    s.peer_count[0].caught := GrayBit(peer.count, 0);
+    s.peer_flush.value := s.peer_flush.caught;
+    s.peer_ack.value := s.peer_ack.caught;
+    s.peer_count[1].value := s.peer_count[1].caught;
+    s.peer_count[0].value := s.peer_count[0].caught;
+  endif;
 end;
 
 procedure Start(in_reset : boolean);
@@ -733,8 +762,8 @@ begin
   undefine channel_bad;
   undefine channel_repeat;
 
-  Settle(rx, core);
-  Settle(core, rx);
+  Settle(rx, core, in_reset);
+  Settle(core, rx, in_reset);
   StopTaking();
   Drop();
   for i : slot_t do
@@ -752,41 +781,35 @@ begin
   Quiet();
 end;
 
--- Counts, phases and echoes have no reset and start at any value. The
--- power-up resets overlap for long enough that every synchroniser holds its
--- source's value.
-ruleset rx_count : count_t; rx_phase : boolean; rx_echo : boolean;
-        core_count : count_t; core_phase : boolean; core_echo : boolean do
+-- Counts have no reset and start at any value. Both domains start in reset,
+-- so every synchroniser is clear.
+ruleset rx_count : count_t; core_count : count_t do
 
   startstate "power-up"
   begin
-    rx.session := FLUSH;
+    rx.flush := true;
+    rx.ack := false;
     rx.count := rx_count;
-    rx.phase := rx_phase;
-    rx.echo := rx_echo;
-    core.session := FLUSH;
+    core.flush := true;
+    core.ack := false;
     core.count := core_count;
-    core.phase := core_phase;
-    core.echo := core_echo;
     Start(true);
   end;
 
 end;
 
--- Both sessions UP with an empty FIFO at any count, so that traffic carries
+-- Both sessions up with an empty FIFO at any count, so that traffic carries
 -- the counts through their wrap.
 ruleset count : count_t do
 
   startstate "running"
   begin
-    rx.session := UP;
+    rx.flush := false;
+    rx.ack := false;
     rx.count := count;
-    rx.phase := false;
-    rx.echo := false;
-    core.session := UP;
+    core.flush := false;
+    core.ack := false;
     core.count := count;
-    core.phase := false;
-    core.echo := false;
     Start(false);
   end;
 
@@ -800,10 +823,10 @@ assume "counts step no faster than the peer samples them"
   !too_fast;
 
 invariant "receive sees no more packets in the FIFO than it holds"
-  rx.session = UP -> Ahead(rx.count, FromGray(rx.peer_count)) <= DEPTH;
+  Up(rx) -> Ahead(rx.count, FromGray(rx.peer_count)) <= DEPTH;
 
 invariant "core sees no more packets in the FIFO than it holds"
-  core.session = UP -> Ahead(FromGray(core.peer_count), core.count) <= DEPTH;
+  Up(core) -> Ahead(FromGray(core.peer_count), core.count) <= DEPTH;
 
 invariant "both sessions UP after a quiet period"
-  resets_left = 0 -> (quiet = ROUNDS -> (rx.session = UP & core.session = UP));
+  resets_left = 0 -> (quiet = ROUNDS -> (Up(rx) & Up(core)));
