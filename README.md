@@ -41,8 +41,9 @@ are those of `runs/runs.rst`.
 | cells | about 202,000 planned | about 147,000: ports 14,096 and 13,917 placed, top 45,620 placed; the plan's estimate was corrected after the first synthesis | 3304785, place-2 |
 
 The open items and their figures are listed in `signoff/pending` and in
-`doc/design_review.rst`. The mutant check catches 22 of 30 mutants over all
-modules against a bar of 85%, and stands pending.
+`doc/design_review.rst`. The mutant check catches 24 of 30 mutants over all
+modules against a bar of 85% (commit 3304785, CI function step), and stands
+pending. Control-logic mutants pass their bar.
 
 ## Building and testing
 
