@@ -195,9 +195,15 @@ runs/saponite_cts.txt: $(TOP_DIR)/4_cts.odb
 $(TOP_DIR)/stamps/cts_picture.sha: $(TOP_DIR)/4_cts.odb flow/top/image.py FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
+# Register trees and their delay cells orange, GR blue, GW green, the G0
+# SRAM pins violet, the partition pins cyan, the ring tree crimson
+TOP_CLOCK_COLOURS = e07000:clkbuf_*core_clk*,delaybuf_*core_clk*,clock_delay_*,clock_leaf_*,core_clk_trunk*,core_clk_srams* \
+                    0060ff:core_clk_GR* 00a000:core_clk_GW* a000c0:core_clk_G0* \
+                    00c0c0:core_clk_port_*,core_clk_u_port* c00060:*ring_clk*
+
 runs/saponite_cts.png: $(TOP_DIR)/stamps/cts_picture.sha
 	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
-	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/4_cts.def $@
+	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/4_cts.def $@ $(TOP_CLOCK_COLOURS)
 
 # ----------------------------------------------------------------------------
 # Latency groups

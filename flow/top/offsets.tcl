@@ -226,13 +226,19 @@ schedule
 # Groups
 # ----------------------------------------------------------------------------
 
+# A group is named after the clock pins that it holds most of
 puts $report ""
 puts $report "Groups: offset at the middle of the merged interval (ps, SS)"
 dict for {name value} [lsort -real -stride 2 -index 1 -decreasing $latency] {
     lassign [interval $name] low high
     set members [lsort -dictionary [dict keys [dict filter $cluster value $name]]]
-    puts $report [format "%-28s  offset %7.1f  interval %8.1f %8.1f  members %d" \
-        $name $value $low $high [llength $members]]
+    set label $name
+    if {$name ne "G0"} {
+        set reads [llength [lsearch -all $members */rclk]]
+        set label [expr {2 * $reads > [llength $members] ? "GR" : "GW"}]
+    }
+    puts $report [format "%-4s offset %7.1f  interval %8.1f %8.1f  members %d" \
+        $label $value $low $high [llength $members]]
     foreach member $members {
         if {$member ne "G0"} { puts $report "    $member" }
     }
