@@ -97,6 +97,18 @@ and DRC are given from the stage that measures them on.
      - see record
      - see record
 
+   * - cts-1
+     - 0523560
+     - ``saponite``
+     - clock trees, repair, global route
+     - +9.8 after repair, -19.4 at global route (functional groups)
+     - 0, -218.9
+     - -0.2, -12.5 (FF)
+     - 0
+     - not routed
+     - 54,575
+     - 8,193.6
+
 2. Records
 ==========
 
@@ -154,3 +166,17 @@ The five hold misses are scan inputs of receive FIFO entries after
 extraction. A whole ``signoff`` run of the port had not been made when this
 record was written, so DRC, LVS and the sign-off timing of the routed port are
 not yet known.
+
+2.4 cts-1, clock trees and latency groups of the top
+----------------------------------------------------
+
+The records are runs/saponite_offsets.rst (offsets re-derived at placement:
+GW -47 ps and GR -189 ps, against -110 ps and -200 ps planned) and
+runs/saponite_cts.rst (tree structure, the three failed balancing attempts,
+the partition insertion that the placed views leave out, and the hold repair
+that first spent 10,885 buffers on the PHY nets). The summaries are
+runs/saponite_cts.txt and runs/saponite_grt.txt. The functional groups meet
+setup and hold after repair, hold buffers are 5.69% of the cell area, and
+global routing has no overflow. The scan-port paths between the top and the
+partitions fail in the flow's free test-pin mode because the placed partition
+views load their PHY clock pins with 249 fF; they need the routed views.

@@ -12,8 +12,8 @@ on an L-shaped outline whose notch holds the chip's timebase.
 ![placed top level](runs/saponite_place.png)
 
 The design is **not signed off**. Every level is placed at full size at
-1.125 GHz, `port_west` is routed, and the top's clock tree is being brought
-up. No whole `signoff` run has been made yet.
+1.125 GHz, `port_west` is routed, and the top has its clock trees with three
+latency groups and a global route. No whole `signoff` run has been made yet.
 
 ## Targets and results
 
@@ -25,13 +25,13 @@ are those of `runs/runs.rst`.
 | target | requirement | measured | commit, run |
 |---|---|---|---|
 | core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +22.8 ps routed and extracted (`port_west`); +11.9 ps after the clock tree (`port_south`) | 2bd720c, route-1 |
-| core clock, top | 1.125 GHz | setup WNS -2.0 ps at placement, ideal clocks, before the latency groups (estimate) | 3304785, place-2 |
+| core clock, top | 1.125 GHz | functional setup WNS +9.8 ps after the clock tree and repair, -19.4 ps at global route (estimate: typical-only SRAM views, placement parasitics) | 0523560, cts-1 |
 | port receive and transmit clocks | 781.25 MHz (1.28 ns) | met at every level; top placement +337 ps or better | 3304785, place-2 |
 | ring clock | 100 MHz | met at every level | 3304785, place-2 |
-| hold at FF | met | `port_west` routed -0.7 ps on 5 endpoints; `port_south` +0.3 ps after the clock tree; top not yet timed | 2bd720c, route-1 |
-| core insertion delay | at most 600 ps | ports 227 ps mean (`port_west` routed), 245 ps (`port_south`); top not yet built | 2bd720c, route-1 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | ports 15 ps and 10 ps (one group); top groups not yet built | 2bd720c, route-1 |
-| hold buffers | under 8% of standard-cell area per level | 3.52% (`port_west` routed), top not yet measured | 2bd720c, route-1 |
+| hold at FF | met | `port_west` routed -0.7 ps on 5 endpoints; `port_south` +0.3 ps after the clock tree; top functional -0.2 ps after the clock tree, -12.5 ps at global route; the top's scan paths to the partitions still miss (open) | 2bd720c route-1, 0523560 cts-1 |
+| core insertion delay | at most 600 ps | top flops 394 to 421 ps (estimate); ports 227 ps mean (`port_west` routed), 245 ps (`port_south`) | 0523560 cts-1, 2bd720c route-1 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 27.1 ps skew; GW -48.0 ps against -47 ps re-derived at placement, 15.6 ps skew; GR -196.6 ps against -189 ps, 23.9 ps skew (estimate, placement parasitics) | 0523560, cts-1 |
+| hold buffers | under 8% of standard-cell area per level | 3.52% (`port_west` routed), 5.69% (top after the clock tree) | 2bd720c route-1, 0523560 cts-1 |
 | SLVT share | at most 32% of cells | 5.4% (`port_west`), 6.7% (top) | 2bd720c, place-2 |
 | port utilisation | 58% | 56.7% and 55.5% at placement (before the clock tree) | b7e5b09, place-1 |
 | top channels | plain, at most 12 um | 3.98 to 4.03 um | 3304785, place-2 |
