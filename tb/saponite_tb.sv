@@ -1424,11 +1424,12 @@ module saponite_tb;
 
     // the links end together, so every port has words inside the top when the
     // core reset comes, and all of them must be lost
-    for (int k = 0; k < 2; k++) begin
-      quiet_core_reset(3 + 6 * k);
+    for (int k = 0; k < 6; k++) begin
+      quiet_core_reset(3 + 2 * k);
       start_traffic(8'hFF, 1, 8'h0F);
-      wait_ticks(20);
+      wait_ticks(8);
     end
+    wait_ticks(12);
     finish_run(8'hFF, 8'h22);
   endtask
 
