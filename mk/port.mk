@@ -265,11 +265,11 @@ $(BUILD)/port_%/6_final.gds: $(BUILD)/port_%/stamps/gds.sha
 	  -rd in_def=$(BUILD)/port_$*/6_final.def \
 	  -rd in_files="$(PORT_GDS_CELLS)" \
 	  -rd seal_file= \
-	  -rd out_file=$(BUILD)/port_$*/6_final.gds.new \
+	  -rd out_file=$(BUILD)/port_$*/6_final.new.gds \
 	  -rd tech_file=$(BUILD)/port_$*/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/port_$*/logs/gds.log 2>&1
-	mv -f $(BUILD)/port_$*/6_final.gds.new $@
+	mv -f $(BUILD)/port_$*/6_final.new.gds $@
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed port

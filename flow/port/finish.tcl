@@ -26,7 +26,7 @@ set_flow_dont_use
 # ----------------------------------------------------------------------------
 
 # A scan path that still fails hold on extracted parasitics gets a buffer
-# here, and only the nets that the change touched are routed again
+# here, and the port is routed again in detail
 set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max 0]]
 puts "hold failures on extracted parasitics: $failing"
@@ -38,12 +38,14 @@ if {$failing > 0} {
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
+    # 4 ps in hand, because the detailed route that follows lays every wire
+    # again
     global_route -start_incremental
-    repair_timing -hold -hold_margin 2 -verbose
+    repair_timing -hold -hold_margin 4 -verbose
 
-    # Only the new buffers are legalised, one site clear of their neighbours.
-    # Moving old cells would leave wires of untouched nets over their pins,
-    # and an abutting buffer can block a neighbour's pin access.
+    # Only the new buffers are legalised, so every other net keeps its guide
+    # and its timing. They stay one site clear of their neighbours, because
+    # an abutting buffer can block a neighbour's pin access (DRT-1231).
     set locked {}
     set added {}
     foreach inst [$block getInsts] {
@@ -60,50 +62,24 @@ if {$failing > 0} {
     set_placement_padding -instances [get_cells $added_names] -left 0 -right 0
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # New and resized cells lose the wires of all their nets
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "nets routed again: [dict size $touched]"
-
-    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
-
-    # A new buffer can take the access point of a neighbour's pin on a net
-    # that kept its wire (DRT-1231). That net loses its wire too, and the
-    # route runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc           $reports/6_eco_drc.rpt \
-                -drc_report_iter_step 10 \
-                -droute_end_iter      64 \
-                -verbose              1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {[llength $pins] == 0 || $attempt == 3} { error $message }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
-        }
-    }
-
     source $::env(FLOW_DIR)/port/fill.tcl
     place_fill
+
+    # The router takes kept wires as fixed and lays new tracks beside them,
+    # which left about 240 M1 and M2 spacing markers. Every signal wire goes,
+    # the guides stay, and only the nets that the change touched are routed
+    # again globally.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+    detailed_route \
+        -output_drc           $reports/6_eco_drc.rpt \
+        -drc_report_iter_step 10 \
+        -droute_end_iter      64 \
+        -verbose              1
 }
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]

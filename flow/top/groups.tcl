@@ -30,7 +30,7 @@ set group_skew_limit      100
 set group_offset_limit     25
 set insertion_limit       600
 
-# Partition insertion when its view gives none
+# Partition insertion assumed when no view gives one
 set partition_insertion_default 200
 
 # Insertion of a partition clock pin at SS in ps, as the partition's slow
@@ -40,7 +40,7 @@ set partition_insertion_default 200
 # arcs, and its fastest clock-to-output arc is then shorter than that path:
 # the pin must then be clocked with the flops ("ideal", 0 ps), or every path
 # across the boundary is timed 200 ps apart from the flops behind it.
-# Without either, the specification's default is used ("assumed").
+# A partition without a view of the pin gets the default ("assumed").
 proc partition_insertion {master pin} {
     global partition_insertion_default
     foreach library $::env(SAPONITE_MACRO_LIBS_SLOW) {

@@ -164,6 +164,8 @@ foreach sink $sinks {
 schedule
 
 set report [open $::env(STAGE_DIR)/reports/3_place_offsets.txt w]
+puts $report "saponite latency-group offsets from the placed slack intervals (flow/top/offsets.tcl)"
+puts $report ""
 puts $report "Slack of each SRAM clock pin against G0 at zero latency (ps), placed, ideal clocks"
 puts $report "setup at SS, hold at FF; in: paths into the pin's data inputs, out: paths from it"
 puts $report ""
