@@ -38,8 +38,8 @@ and a covering test or run that does not exist yet is marked open.
        section 3.3).
      - RTL assertion that a published count changes at most one bit per edge,
        ``sync_jitter``, the Murphi link model. The assertion and
-       ``sync_jitter`` pass on the RTL. The Murphi model of the two-flag
-       session is open.
+       ``sync_jitter`` pass on the RTL, and the Murphi link model of the
+       three-flag session passes.
    * - R2
      - A reset of one domain flushed only its side of a crossing. With the
        receive write pointer at 24 and the read pointer at 20, ``core_rst_n``
@@ -110,7 +110,7 @@ and a covering test or run that does not exist yet is marked open.
        specification, section 4.4, with the repeat rule of case S1 below).
      - ``link_errors`` (a duplicated packet adds its words once and raises
        ``SEQ_ERRORS`` by one), the Murphi link model. ``link_errors`` passes
-       on the RTL. The Murphi model of the two-flag session is open.
+       on the RTL, and the Murphi link model passes.
    * - R7
      - The delay lines did not fit beside the notch-edge pins.
        ``fakeram_256x64`` is 16.72 x 42 um and cannot be rotated. It does not
@@ -205,8 +205,8 @@ test that covers it.
        session state machine after the peer has stopped, never by the reset
        (interface specification, section 2.3).
      - ``resets_alone`` (a reset in each cycle of a crossing),
-       ``sync_jitter``, the Murphi link model. The two runs pass on the RTL.
-       The Murphi model of the two-flag session is open.
+       ``sync_jitter``, the Murphi link model. The two runs and the model
+       pass.
    * - S4
      - Lowering the latency left samples 256 epochs old in the delay lines.
      - Every clear, played or skipped, writes the delay line at its own epoch
@@ -224,7 +224,7 @@ test that covers it.
 3. Findings during implementation
 =================================
 
-Two faults of the plan were found while the RTL was written and tested. They
+Three faults of the plan were found while the RTL was written and tested. They
 are listed in the following table.
 
 .. list-table::
@@ -255,15 +255,22 @@ are listed in the following table.
      - ``SOURCE_QUEUE_DEPTH`` is 6 (design specification, section 3.4).
      - ``aligned``. Passes on the RTL.
    * - I3
-     - The two-flag session lets one side come up a few cycles before the
+     - The two-flag session let one side come up a few cycles before the
        other. If the first side stepped its published count twice in that
-       time, the second side's copy, released from zero, would change two
-       Gray bits at once, and the core could read three packets ahead with
-       two in the FIFO. The Murphi link model finds this trace with its
-       clock-ratio bound of two reading edges per count step.
-     - None yet. At the design's clocks two steps take 25.6 ns (receive) or
-       14.2 ns (transmit) against about three cycles for the second side to
-       come up, and the interface specification (section 2.3) states this
-       margin. A protocol in which no count steps until both sides are up is
-       still to be designed and model-checked.
-     - Murphi link model, which fails (a listed miss). Open.
+       time, the second side's copy, released from zero, changed two Gray
+       bits at once, and the core could read three packets ahead with two in
+       the FIFO. The Murphi link model found this trace with its clock-ratio
+       bound of two reading edges per count step.
+     - Each side publishes a third flag, OPEN, its completed handshake
+       registered. A side releases its copy of the peer's count when its own
+       handshake completes, and steps its count only once it sees the peer's
+       OPEN (interface specification, section 2.3). The model also showed
+       that a reset which the other side samples only once can reopen a
+       session from a stale acknowledge, so every reset on a FIFO crossing
+       must span two cycles of the other clock, which the minimum reset
+       lengths give.
+     - ``make model-link``: 2,378,509 states, 15,009,189 rules in 41 s, no
+       error, with each reset spanning two edges of the other domain. The
+       two-flag session fails the same model, and the new protocol fails it
+       with resets of one edge. ``resets_alone`` and ``resets_together``
+       pass on the RTL.

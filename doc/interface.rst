@@ -70,7 +70,8 @@ reset                 clears                                       minimum lengt
 The minimum length is counted in cycles of the domain's own clock, which must
 be running. The reset does not have to cover the handshake with the other side
 of a crossing, because the session protocol of section 2.3 keeps the side
-closed until that handshake has ended.
+closed until that handshake has ended. It must span two cycles of the other
+clock of each FIFO crossing, which the lengths above do (section 2.3).
 
 No port accepts a transfer while the logic behind it is in reset or its
 session is not up. In that state ``convN_ready``, ``rxw_ready`` and
@@ -89,9 +90,9 @@ crossings are the receive FIFO (receive to core), the transmit FIFO (core to
 transmit), and the register ring's connection to each domain (ring to core,
 receive and transmit in a port, ring to core in the top).
 
-Each side publishes two flags, flops in its own domain, which the other side
-sees through two-flop synchronisers. The flags are listed in the following
-table.
+Each side publishes three flags, flops in its own domain, which the other
+side sees through a two-flop synchroniser for each flag. The flags are listed
+in the following table.
 
 ===========  ================================================================
 flag         behaviour
@@ -99,23 +100,49 @@ flag         behaviour
 FLUSH        Set by the side's own reset. Cleared once the peer's ACK reads 1
              and the side's own published count is zero.
 ACK          A copy of the peer's FLUSH as last seen.
+OPEN         1 when the side's handshake was complete in the previous cycle.
+             Cleared by the side's own reset in the cycle in which FLUSH is
+             set.
 ===========  ================================================================
 
-A side is up when its own two flags and both of the peer's read 0. A side
-zeroes its own published count while its ACK is set, or while its FLUSH is set
-and the peer's ACK reads 1. In both cases the peer is known to have stopped
-reading that count. The two flags form two independent four-phase
-handshakes, so a side never takes the peer's FLUSH for an acknowledge while
-the peer is still in reset. A side that is finishing a transfer (the transmit
-side in mid-packet) keeps its last view of the peer's flags until the transfer
-ends.
+A side's handshake is complete when its own FLUSH and ACK and the peer's FLUSH
+and ACK all read 0. The side is up when its handshake is complete and the
+peer's OPEN reads 1. A side zeroes its own published count while its ACK is
+set, or while its FLUSH is set and the peer's ACK reads 1. In both cases the
+peer is known to have stopped reading that count. FLUSH and ACK form two
+independent four-phase handshakes, so a side never takes the peer's FLUSH for
+an acknowledge while the peer is still in reset. A side that is finishing a
+transfer (the transmit side in mid-packet) keeps its last view of the peer's
+flags until the transfer ends.
 
-While a side is not up, it transfers nothing, discards any partial packet or
-epoch pair that it holds, and holds its synchronised copy of the peer's count,
-every stage of it, at zero. A published count is never cleared by the reset
-itself, only through the handshake, so that the peer sees the flag before any
-change of the count. When both sides are reset together, or one is released
-long before the other, each waits for the other's acknowledge.
+While its handshake is not complete, a side holds its synchronised copy of the
+peer's count, every stage of it, at zero. While it is not up, it transfers
+nothing, steps no published count, and discards any partial packet or epoch
+pair that it holds. A published count is never cleared by the reset itself,
+only through the handshake, so that the peer sees the flag before any change
+of the count. When both sides are reset together, or one is released long
+before the other, each waits for the other's acknowledge.
+
+The two sides do not complete their handshakes in the same cycle. A side that
+sees the peer's OPEN knows that the peer released its copy of the side's count
+while that count was still zero, so every later step changes one Gray bit,
+which the copy follows. Without OPEN, the side that finishes first could step
+its count twice before the other side releases its copy, and the copy would
+then change two bits at once.
+
+A reset clears OPEN in the cycle in which it sets FLUSH. The peer sees the two
+through separate synchronisers, at most one of its cycles apart. Its handshake
+cannot complete again until it has raised ACK, seen FLUSH fall and lowered ACK,
+which takes at least three of its cycles, so an OPEN from before the reset
+never opens the new session.
+
+A reset of either side of the receive or transmit FIFO must span at least two
+cycles of the other side's clock. A shorter one can let the other side's ACK
+fall and rise again, so that side completes its handshake for a single cycle
+between the old FLUSH and the new one, and the reset side takes that for a
+finished handshake. The minimum lengths of section 2.2 meet this bound: 4
+``core_clk`` cycles (3.56 ns) contain two edges of a 1.28 ns clock, and 4
+receive or transmit cycles (5.12 ns) contain five core edges.
 
 A single flag with the states UP, FLUSH, ACK and DROP is not enough. When both
 sides leave reset at different times, the first side takes the second side's
@@ -125,14 +152,6 @@ that never comes.
 The session is up again within 16 cycles of the slower clock of the crossing
 after the last reset is released.
 
-The two sides do not come up in the same cycle. The session relies on the
-side that comes up first not stepping its published count twice before the
-other side is up, because the other side's copy of that count is released
-from zero only then. Two receive commits take at least 20 beats (25.6 ns) and
-two transmit groups at least 16 core cycles (14.2 ns), against about three
-cycles of the slower clock for the second side to come up. The Murphi link
-model shows the failure when this margin is not assumed.
-
 2.4 Scan
 --------
 
@@ -141,7 +160,9 @@ clock gate. Each scan chain holds the flops of one clock only, so no lockup
 latch is needed. The reset synchronisers' flops and the ring's asynchronously
 cleared handshake flops (section 6.2) are not scanned. A chain never ends on
 the first stage of a synchroniser. SDFH scan flops have an inverted output, so
-every stage inverts and a chain with an odd number of flops inverts.
+every stage inverts and a chain with an odd number of flops inverts. Outside
+``shift``, ``scan_out`` shows the last flop of its chain, which may hold no
+reset value, so it is defined only in ``shift``.
 
 The chains are listed in the following table. In the RTL the scan outputs of
 the top's own chains and of the ports are tied low, and the chains are stitched
@@ -236,7 +257,8 @@ The ``phy_``, ``ring_``, ``scan_``, ``test_mode`` and core ports are as at the
 top. ``rxw_`` and ``txw_`` are valid/ready interfaces. A word moves in a cycle
 in which both valid and ready are high. Valid never depends on ready in the
 same cycle, and a valid word is held unchanged until it moves, except that a
-session flush or reset withdraws it.
+session flush or reset withdraws it. ``rxw_data``, ``rxw_epoch`` and
+``rxw_pair`` are defined only while ``rxw_valid`` is high.
 
 4.2 Packet format
 -----------------

@@ -609,16 +609,27 @@ packet                    header, 2 data words, CRC beat              header, 8 
 FIFO                      2 slots of 2 words                          ``RX_FIFO_DEPTH`` of 16 or 24
 packet counts             2-bit Gray                                  2-bit Gray
 timestamp and repeats     modulo 8, repeat span 0 to 3                modulo 65536, repeat span 0 to 255
-traffic                   5 packets, the timestamp wraps once         unbounded
+traffic                   2 packets, from power-up or from a          unbounded
+                          running session whose counts start at
+                          any value
 CRC                       a good or bad flag, odd timestamps folded   CRC-32
                           into it
+session                   three flags, each bit synchronised alone    three flags (interface 2.3)
+                          in 1 or 2 edges
+resets                    2 of either domain at any edge, each        at least 4 cycles of its own clock
+                          spanning 2 edges of the other domain
 not modelled              sequence numbers, gap and error counters,   
                           which do not steer the data path
 ========================  ==========================================  ====================================
 
-A second model, of the bank pipeline cycle by cycle with its forward path,
-arbitration and playout clears, is planned. The reference model of the
-testbench computes every output from what is driven into the block.
+The session holds only if every reset spans two edges of the other domain's
+clock. The model fails with resets of one edge, and the design's minimum reset
+lengths meet the rule on both FIFO crossings. The ring crossings carry no
+count and are not modelled.
+
+A second model covers the bank pipeline cycle by cycle with its forward path,
+arbitration and playout clears. The reference model of the testbench computes
+every output from what is driven into the block.
 
 10.2 Testbench runs
 -------------------

@@ -4,9 +4,9 @@
 --
 -- One peer's packets cross a faulty channel into the receive domain, are
 -- committed into the crossing FIFO and are read by the core domain, while
--- either domain can be reset at any edge. The session is the two-flag
--- handshake of crossing_session.sv (FLUSH and ACK on each side). Reduced
--- against the design:
+-- either domain can be reset at any edge. The session is the handshake of
+-- crossing_session.sv (FLUSH, ACK and OPEN on each side). Reduced against the
+-- design:
 --
 --   packet          header, 2 data words, CRC beat (design: 8 data words)
 --   FIFO            2 packets of 2 words (design: RX_FIFO_DEPTH 16 or 24)
@@ -26,17 +26,17 @@
 --   busy            tied low, as on the receive to core crossing
 --   clock ratio     a Gray count steps again only after two edges of the
 --                   reading domain (design: one step per 10 beats or 8 reads)
---   reset           up to 2 resets of either domain after the start, each
---                   of one or more edges, at any edge; the power-up resets of
---                   both domains overlap
+--   reset           up to 2 resets of either domain after the start, at any
+--                   edge, each lasting until the other domain has had
+--                   RESET_SPAN edges; the power-up resets of both domains
+--                   overlap
 --
--- This model fails. When the receive side comes up a few core edges before
--- the core side and commits two packets in that time, the core's cleared
--- copy of the commit count changes two Gray bits at once and can read 3
--- packets ahead. The design needs 20 beats (25.6 ns) for two commits against
--- about 3 core cycles for the core to come up, but the model's clock-ratio
--- bound of two reading edges allows it, and the protocol itself does not
--- rule it out.
+-- RESET_SPAN is 2 because the session fails at 1. A reset that the other
+-- domain samples only once can show the reset side an ACK that falls and
+-- rises again, while the other side completes its handshake for one edge
+-- between the old FLUSH and the new one, and the reset side takes that for a
+-- completed handshake. The minimum reset lengths of the design cover two
+-- edges of the other clock on both FIFO crossings.
 --
 -- The state, serial number and copy flag of each FIFO entry stand for the
 -- pointers and data of the design, and the variables under "checks" exist
@@ -55,6 +55,7 @@ const
   REPEAT_SPAN : 3;
   ROUNDS      : 16;
   RESETS      : 2;
+  RESET_SPAN  : 2;
 
 type
   serial_t  : 0..PACKETS;
@@ -80,9 +81,11 @@ type
   side_t : record
     flush      : boolean;
     ack        : boolean;
+    open       : boolean;
     count      : count_t;
     peer_flush : sync_t;
     peer_ack   : sync_t;
+    peer_open  : sync_t;
     peer_count : gray_sync_t;
   end;
 
@@ -126,6 +129,8 @@ var
   resets_left       : 0..RESETS;
   rx_in_reset       : boolean;
   core_in_reset     : boolean;
+  rx_reset_span     : 0..RESET_SPAN;
+  core_reset_span   : 0..RESET_SPAN;
   rx_ticked         : boolean;
   core_ticked       : boolean;
   rx_count_seen     : 0..2;
@@ -169,9 +174,16 @@ begin
   return (count % DEPTH) * WORDS + word;
 end;
 
-function Up(s : side_t) : boolean;
+-- OwnUp releases the copy of the peer count, and Up also needs the peer's
+-- OPEN, so that nothing is transferred before the peer samples the count.
+function OwnUp(s : side_t) : boolean;
 begin
   return !s.flush & !s.ack & !s.peer_flush.value & !s.peer_ack.value;
+end;
+
+function Up(s : side_t) : boolean;
+begin
+  return OwnUp(s) & s.peer_open.value;
 end;
 
 -- Each synchroniser bit catches its source on every edge and shows the
@@ -190,12 +202,13 @@ begin
 end;
 
 -- The copy of the peer count is held clear on every edge that starts with
--- the side not up (hold_peer_copy_clear).
-procedure SampleAll(var s : side_t; peer : side_t; was_up : boolean);
+-- the side's own handshake not complete (hold_peer_copy_clear).
+procedure SampleAll(var s : side_t; peer : side_t; was_own_up : boolean);
 begin
   Sample(s.peer_flush, peer.flush);
   Sample(s.peer_ack, peer.ack);
-  if was_up then
+  Sample(s.peer_open, peer.open);
+  if was_own_up then
     Sample(s.peer_count[1], GrayBit(peer.count, 1));
     Sample(s.peer_count[0], GrayBit(peer.count, 0));
   else
@@ -204,9 +217,9 @@ begin
   endif;
 end;
 
--- A count may jump by more than one Gray bit, but never while the peer uses
--- its copy.
-procedure Publish(var s : side_t; peer_up : boolean; n : count_t);
+-- A count may jump by more than one Gray bit, but never while the peer's
+-- copy of it is released.
+procedure Publish(var s : side_t; peer_sampling : boolean; n : count_t);
 var changed : 0..2;
 begin
   changed := 0;
@@ -215,7 +228,7 @@ begin
       changed := changed + 1;
     endif;
   endfor;
-  if changed > 1 & peer_up then
+  if changed > 1 & peer_sampling then
     error "published count changes two Gray bits while the peer uses it";
   endif;
   s.count := n;
@@ -258,30 +271,35 @@ end;
 -- Each edge uses the synchronised peer flags as they stand before it. The
 -- count is zeroed while ACK is set, or while FLUSH is set and the peer's ACK
 -- reads 1, and FLUSH falls only on an edge that starts with the count zero.
-procedure Handshake(var s : side_t; peer_up : boolean);
+-- OPEN is the own handshake state registered.
+procedure Handshake(var s : side_t; peer_sampling : boolean);
 var zero : boolean;
 begin
   zero := s.ack | (s.flush & s.peer_ack.value);
+  s.open := OwnUp(s);
   if s.peer_ack.value & s.count = 0 then
     s.flush := false;
   endif;
   s.ack := s.peer_flush.value;
   if zero then
-    Publish(s, peer_up, 0);
+    Publish(s, peer_sampling, 0);
   endif;
 end;
 
--- Reset sets FLUSH, clears ACK and clears every synchroniser of the side.
+-- Reset sets FLUSH, clears ACK and OPEN and clears every synchroniser of the
+-- side.
 -- The count has no reset and is zeroed only by the handshake.
-procedure ResetSide(var s : side_t; peer_up : boolean);
+procedure ResetSide(var s : side_t; peer_sampling : boolean);
 begin
   if s.ack | (s.flush & s.peer_ack.value) then
-    Publish(s, peer_up, 0);
+    Publish(s, peer_sampling, 0);
   endif;
   s.flush := true;
   s.ack := false;
+  s.open := false;
   ClearBit(s.peer_flush);
   ClearBit(s.peer_ack);
+  ClearBit(s.peer_open);
   ClearBit(s.peer_count[1]);
   ClearBit(s.peer_count[0]);
 end;
@@ -343,6 +361,20 @@ rule "resets end"
 begin
   resets_left := 0;
   Quiet();
+end;
+
+-- A reset lasts until the other domain has had RESET_SPAN edges.
+procedure Span(receive : boolean);
+begin
+  if receive then
+    if core_in_reset & core_reset_span < RESET_SPAN then
+      core_reset_span := core_reset_span + 1;
+    endif;
+  else
+    if rx_in_reset & rx_reset_span < RESET_SPAN then
+      rx_reset_span := rx_reset_span + 1;
+    endif;
+  endif;
 end;
 
 procedure Seen(receive : boolean);
@@ -438,7 +470,7 @@ begin
     too_fast := true;
   endif;
   rx_count_seen := 0;
-  Publish(rx, Up(core), (rx.count + 1) % 4);
+  Publish(rx, OwnUp(core), (rx.count + 1) % 4);
   rx_last := Stamp(rx_serial);
   rx_last_valid := true;
 end;
@@ -554,20 +586,25 @@ ruleset action : action_t; bad : boolean; repeat : boolean do
 
   rule "receive edge"
     ChannelAllows(action, bad, repeat)
+  & (!rx_in_reset | rx_reset_span = RESET_SPAN)
   ==>
   var old      : boolean;
+      own_old  : boolean;
       core_old : boolean;
   begin
     old := Up(rx);
+    own_old := OwnUp(rx);
     core_old := Up(core);
-    Handshake(rx, core_old);
+    Handshake(rx, OwnUp(core));
     if !old then
       Drop();
     endif;
     Arrive(action, bad, repeat, old, true);
-    SampleAll(rx, core, old);
+    SampleAll(rx, core, own_old);
     Dropped(old, core_old);
     rx_in_reset := false;
+    undefine rx_reset_span;
+    Span(true);
     Seen(true);
     Tick(true);
   end;
@@ -584,11 +621,13 @@ ruleset action : action_t; bad : boolean; repeat : boolean do
     if !rx_in_reset then
       resets_left := resets_left - 1;
       rx_in_reset := true;
+      rx_reset_span := 0;
     endif;
     Arrive(action, bad, repeat, false, false);
     Drop();
-    ResetSide(rx, core_old);
+    ResetSide(rx, OwnUp(core));
     Dropped(old, core_old);
+    Span(true);
     Seen(true);
     Quiet();
   end;
@@ -624,7 +663,7 @@ begin
       too_fast := true;
     endif;
     core_count_seen := 0;
-    Publish(core, Up(rx), (core.count + 1) % 4);
+    Publish(core, OwnUp(rx), (core.count + 1) % 4);
   else
     core_word := core_word + 1;
   endif;
@@ -633,12 +672,16 @@ end;
 ruleset ready : boolean do
 
   rule "core edge"
-  var old    : boolean;
-      rx_old : boolean;
+    !core_in_reset | core_reset_span = RESET_SPAN
+  ==>
+  var old     : boolean;
+      own_old : boolean;
+      rx_old  : boolean;
   begin
     old := Up(core);
+    own_old := OwnUp(core);
     rx_old := Up(rx);
-    Handshake(core, rx_old);
+    Handshake(core, OwnUp(rx));
     if old then
       if ready & Ahead(FromGray(core.peer_count), core.count) > 0 then
         Read();
@@ -646,9 +689,11 @@ ruleset ready : boolean do
     else
       core_word := 0;
     endif;
-    SampleAll(core, rx, old);
+    SampleAll(core, rx, own_old);
     Dropped(rx_old, old);
     core_in_reset := false;
+    undefine core_reset_span;
+    Span(false);
     Seen(false);
     Tick(false);
   end;
@@ -664,10 +709,12 @@ ruleset ready : boolean do
     if !core_in_reset then
       resets_left := resets_left - 1;
       core_in_reset := true;
+      core_reset_span := 0;
     endif;
     core_word := 0;
-    ResetSide(core, rx_old);
+    ResetSide(core, OwnUp(rx));
     Dropped(rx_old, old);
+    Span(false);
     Seen(false);
     Quiet();
   end;
@@ -683,27 +730,29 @@ begin
   return bit.value != bit.caught;
 end;
 
-procedure Resolve(var s : side_t; b : 0..3);
+procedure Resolve(var s : side_t; b : 0..4);
 begin
   switch b
   case 0: s.peer_flush.value := s.peer_flush.caught;
   case 1: s.peer_ack.value := s.peer_ack.caught;
   case 2: s.peer_count[1].value := s.peer_count[1].caught;
   case 3: s.peer_count[0].value := s.peer_count[0].caught;
+  case 4: s.peer_open.value := s.peer_open.caught;
   endswitch;
 end;
 
-function Early(s : side_t; b : 0..3) : boolean;
+function Early(s : side_t; b : 0..4) : boolean;
 begin
   switch b
   case 0: return Pending(s.peer_flush);
   case 1: return Pending(s.peer_ack);
   case 2: return Pending(s.peer_count[1]);
-  else    return Pending(s.peer_count[0]);
+  case 3: return Pending(s.peer_count[0]);
+  else    return Pending(s.peer_open);
   endswitch;
 end;
 
-ruleset b : 0..3 do
+ruleset b : 0..4 do
 
   rule "receive synchroniser resolves early"
     Early(rx, b)
@@ -740,15 +789,18 @@ begin
   if in_reset then
     ClearBit(s.peer_flush);
     ClearBit(s.peer_ack);
+    ClearBit(s.peer_open);
     ClearBit(s.peer_count[1]);
     ClearBit(s.peer_count[0]);
   else
     s.peer_flush.caught := peer.flush;
     s.peer_ack.caught := peer.ack;
+    s.peer_open.caught := peer.open;
     s.peer_count[1].caught := GrayBit(peer.count, 1);
     s.peer_count[0].caught := GrayBit(peer.count, 0);
     s.peer_flush.value := s.peer_flush.caught;
     s.peer_ack.value := s.peer_ack.caught;
+    s.peer_open.value := s.peer_open.caught;
     s.peer_count[1].value := s.peer_count[1].caught;
     s.peer_count[0].value := s.peer_count[0].caught;
   endif;
@@ -775,6 +827,13 @@ begin
   resets_left := RESETS;
   rx_in_reset := in_reset;
   core_in_reset := in_reset;
+  if in_reset then
+    rx_reset_span := 0;
+    core_reset_span := 0;
+  else
+    undefine rx_reset_span;
+    undefine core_reset_span;
+  endif;
   rx_count_seen := 2;
   core_count_seen := 2;
   too_fast := false;
@@ -789,9 +848,11 @@ ruleset rx_count : count_t; core_count : count_t do
   begin
     rx.flush := true;
     rx.ack := false;
+    rx.open := false;
     rx.count := rx_count;
     core.flush := true;
     core.ack := false;
+    core.open := false;
     core.count := core_count;
     Start(true);
   end;
@@ -806,9 +867,11 @@ ruleset count : count_t do
   begin
     rx.flush := false;
     rx.ack := false;
+    rx.open := true;
     rx.count := count;
     core.flush := false;
     core.ack := false;
+    core.open := true;
     core.count := count;
     Start(false);
   end;
@@ -827,6 +890,12 @@ invariant "receive sees no more packets in the FIFO than it holds"
 
 invariant "core sees no more packets in the FIFO than it holds"
   Up(core) -> Ahead(FromGray(core.peer_count), core.count) <= DEPTH;
+
+invariant "receive up only while the core samples its count or flushes"
+  Up(rx) -> (OwnUp(core) | core.flush);
+
+invariant "core up only while the receive side samples its count or flushes"
+  Up(core) -> (OwnUp(rx) | rx.flush);
 
 invariant "both sessions UP after a quiet period"
   resets_left = 0 -> (quiet = ROUNDS -> (Up(rx) & Up(core)));

@@ -899,15 +899,15 @@ module saponite #(
 
   logic [3:1]            domain_request;
   logic [3:1]            domain_running;
-  logic [3:1][1:0]       domain_ring_flag;
+  logic [3:1][2:0]       domain_ring_flag;
   logic                  core_request;
   logic                  core_running;
-  logic [1:0]            core_ring_flag;
+  logic [2:0]            core_ring_flag;
   logic [3:0]            core_register;
   logic                  core_write;
   logic [31:0]           core_write_data;
   logic                  core_acknowledge;
-  logic [1:0]            core_flag;
+  logic [2:0]            core_flag;
   logic                  core_activity;
   logic [31:0]           core_read_data;
   logic                  core_error;
@@ -937,7 +937,7 @@ module saponite #(
     .domain_write       (core_write),
     .domain_write_data  (core_write_data),
     .domain_acknowledge ({core_acknowledge, 2'b00}),
-    .domain_flag        ({core_flag, 4'b0000}),
+    .domain_flag        ({core_flag, 6'b000000}),
     .domain_activity    ({core_activity, 2'b00}),
     .domain_read_data   ({core_read_data, 64'd0}),
     .domain_error       ({core_error, 2'b00})

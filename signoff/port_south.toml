@@ -110,8 +110,8 @@ reason = "a stopped domain's handshake flops are held clear through that domain'
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["*u_session.flush", "*u_session.acknowledge", "*commit_count", "*read_count", "*group_count",
-            "*u_ring_node.domain_request", "*u_agent.acknowledge", "*u_agent.activity"]
+from     = ["*u_session.open", "*u_session.flush", "*u_session.acknowledge", "*commit_count", "*read_count",
+            "*group_count", "*u_ring_node.domain_request", "*u_agent.acknowledge", "*u_agent.activity"]
 to       = ["*.sync_stage1"]
 gated_by = ["*running", "*u_session.flush", "*u_session.acknowledge", "*u_session.u_peer_*_sync.sync_out",
             "*u_session.peer_held", "*u_tx_packer.sending", "*u_tx_packer.beat_number"]

@@ -110,7 +110,7 @@ reason = "the core domain's handshake flops are held clear through its reset syn
 
 [[crossing]]
 scheme   = "synchroniser"
-from     = ["*u_session.flush", "*u_session.acknowledge", "u_ring_node.domain_request",
+from     = ["*u_session.open", "*u_session.flush", "*u_session.acknowledge", "u_ring_node.domain_request",
             "u_core_agent.acknowledge", "u_core_agent.activity"]
 to       = ["*.sync_stage1"]
 gated_by = ["*running", "*u_session.flush", "*u_session.acknowledge", "*u_session.u_peer_*_sync.sync_out",

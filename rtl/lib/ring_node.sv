@@ -16,12 +16,12 @@ module ring_node #(
 
   output logic [3:1]       domain_request,
   output logic [3:1]       domain_running,
-  output logic [3:1][1:0]  domain_ring_flag,
+  output logic [3:1][2:0]  domain_ring_flag,
   output logic [3:0]       domain_register,
   output logic             domain_write,
   output logic [31:0]      domain_write_data,
   input  logic [3:1]       domain_acknowledge,
-  input  logic [3:1][1:0]  domain_flag,
+  input  logic [3:1][2:0]  domain_flag,
   input  logic [3:1]       domain_activity,
   input  logic [3:1][31:0] domain_read_data,
   input  logic [3:1]       domain_error
@@ -160,7 +160,7 @@ module ring_node #(
       assign acknowledge_seen[domain] = 1'b0;
       assign domain_running[domain]   = 1'b0;
       assign domain_request[domain]   = 1'b0;
-      assign domain_ring_flag[domain] = 2'b00;
+      assign domain_ring_flag[domain] = 3'b000;
     end
   end
 

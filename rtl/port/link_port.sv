@@ -96,12 +96,12 @@ module link_port #(
   // ---------------------------------------------------------------------------
   logic [3:1]       domain_request;
   logic [3:1]       domain_running;
-  logic [3:1][1:0]  domain_ring_flag;
+  logic [3:1][2:0]  domain_ring_flag;
   logic [3:0]       domain_register;
   logic             domain_write;
   logic [31:0]      domain_write_data;
   logic [3:1]       domain_acknowledge;
-  logic [3:1][1:0]  domain_flag;
+  logic [3:1][2:0]  domain_flag;
   logic [3:1]       domain_activity;
   logic [3:1][31:0] domain_read_data;
   logic [3:1]       domain_error;
@@ -173,8 +173,8 @@ module link_port #(
   logic [81:0]                      rx_write_data;
   logic [$clog2(RX_FIFO_DEPTH)-1:0] rx_read_address;
   logic [81:0]                      rx_read_data;
-  logic [1:0]                       rx_receive_flag;
-  logic [1:0]                       rx_core_flag;
+  logic [2:0]                       rx_receive_flag;
+  logic [2:0]                       rx_core_flag;
   logic [RX_COUNT_WIDTH-1:0]        rx_commit_count;
   logic [RX_COUNT_WIDTH-1:0]        rx_read_count;
 
@@ -238,8 +238,8 @@ module link_port #(
   logic [$clog2(TX_FIFO_DEPTH)-1:0] tx_read_address;
   logic [63:0]                      tx_read_data;
   logic [TX_SLOTS-1:0][14:0]        tx_slot_epoch;
-  logic [1:0]                       tx_core_flag;
-  logic [1:0]                       tx_transmit_flag;
+  logic [2:0]                       tx_core_flag;
+  logic [2:0]                       tx_transmit_flag;
   logic [TX_COUNT_WIDTH-1:0]        tx_group_count;
   logic [TX_COUNT_WIDTH-1:0]        tx_read_count;
 

@@ -14,9 +14,9 @@ module rx_deliver #(
   output logic [$clog2(RX_FIFO_DEPTH)-1:0] fifo_read_address,
   input  logic [81:0]                      fifo_read_data,
 
-  input  logic [1:0]                       receive_flag_async,
+  input  logic [2:0]                       receive_flag_async,
   input  logic [COUNT_WIDTH-1:0]           commit_count_async,
-  output logic [1:0]                       flag,
+  output logic [2:0]                       flag,
   output logic [COUNT_WIDTH-1:0]           read_count,
 
   output logic                             rxw_valid,

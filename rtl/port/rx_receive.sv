@@ -18,9 +18,9 @@ module rx_receive #(
   output logic [RX_FIFO_DEPTH-1:0] fifo_write_entry,
   output logic [81:0]              fifo_write_data,
 
-  input  logic [1:0]               core_flag_async,
+  input  logic [2:0]               core_flag_async,
   input  logic [COUNT_WIDTH-1:0]   read_count_async,
-  output logic [1:0]               flag,
+  output logic [2:0]               flag,
   output logic [COUNT_WIDTH-1:0]   commit_count,
 
   input  logic                     reg_strobe,

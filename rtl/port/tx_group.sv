@@ -21,9 +21,9 @@ module tx_group #(
   output logic [63:0]              fifo_write_data,
   output logic [SLOTS-1:0][14:0]   slot_epoch,
 
-  input  logic [1:0]               transmit_flag_async,
+  input  logic [2:0]               transmit_flag_async,
   input  logic [COUNT_WIDTH-1:0]   read_count_async,
-  output logic [1:0]               flag,
+  output logic [2:0]               flag,
   output logic [COUNT_WIDTH-1:0]   group_count,
 
   input  logic                     reg_strobe,

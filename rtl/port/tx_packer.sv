@@ -15,9 +15,9 @@ module tx_packer #(
   input  logic [63:0]                      fifo_read_data,
   input  logic [SLOTS-1:0][14:0]           slot_epoch,
 
-  input  logic [1:0]                       core_flag_async,
+  input  logic [2:0]                       core_flag_async,
   input  logic [COUNT_WIDTH-1:0]           group_count_async,
-  output logic [1:0]                       flag,
+  output logic [2:0]                       flag,
   output logic [COUNT_WIDTH-1:0]           read_count,
 
   output logic [63:0]                      phy_tx_data,

@@ -92,7 +92,7 @@ module accumulator_bank #(
 
   logic        stage4_write;
   logic        stage4_keep;
-  logic        stage4_forward;
+  logic        forward_hit;
   logic [6:0]  stage4_row;
   logic [63:0] stage4_word;
   logic [63:0] forward_value;
@@ -100,21 +100,21 @@ module accumulator_bank #(
   logic [63:0] operand;
   logic [63:0] write_data;
 
-  // The forward select is decided here from stage 3 and 4 flops, so the
-  // loop from read data to write data holds only the mux and the adder.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage4_write   <= 1'b0;
-      stage4_forward <= 1'b0;
-      late_drop      <= 1'b0;
-      early_drop     <= 1'b0;
+      stage4_write <= 1'b0;
+      late_drop    <= 1'b0;
+      early_drop   <= 1'b0;
     end else begin
-      stage4_write   <= stage3_valid & (stage3_clear | window_accept);
-      stage4_forward <= stage3_valid & stage4_write & (stage3_row == stage4_row);
-      late_drop      <= stage3_valid & !stage3_clear & window_late;
-      early_drop     <= stage3_valid & !stage3_clear & !window_late & !window_accept;
+      stage4_write <= stage3_valid & (stage3_clear | window_accept);
+      late_drop    <= stage3_valid & !stage3_clear & window_late;
+      early_drop   <= stage3_valid & !stage3_clear & !window_late & !window_accept;
     end
   end
+
+  // The forward select is decided here from stage 3 and 4 flops, so the
+  // loop from read data to write data holds only the mux and the adder.
+  assign forward_hit = stage3_valid & stage4_write & (stage3_row == stage4_row);
 
   always_ff @(posedge clk) begin
     stage4_keep   <= !stage3_clear;
@@ -123,7 +123,24 @@ module accumulator_bank #(
     forward_value <= write_data;
   end
 
-  assign operand   = stage4_forward ? forward_value : read_data;
+  // One select flop per byte of the word, because a single flop misses setup
+  // driving all 64 mux selects along the write port. keep goes on the always
+  // block, where it reaches the flop cell and stops synthesis from merging the
+  // equal copies back into one. On the variable it does not.
+  for (genvar slice = 0; slice < 8; slice++) begin : g_forward
+    logic stage4_forward;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        stage4_forward <= 1'b0;
+      else
+        stage4_forward <= forward_hit;
+    end
+
+    assign operand[8*slice +: 8] = stage4_forward ? forward_value[8*slice +: 8] : read_data[8*slice +: 8];
+  end
+
   assign row_value = operand;
 
   // Per 16-bit lane; a clear writes zero
