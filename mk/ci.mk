@@ -35,7 +35,7 @@ ci:
 # ----------------------------------------------------------------------------
 
 ci-step-function:
-	$(SIGNOFF) run signoff/saponite.toml --only lock,design,bench,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
+	$(SIGNOFF) run signoff/saponite.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function -j $(CI_THREADS)
 
 # ----------------------------------------------------------------------------
 # Port flow through global placement
@@ -58,10 +58,10 @@ ci-step-early_port_south:
 
 # The top is judged on its netlist, against the partitions' placed views
 ci-step-early_saponite:
-	$(MAKE) --no-print-directory $(BUILD)/saponite/1_synth.v \
-	    $(TOP_PORT_LEFS) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) \
-	    $(BUILD)/port_west/3_place_typical.lib $(BUILD)/port_south/3_place_typical.lib
-	$(SIGNOFF) run signoff/saponite.toml --early $(BUILD)/saponite/synth.v -j $(CI_THREADS)
+	$(MAKE) --no-print-directory TOP_PORT_VIEW=3_place $(BUILD)/saponite/1_synth.v \
+	    $(BUILD)/views/3_place/port_west.lef $(BUILD)/views/3_place/port_south.lef \
+	    $(foreach corner,slow typical fast,$(BUILD)/port_west/3_place_$(corner).lib $(BUILD)/port_south/3_place_$(corner).lib)
+	$(SIGNOFF) run signoff/saponite.toml --early $(BUILD)/saponite/synth.v -D port_view=3_place -j $(CI_THREADS)
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets

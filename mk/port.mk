@@ -34,13 +34,16 @@ place-port_%: $(BUILD)/port_%/3_place.odb $(BUILD)/port_%/3_place.lef $(BUILD)/p
            $(BUILD)/port_%/stamps/views.sha $(BUILD)/port_%/stamps/picture.sha \
            $(RUNS)/port_%_place.png $(RUNS)/port_%_place.txt
 
-# openroad on one stage script: $(call port_stage,LEVEL,SCRIPT[,CORNER])
-port_stage = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
+# openroad on one script: $(call port_run,LEVEL,SCRIPT,LOG[,CORNER])
+port_run = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=$(1) \
-	STAGE_DIR=$(BUILD)/$(1) STAGE_SDC=$(PORT_SDC) STAGE_CORNER=$(or $(3),slow) \
+	STAGE_DIR=$(BUILD)/$(1) STAGE_SDC=$(PORT_SDC) STAGE_CORNER=$(or $(4),slow) \
 	STAGE_RUNS=$(abspath $(RUNS)) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(PORT_THREADS) \
-	-log $(BUILD)/$(1)/logs/$(2)$(if $(3),_$(3)).log flow/port/$(2).tcl
+	-log $(BUILD)/$(1)/logs/$(3)$(if $(4),_$(4)).log $(2)
+
+# openroad on one stage script: $(call port_stage,LEVEL,SCRIPT[,CORNER])
+port_stage = $(call port_run,$(1),flow/port/$(2).tcl,$(2),$(3))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -134,7 +137,11 @@ $(BUILD)/port_%/3_place_typical.lib: $(BUILD)/port_%/3_place_fast.lib
 
 # A reader names a LEF library after its file and refuses a second one of the
 # same name, so the views are also kept under their macro's name
-$(BUILD)/views/port_%.lef: $(BUILD)/port_%/3_place.lef
+$(BUILD)/views/3_place/port_%.lef: $(BUILD)/port_%/3_place.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/views/6_final/port_%.lef: $(BUILD)/port_%/6_final.lef
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -202,7 +209,7 @@ $(BUILD)/port_%/5_grt.odb: $(BUILD)/port_%/stamps/global_route.sha
 	$(call port_stage_repair,port_$*,global_route)
 
 # The router reads no timing, so one corner serves
-$(BUILD)/port_%/stamps/route.sha: $(BUILD)/port_%/5_grt.odb flow/port/route.tcl flow/port/fill.tcl $(PORT_TCL) FORCE
+$(BUILD)/port_%/stamps/route.sha: $(BUILD)/port_%/5_grt.odb flow/port/route.tcl flow/common/fill.tcl $(PORT_TCL) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(BUILD)/port_%/5_route.odb: $(BUILD)/port_%/stamps/route.sha
@@ -210,11 +217,11 @@ $(BUILD)/port_%/5_route.odb: $(BUILD)/port_%/stamps/route.sha
 
 # Extraction runs in a session of its own, because it drops the router's
 # patches from the database that it reads
-$(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/5_route.odb flow/port/extract.tcl
-	$(call port_stage,port_$*,extract)
+$(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/5_route.odb flow/common/extract.tcl
+	$(call port_run,port_$*,flow/common/extract.tcl,extract)
 
 $(BUILD)/port_%/stamps/finish.sha: $(BUILD)/port_%/5_route.odb $(BUILD)/port_%/5_route.spef flow/port/finish.tcl \
-                                   flow/port/fill.tcl $(PORT_TCL) $(PORT_SDC) FORCE
+                                   flow/common/fill.tcl $(PORT_TCL) $(PORT_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
 
 # Also writes 6_final.def and 6_final.v

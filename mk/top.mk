@@ -15,10 +15,13 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 TOP_SRAM_LEFS = $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_PLATFORM)/lef/fakeram_256x64.lef
 TOP_SRAM_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib $(TOP_PLATFORM)/lib/NLDM/fakeram_256x64.lib
 
-# Partition views written by the port flow
-TOP_PORT_LEFS      = $(BUILD)/views/port_west.lef $(BUILD)/views/port_south.lef
-TOP_PORT_LIBS_SLOW = $(BUILD)/port_west/3_place_slow.lib $(BUILD)/port_south/3_place_slow.lib
-TOP_PORT_LIBS_FAST = $(BUILD)/port_west/3_place_fast.lib $(BUILD)/port_south/3_place_fast.lib
+# Hand-off views of the routed partitions; the placed ones (3_place) serve
+# the early checks
+TOP_PORT_VIEW     ?= 6_final
+TOP_PORT_LEFS      = $(BUILD)/views/$(TOP_PORT_VIEW)/port_west.lef $(BUILD)/views/$(TOP_PORT_VIEW)/port_south.lef
+TOP_PORT_LIBS_SLOW = $(BUILD)/port_west/$(TOP_PORT_VIEW)_slow.lib $(BUILD)/port_south/$(TOP_PORT_VIEW)_slow.lib
+TOP_PORT_LIBS_FAST = $(BUILD)/port_west/$(TOP_PORT_VIEW)_fast.lib $(BUILD)/port_south/$(TOP_PORT_VIEW)_fast.lib
+TOP_PORT_GDS       = $(BUILD)/port_west/6_final.gds $(BUILD)/port_south/6_final.gds
 
 TOP_TCL = flow/top/setup.tcl flow/common/setup.tcl
 
@@ -255,3 +258,78 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha
 
 runs/saponite_route.txt: $(TOP_DIR)/5_route.odb
 	cp $(TOP_DIR)/reports/5_route_summary.txt $@
+
+# ----------------------------------------------------------------------------
+# Extraction and the final database
+# ----------------------------------------------------------------------------
+
+.PHONY: final-saponite signoff-saponite
+final-saponite: $(TOP_DIR)/6_final.gds runs/saponite_final.txt ;
+
+.PRECIOUS: $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds \
+           $(TOP_DIR)/stamps/finish.sha $(TOP_DIR)/stamps/final_report.sha $(TOP_DIR)/stamps/gds.sha
+
+# Extraction runs in a session of its own, because it drops the router's
+# patches from the database that it reads
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/common/extract.tcl
+	$(call top_run,flow/common/extract.tcl,extract)
+
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
+                              $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+
+# Also writes 6_final.def and 6_final.v
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/finish.sha
+	$(call top_stage,finish,$(TOP_REPAIR_CORNERS))
+
+$(TOP_DIR)/stamps/final_report.sha: $(TOP_DIR)/6_final.odb flow/top/final_report.tcl $(TOP_REPORT_TCL) \
+                                    $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+
+$(TOP_DIR)/6_final.spef: $(TOP_DIR)/stamps/final_report.sha
+	$(call top_stage,final_report,$(TOP_REPAIR_CORNERS))
+
+runs/saponite_final.txt: $(TOP_DIR)/6_final.spef
+	cp $(TOP_DIR)/reports/6_final_summary.txt $@
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The SRAM views have no layout, so their cells stay empty
+$(TOP_DIR)/stamps/gds.sha: $(TOP_DIR)/6_final.odb $(TOP_PORT_GDS) FORCE
+	$(call content_stamp,$(TOP_DIR)/6_final.def $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) $(PORT_GDS_CELLS) $(TOP_PORT_GDS))
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds.sha
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/klayout.lyt \
+	  --lef-files $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) \
+	  --reference-dir $(TOP_DIR)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
+	  -rd design_name=saponite \
+	  -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files="$(PORT_GDS_CELLS) $(TOP_PORT_GDS)" \
+	  -rd seal_file= \
+	  -rd out_file=$(TOP_DIR)/6_final.new.gds \
+	  -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1
+	mv -f $(TOP_DIR)/6_final.new.gds $@
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+TOP_SIGNOFF_INPUTS = $(TOP_DIR)/6_final.gds $(TOP_DIR)/synth.v $(TOP_PORT_GDS) $(TOP_PORT_LIBS_SLOW) \
+                     signoff/saponite.toml signoff/saponite.limits.toml designs/saponite.json \
+                     $(wildcard signoff/pending) $(wildcard constraints/saponite_*.sdc) \
+                     $(sort $(wildcard rtl/*.sv rtl/*/*.sv rtl/models/*.v tb/*.sv))
+
+$(TOP_DIR)/stamps/signoff.sha: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb FORCE
+	$(call content_stamp,$(TOP_SIGNOFF_INPUTS))
+
+$(BUILD)/signoff/saponite/report.json: $(TOP_DIR)/stamps/signoff.sha
+	$(SIGNOFF) run signoff/saponite.toml -j 8
+
+signoff-saponite: $(BUILD)/signoff/saponite/report.json ;

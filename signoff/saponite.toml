@@ -5,6 +5,9 @@
 include = "signoff/saponite.limits.toml"
 design  = "designs/saponite.json"
 
+[vars]
+port_view = "6_final"
+
 [files]
 synth = "build/saponite/synth.v"
 odb   = "build/saponite/6_final.odb"
@@ -73,17 +76,19 @@ lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["rtl/models/fakeram_256x64.v"]
 
+# The partitions' routed views; the early check takes the placed ones with
+# -D port_view=3_place
 [[macro]]
 name = "port_west"
-lef  = "build/views/port_west.lef"
+lef  = "build/views/$port_view/port_west.lef"
 gds  = "build/port_west/6_final.gds"
-lib  = { slow = "build/port_west/3_place_slow.lib", typical = "build/port_west/3_place_typical.lib", fast = "build/port_west/3_place_fast.lib" }
+lib  = { slow = "build/port_west/${port_view}_slow.lib", typical = "build/port_west/${port_view}_typical.lib", fast = "build/port_west/${port_view}_fast.lib" }
 
 [[macro]]
 name = "port_south"
-lef  = "build/views/port_south.lef"
+lef  = "build/views/$port_view/port_south.lef"
 gds  = "build/port_south/6_final.gds"
-lib  = { slow = "build/port_south/3_place_slow.lib", typical = "build/port_south/3_place_typical.lib", fast = "build/port_south/3_place_fast.lib" }
+lib  = { slow = "build/port_south/${port_view}_slow.lib", typical = "build/port_south/${port_view}_typical.lib", fast = "build/port_south/${port_view}_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

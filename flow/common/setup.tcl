@@ -59,3 +59,44 @@ proc read_flow_sdc {} {
     set ::env(SDC_TEST_PINS) free
     read_sdc $::env(STAGE_SDC)
 }
+
+# ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+# The netlist leaves out cells without logic
+proc write_final_database {stage_dir} {
+    set physical {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
+        }
+    }
+    write_verilog -remove_cells $physical $stage_dir/6_final.v
+    write_def $stage_dir/6_final.def
+    write_db  $stage_dir/6_final.odb
+}
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners read one SPEF. It
+# is read again after the SDC, whose set_load is timed wrongly until then.
+proc read_routed_timing {spef} {
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+    set ::clock_tree_built 1
+    read_flow_sdc
+    foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# Router markers of the last detailed route, one "violation type" line each
+proc router_markers {reports} {
+    set markers 0
+    foreach report [glob -nocomplain $reports/5_route_drc.rpt $reports/6_eco_drc.rpt] {
+        set file [open $report]
+        set markers [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    return $markers
+}

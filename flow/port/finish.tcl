@@ -12,11 +12,7 @@ file delete $reports/6_eco_drc.rpt
 
 # The routed parasitics come from a session of their own, because extraction
 # drops the router's patches from the database that it reads
-set spef $stage_dir/5_route.spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
-set ::clock_tree_built 1
-read_flow_sdc
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+read_routed_timing $stage_dir/5_route.spef
 
 set_flow_parasitics
 set_flow_dont_use
@@ -62,7 +58,7 @@ if {$failing > 0} {
     set_placement_padding -instances [get_cells $added_names] -left 0 -right 0
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    source $::env(FLOW_DIR)/port/fill.tcl
+    source $::env(FLOW_DIR)/common/fill.tcl
     place_fill
 
     # The router takes kept wires as fixed and lays new tracks beside them,
@@ -89,13 +85,4 @@ if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
 # Database, DEF and netlist
 # ----------------------------------------------------------------------------
 
-# The netlist leaves out cells without logic
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend physical [$master getName] }
-    }
-}
-write_verilog -remove_cells $physical $stage_dir/6_final.v
-write_def $stage_dir/6_final.def
-write_db  $stage_dir/6_final.odb
+write_final_database $stage_dir

@@ -11,7 +11,7 @@ set reports $::env(STAGE_DIR)/reports
 # Fill
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/port/fill.tcl
+source $::env(FLOW_DIR)/common/fill.tcl
 place_fill
 
 # ----------------------------------------------------------------------------

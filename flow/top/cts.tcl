@@ -68,11 +68,12 @@ proc centroid {pins} {
 }
 
 # Drives pins from a new buffer placed at location; returns the buffer's
-# input pin and output net
+# input pin and output net. Its net takes another name than the buffer,
+# because a Verilog netlist may not give one name to a net and an instance.
 proc buffer_pins {pins cell name location} {
     set net [get_nets -of_objects [lindex $pins 0]]
     set buffer [insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
-        -buffer_name $name -net_name $name]
+        -buffer_name $name -net_name ${name}_n]
     set input [get_pins [get_full_name $buffer]/A]
     return [list $input [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]
 }
@@ -96,7 +97,7 @@ proc delay_to {entries} {
             set count [expr {round(($target - [mean_arrival $sinks]) / $cell_delay)}]
             for {} {$count > 0} {incr count -1} {
                 set cell [insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] \
-                    -load_pins $pin -location [pin_location $pin] -buffer_name clock_delay_ -net_name clock_delay_]
+                    -load_pins $pin -location [pin_location $pin] -buffer_name clock_delay_ -net_name clock_delay_n_]
                 dict lappend cells $name [get_full_name $cell]
                 incr changed
             }
@@ -178,7 +179,7 @@ foreach clock {core_clk ring_clk} {
     set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
     set location [list [expr {[$pin_box xMin] / double($dbu) - 2.0}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]]
     set trunk [insert_buffer -buffer_cell $trunk_buffer -net [get_nets $clock] -location $location \
-        -buffer_name ${clock}_trunk -net_name ${clock}_trunk]
+        -buffer_name ${clock}_trunk -net_name ${clock}_trunk_n]
     set trunk_net [[[sta::sta_to_db_inst $trunk] findITerm Y] getNet]
     foreach entry [dict get $macro_pins $clock] {
         lassign $entry name terminal

@@ -21,9 +21,12 @@ read_flow_sdc
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh
+# Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh.
+# M2 holds the cells' pins, and most of the detailed router's violations:
+# half its tracks stay free.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3-M7 0.25
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_first.rpt -verbose

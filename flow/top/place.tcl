@@ -103,7 +103,7 @@ proc build_test_tree {port levels} {
                 }
                 set location [lrange $nearest 1 2]
                 insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $location \
-                    -buffer_name ${port}_tree${level}_ -net_name ${port}_tree${level}_
+                    -buffer_name ${port}_tree${level}_ -net_name ${port}_tree${level}_n_
             }
         }
         incr level

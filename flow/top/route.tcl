@@ -1,11 +1,22 @@
 # ============================================================================
-# route.tcl : detailed route of the top
+# route.tcl : filler cells and detailed route of the top
 # ============================================================================
 
 source $::env(FLOW_DIR)/top/setup.tcl
 
 read_db $::env(STAGE_DIR)/5_grt.odb
 set reports $::env(STAGE_DIR)/reports
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/fill.tcl
+place_fill
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -23,5 +34,6 @@ puts $file ""
 puts $file [format "DRC violations  %6d" [detailed_route_num_drvs]]
 puts $file [format "antenna nets    %6d" $antenna_nets]
 close $file
+if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
 
 write_db $::env(STAGE_DIR)/5_route.odb

@@ -1,5 +1,5 @@
 # ============================================================================
-# extract.tcl : parasitics of the routed port
+# extract.tcl : parasitics of a routed level
 # ============================================================================
 
 source $::env(FLOW_DIR)/common/setup.tcl
