@@ -94,6 +94,17 @@ name  = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs every clock at its signed-off period over the steady
+# window that it prints, where power is taken. Only core_clk slows down for the
+# final register reads, which are outside the window.
+[power]
+workload = "test=workload +rx_period_ns=1.28 +tx_period_ns=1.28 +ring_period_ns=10"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]

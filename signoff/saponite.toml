@@ -91,6 +91,17 @@ gds  = "build/port_south/6_final.gds"
 lib  = { slow = "build/port_south/${port_view}_slow.lib", typical = "build/port_south/${port_view}_typical.lib", fast = "build/port_south/${port_view}_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The workload runs every clock at its signed-off period throughout, and
+# power is taken over the steady window that it prints, after start-up and
+# before the final register reads.
+[power]
+workload = "test=workload +core_period_ns=0.8889 +rx_period_ns=1.28 +tx_period_ns=1.28 +ring_period_ns=10"
+from_ns  = "steady_from_ns"
+to_ns    = "steady_to_ns"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 # Crossings inside the partitions are listed and judged at their own level

@@ -88,6 +88,7 @@ module saponite_model;
   // ==========================================================================
 
   bit     marker_mode;
+  bit     source_order;
   bit     trace;
   longint traffic_start;
 
@@ -305,6 +306,7 @@ module saponite_model;
     int s = slot_of(epoch);
     bit [63:0] sum = 64'd0;
     bit [63:0] terms [ENTRIES];
+    int        term_source [ENTRIES];
     int count = 0;
     known = 1;
     if (!slot_used[s] || slot_epoch[s] != epoch)
@@ -320,11 +322,19 @@ module saponite_model;
       end
       if (st == MUST) begin
         terms[count] = entry_word[s][pair][k];
+        term_source[count] = entry_source[s][pair][k];
         count++;
         sum = add_saturate(sum, entry_word[s][pair][k]);
       end
     end
-    if (order_dependent(terms, count))
+    // links in step reach each bank in source order, which fixes a mixed-sign sum
+    if (source_order) begin
+      sum = 64'd0;
+      for (int source = 0; source < 9; source++)
+        for (int k = 0; k < count; k++)
+          if (term_source[k] == source)
+            sum = add_saturate(sum, terms[k]);
+    end else if (order_dependent(terms, count))
       fail($sformatf("bench: epoch %0d pair %0d mixes signs near full scale", epoch, pair));
     return sum;
   endfunction
@@ -631,7 +641,7 @@ module saponite_model;
   bit        link_known      [8];
   bit [15:0] link_last_stamp [8];
   bit [15:0] link_last_seq   [8];
-  bit        link_crc_since  [8];
+  bit        link_counted    [8];
 
   // one record per packet sent by a peer
   int     packet_port  [$];
@@ -648,20 +658,22 @@ module saponite_model;
                                       bit [63:0] words [8], longint t_start, longint t_end);
     int effect;
     bit gap = 0;
+    // a counted packet since the last accepted one suppresses the next gap
     if (kind == PK_ABORTED || kind == PK_ODD_STAMP || kind == PK_BAD_CRC) begin
       effect = C_CRC_ERRORS;
-      link_crc_since[port] = 1;
+      link_counted[port] = 1;
     end else if (link_known[port] && (link_last_stamp[port] - stamp) <= 16'd255) begin
       effect = C_SEQ_ERRORS;
+      link_counted[port] = 1;
     end else begin
       // the first packet after a reset or flush has no sequence number to follow
       effect = C_RX_PACKETS;
-      if (link_known[port] && seq != link_last_seq[port] + 16'd1 && !link_crc_since[port])
+      if (link_known[port] && seq != link_last_seq[port] + 16'd1 && !link_counted[port])
         gap = 1;
       link_known[port]      = 1;
       link_last_stamp[port] = stamp;
       link_last_seq[port]   = seq;
-      link_crc_since[port]  = 0;
+      link_counted[port]    = 0;
       for (int k = 0; k < 8; k++)
         window_word(port, (k < 4) ? stamp : stamp + 16'd1, k % 4, words[k], t_start, t_end);
     end
@@ -1014,6 +1026,7 @@ module saponite_model;
     errors        = 0;
     reported      = 0;
     marker_mode   = 0;
+    source_order  = 0;
     trace         = $test$plusargs("trace");
     traffic_start = 0;
     advance_link  = 6;
@@ -1037,7 +1050,7 @@ module saponite_model;
       link_known[n]      = 0;
       link_last_stamp[n] = 16'd0;
       link_last_seq[n]   = 16'd0;
-      link_crc_since[n]  = 0;
+      link_counted[n]    = 0;
       group_count[n]     = 0;
       group_epoch[n]     = 16'd0;
       group_first[n]     = 0;

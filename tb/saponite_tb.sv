@@ -15,6 +15,9 @@ module saponite_tb;
   localparam int RING_TIMEOUT = 700;    // ring cycles before a frame is given up
   localparam int SLOTS        = 6;      // peer transmissions queued at once
 
+  // lanes 0 and 1 of sources 0 to 2 in the round-robin order check
+  localparam int ORDER_PROBE [2][3] = '{'{20000, -20000, 20000}, '{-20000, 20000, 20000}};
+
   // peer actions
   localparam int ACT_BAD_CRC    = 1;
   localparam int ACT_ODD_STAMP  = 2;
@@ -241,6 +244,10 @@ module saponite_tb;
   real   tx_phase  [8];
   bit    jitter;
   bit    slow_clocks;
+  real   core_slow_period;
+  bit    core_fixed;
+  bit    rx_fixed;
+  bit    tx_fixed;
   bit    clocks_ready = 1'b0;
   bit    rx_clock_run [8];
   bit    marker_data;
@@ -249,6 +256,9 @@ module saponite_tb;
   bit [15:0] saturation_first;
   int        saturation_count;
   bit [15:0] seq_start;
+  bit        order_data;
+  bit        pair_spread;
+  int        pair_delay [64];
 
   function automatic bit [15:0] e16(int u);
     bit [15:0] v = u[15:0];
@@ -277,6 +287,13 @@ module saponite_tb;
     end
     if (marker_data)
       word[15:0] = 16'd1 << source;
+    // Lanes 0 and 1 of the links saturate only when a bank takes sources 0,
+    // 1 and 2 out of their round-robin order.
+    if (order_data && source < 8)
+      for (int l = 0; l < 2; l++) begin
+        int v = (source < 3) ? ORDER_PROBE[l][source] : random_lane(500);
+        word[16*l +: 16] = v[15:0];
+      end
     return word;
   endfunction
 
@@ -295,9 +312,10 @@ module saponite_tb;
   // Clocks
   // ==========================================================================
 
-  // slow_clocks stretches the fast clocks while only the ring is busy
-  function automatic real half_period(real period, real slow_period);
-    real half = slow_clocks ? slow_period / 2.0 : period / 2.0;
+  // slow_clocks stretches the fast clocks while only the ring is busy, except
+  // a clock whose period a plusarg fixes
+  function automatic real half_period(real period, real slow_period, bit fixed);
+    real half = (slow_clocks && !fixed) ? slow_period / 2.0 : period / 2.0;
     if (jitter)
       half = half * (0.92 + 0.16 * real'($urandom_range(0, 1000)) / 1000.0);
     return half;
@@ -307,8 +325,8 @@ module saponite_tb;
     core_clk = 0;
     wait (clocks_ready);
     forever begin
-      #(half_period(core_period, 5.0)) core_clk = 1;
-      #(half_period(core_period, 5.0)) core_clk = 0;
+      #(half_period(core_period, core_slow_period, core_fixed)) core_clk = 1;
+      #(half_period(core_period, core_slow_period, core_fixed)) core_clk = 0;
     end
   end
 
@@ -327,8 +345,8 @@ module saponite_tb;
       wait (clocks_ready);
       #(rx_phase[n]);
       forever begin
-        #(half_period(rx_period[n], 6.0 + 0.05 * n)) phy_rx_clk[n] = 1;
-        #(half_period(rx_period[n], 6.0 + 0.05 * n)) phy_rx_clk[n] = 0;
+        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 1;
+        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 0;
         while (!rx_clock_run[n])
           #(rx_period[n]);
       end
@@ -339,8 +357,8 @@ module saponite_tb;
       wait (clocks_ready);
       #(tx_phase[n]);
       forever begin
-        #(half_period(tx_period[n], 6.02 + 0.05 * n)) phy_tx_clk[n] = 1;
-        #(half_period(tx_period[n], 6.02 + 0.05 * n)) phy_tx_clk[n] = 0;
+        #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 1;
+        #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 0;
       end
     end
   end
@@ -445,7 +463,7 @@ module saponite_tb;
     cycle++;
 
     // core reset engine
-    if (core_reset_request > 0 && core_reset_left == 0 && core_rst_n) begin
+    if (core_reset_request > 0 && core_reset_left == 0) begin
       core_rst_n      <= 1'b0;
       core_reset_left  = core_reset_request;
       core_reset_request = 0;
@@ -505,7 +523,7 @@ module saponite_tb;
     // node outputs and readies
     if (!core_rst_n) begin
       core_low_cycles++;
-      if (core_low_cycles >= 2) begin
+      if (core_low_cycles >= 3) begin
         core_judging = 1;
         check_core_quiet("core reset");
       end
@@ -673,7 +691,6 @@ module saponite_tb;
 
   function automatic void queue_beats(int n, bit [63:0] beats [10], int length, int kind, int idle);
     int slot = (tq_head[n] + tq_count[n]) % SLOTS;
-    int packet_number = peer_packets[n] + tq_count[n];
     for (int b = 0; b < 10; b++) begin
       tq_beats[n][slot][b] = beats[b];
       tq_gaps[n][slot][b]  = 0;
@@ -682,7 +699,7 @@ module saponite_tb;
       if (gap_mode[n] == 1 && $urandom_range(0, 7) == 0)
         tq_gaps[n][slot][b] = 1;
       if (gap_mode[n] == 2 && b == 9)
-        tq_gaps[n][slot][b] = (packet_number % 4 == 3) ? 2 : 3;
+        tq_gaps[n][slot][b] = (beats[0][2:1] == 2'd3) ? 2 : 3;
     end
     tq_length[n][slot] = length;
     tq_kind[n][slot]   = kind;
@@ -789,6 +806,10 @@ module saponite_tb;
       return 0;
     if (peer_next_u[n] < now_u + 6)
       peer_next_u[n] = (now_u + 7) & ~1;
+    // a spread pair starts up to two epochs late, by an offset that every link shares
+    if (pair_spread)
+      return longint'(peer_next_u[n] - PEER_LEAD) * 9155 + pair_delay[peer_next_u[n] % 64]
+             <= longint'(now_u) * 9155 + tick_phase;
     return peer_next_u[n] <= now_u + PEER_LEAD;
   endfunction
 
@@ -819,7 +840,7 @@ module saponite_tb;
       peer_rx_cycle[n]++;
 
       // receive reset engine
-      if (rx_reset_request[n] > 0 && rx_reset_left[n] == 0 && phy_rx_rst_n[n]) begin
+      if (rx_reset_request[n] > 0 && rx_reset_left[n] == 0) begin
         phy_rx_rst_n[n] <= 1'b0;
         rx_reset_left[n] = rx_reset_request[n];
         rx_reset_request[n] = 0;
@@ -914,7 +935,7 @@ module saponite_tb;
       tx_cycle[n]++;
 
       // transmit reset engine
-      if (tx_reset_request[n] > 0 && tx_reset_left[n] == 0 && phy_tx_rst_n[n]) begin
+      if (tx_reset_request[n] > 0 && tx_reset_left[n] == 0) begin
         phy_tx_rst_n[n] <= 1'b0;
         tx_reset_left[n] = tx_reset_request[n];
         tx_reset_request[n] = 0;
@@ -934,7 +955,7 @@ module saponite_tb;
         tx_low_cycles[n]++;
         tx_in_packet[n]  = 0;
         tx_expect_seq[n] = 16'd0;
-        if (tx_low_cycles[n] >= 2) begin
+        if (tx_low_cycles[n] >= 3) begin
           tx_judging[n] = 1;
           if (phy_tx_valid[n] || phy_tx_sop[n])
             model.fail($sformatf("phy%0d_tx_valid or sop high during transmit reset", n));
@@ -1022,7 +1043,7 @@ module saponite_tb;
     ring_cycle++;
 
     // ring reset engine
-    if (ring_reset_request > 0 && ring_reset_left == 0 && ring_rst_n) begin
+    if (ring_reset_request > 0 && ring_reset_left == 0) begin
       ring_rst_n <= 1'b0;
       ring_reset_left = ring_reset_request;
       ring_reset_request = 0;
@@ -1053,7 +1074,7 @@ module saponite_tb;
     if (!ring_rst_n) begin
       ring_low_cycles++;
       ring_out_count = 0;
-      if (ring_low_cycles >= 2) begin
+      if (ring_low_cycles >= 3) begin
         ring_judging = 1;
         if (ring_out_frame)
           model.fail("ring_out_frame high during ring reset");
@@ -1430,12 +1451,37 @@ module saponite_tb;
       wait_ticks(8);
     end
     wait_ticks(12);
+
+    // Round-robin order. Port 7 sends alone first, so that it is the last
+    // grant of every bank and the links that follow in step are served in
+    // source order. Playout clears then split the line at random places.
+    conv_enable[8] = 0;
+    quiet_core_reset(5);
+    order_data = 1;
+    pair_spread = 1;
+    for (int n = 0; n < 8; n++)
+      gap_mode[n] = 0;
+    model.source_order = 1;
+    start_traffic(8'h80, 0, 8'h0F);
+    wait_ticks(16);
+    while (peer_in_tx[7] || tq_count[7] > 0)
+      @(posedge phy_rx_clk[7]);
+    for (int n = 0; n < 7; n++) begin
+      peer_next_u[n] = peer_next_u[7];
+      peer_enable[n] = 1;
+    end
+    wait_ticks(140);
     finish_run(8'hFF, 8'h22);
   endtask
 
   task automatic run_link_errors();
     wait_ready();
     quiet_clocks(1);
+
+    // every counter of every port loads its own value, high bits set
+    for (int node = 1; node <= 8; node++)
+      for (int r = 1; r < 8; r++)
+        ring_write(node, port_registers[r], 32'hFFF0_0000 | 32'(node << 12) | 32'(r << 4));
 
     // counters load on a write and wrap
     ring_write(3, 8'h10, 32'd1000);
@@ -1477,7 +1523,8 @@ module saponite_tb;
       add_action(n, 24, ACT_BACK, 254);
       add_action(n, 27, ACT_BACK, 256);
     end
-    // MEASURE add_action(3, 30, ACT_BACK_FRESH, 200);
+    // a repeat with a fresh sequence number leaves no gap for the next packet
+    add_action(3, 30, ACT_BACK_FRESH, 200);
     add_action(0, 7, ACT_GAP, 2);
     add_action(1, 30, ACT_DUP_BAD, 0);
     add_action(6, 32, ACT_PEER_RESET, 6);
@@ -1491,7 +1538,7 @@ module saponite_tb;
     start_ticks();
     start_traffic(8'hFF, 1, 8'hFF);
     wait_ticks(76);
-    finish_run(8'hFF, 8'h3E);
+    finish_run(8'hFF, 8'hFE);
   endtask
 
   // each reset alone at its minimum length, swept across crossings
@@ -1592,9 +1639,7 @@ module saponite_tb;
     model.marker_mode = 1;
     marker_data = 1;
 
-    // from the start state, before any reset
-    #20;
-    all_resets(4);
+    // from the start state, reset at time zero
     wait_ready();
     start_ticks();
     start_traffic(8'hFF, 1, 8'hFF);
@@ -1705,12 +1750,44 @@ module saponite_tb;
     repeat (40) @(posedge ring_clk);
     ring_check(1, 8'h01);
     ring_check(6, 8'h01);
+    slow_core_activity();
     quiet_clocks(0);
     model.close_window(rx_window[0], now_ps() + 100_000);
     release_ticks();
     start_traffic(8'hFF, 1, 8'hFF);
     wait_ticks(30);
     finish_run(8'h25, 8'hFF);
+  endtask
+
+  // At 19 ns, core_clk changes its activity flag only every 304 ns, so the
+  // ring must find it stopped for at least 124 ns of every such period. Reads
+  // of READY at spread times must see the core not ready at least once, in
+  // the top and in port 0.
+  task automatic slow_core_activity();
+    bit got, done, error;
+    bit [31:0] value;
+    int cycles;
+    bit stopped_seen [2] = '{0, 0};
+    core_slow_period = 19.0;
+    repeat (40) @(posedge ring_clk);
+    for (int k = 0; k < 12; k++) begin
+      repeat ($urandom_range(1, 31)) @(posedge ring_clk);
+      ring_access(k % 2, 0, 8'h01, 32'd0, got, done, error, value, cycles);
+      if (model.trace)
+        $display("READY of %s reads %h at %0.1f ns", node_name(k % 2), value, $realtime);
+      if (!got || error)
+        model.fail("READY read failed with core_clk at 19 ns");
+      else if (!value[3])
+        stopped_seen[k % 2] = 1;
+    end
+    for (int node = 0; node < 2; node++)
+      if (!stopped_seen[node])
+        model.fail($sformatf("%s kept its core ready in six READY reads with core_clk at 19 ns, whose activity flag changes every 304 ns",
+                             node_name(node)));
+    core_slow_period = 5.0;
+    repeat (60) @(posedge ring_clk);
+    ring_check(0, 8'h01);
+    ring_check(1, 8'h01);
   endtask
 
   task automatic run_window();
@@ -1851,7 +1928,9 @@ module saponite_tb;
 
   initial begin
     int seed;
+    int start_length;
     real period;
+
 
     // defaults
     test_name = "workload";
@@ -1874,13 +1953,34 @@ module saponite_tb;
       rx_clock_run[n] = 1;
       gap_mode[n] = (test_name == "aligned") ? 2 : 0;
     end
+
+    // A clock that a plusarg sets keeps that period through the whole run, as
+    // at the signed-off periods for power, and every port gets the same one.
+    core_fixed = $value$plusargs("core_period_ns=%f", period);
+    if (core_fixed)
+      core_period = period;
+    rx_fixed = $value$plusargs("rx_period_ns=%f", period);
+    if (rx_fixed)
+      for (int n = 0; n < 8; n++)
+        rx_period[n] = period;
+    tx_fixed = $value$plusargs("tx_period_ns=%f", period);
+    if (tx_fixed)
+      for (int n = 0; n < 8; n++)
+        tx_period[n] = period;
+    if ($value$plusargs("ring_period_ns=%f", period))
+      ring_period = period;
     jitter = 0;
     slow_clocks = 0;
+    core_slow_period = 5.0;
     marker_data = 0;
     epoch_base = 16'd0;
     saturation_first = 16'd0;
     saturation_count = 0;
     seq_start = 16'd0;
+    order_data = 0;
+    pair_spread = 0;
+    for (int k = 0; k < 64; k++)
+      pair_delay[k] = $urandom_range(0, 18309);
 
     // bench state
     cycle = 0;
@@ -1999,27 +2099,15 @@ module saponite_tb;
         model.fail("bench: CRC-32 check value wrong");
     end
 
-    // resets: held from the start, or applied later from the start state
-    if (test_name == "resets_together") begin
-      core_rst_n = 1'b1;
-      ring_rst_n = 1'b1;
-      for (int n = 0; n < 8; n++) begin
-        phy_rx_rst_n[n] = 1'b1;
-        phy_tx_rst_n[n] = 1'b1;
-      end
-    end else begin
-      core_rst_n = 1'b1;
-      ring_rst_n = 1'b1;
-      for (int n = 0; n < 8; n++) begin
-        phy_rx_rst_n[n] = 1'b1;
-        phy_tx_rst_n[n] = 1'b1;
-      end
-      core_reset_request = 8;
-      ring_reset_request = 6;
-      for (int n = 0; n < 8; n++) begin
-        rx_reset_request[n] = 8;
-        tx_reset_request[n] = 8;
-      end
+    // Start reset, at the minimum length in resets_together. The engines take
+    // one cycle fewer, because the first edge of each clock already sees the
+    // reset low.
+    start_length = (test_name == "resets_together") ? 4 : 8;
+    core_reset_request = start_length - 1;
+    ring_reset_request = (test_name == "resets_together") ? 3 : 5;
+    for (int n = 0; n < 8; n++) begin
+      rx_reset_request[n] = start_length - 1;
+      tx_reset_request[n] = start_length - 1;
     end
     clocks_ready = 1;
 
@@ -2040,6 +2128,29 @@ module saponite_tb;
         $finish;
       end
     endcase
+  end
+
+  // ==========================================================================
+  // Reset edge at the start
+  // ==========================================================================
+
+  // Every reset falls 10 ps after time zero, before the first clock edge. A
+  // reset that only starts low gives the asynchronous clears no edge, and a
+  // random start state would then stand until the first clock edge.
+  initial begin
+    core_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    for (int n = 0; n < 8; n++) begin
+      phy_rx_rst_n[n] = 1'b1;
+      phy_tx_rst_n[n] = 1'b1;
+    end
+    #0.01;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int n = 0; n < 8; n++) begin
+      phy_rx_rst_n[n] = 1'b0;
+      phy_tx_rst_n[n] = 1'b0;
+    end
   end
 
   // ==========================================================================

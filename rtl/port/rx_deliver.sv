@@ -138,7 +138,7 @@ module rx_deliver #(
   always_ff @(posedge clk) begin
     stalled      <= rst_n && session_up && rxw_valid && !rxw_ready;
     stalled_word <= {rxw_data, rxw_epoch, rxw_pair};
-    if (stalled && session_up)
+    if (rst_n && stalled && session_up)
       assert (rxw_valid && {rxw_data, rxw_epoch, rxw_pair} == stalled_word);
     if (rst_n && !zero_count && take_word && last_word)
       assert ($countones(read_count ^ (read_binary_next ^ (read_binary_next >> 1))) == 1);
