@@ -224,7 +224,7 @@ test that covers it.
 3. Findings during implementation
 =================================
 
-Three faults of the plan were found while the RTL was written and tested. They
+Four faults of the plan were found while the RTL was written and tested. They
 are listed in the following table.
 
 .. list-table::
@@ -274,3 +274,17 @@ are listed in the following table.
        two-flag session fails the same model, and the new protocol fails it
        with resets of one edge. ``resets_alone`` and ``resets_together``
        pass on the RTL.
+   * - I4
+     - The two-edge bound of I3 is not met on the ring crossings. A core,
+       receive or transmit reset of its minimum length (3.56 to 5.12 ns)
+       spans less than two 10 ns ring cycles, so the ring node's session can
+       see the acknowledge of such a domain fall and rise again between two
+       of its edges.
+     - None yet. These crossings carry no count, only the ring's request
+       and acknowledge levels, so the double step of I3 cannot occur, but a
+       session reopened from a stale acknowledge has not been ruled out. A
+       minimum reset length of two ``ring_clk`` cycles for every domain, or
+       a model of the ring crossing, would settle it.
+     - ``resets_alone`` resets the receive, transmit and core domains alone
+       at their minimum lengths in mid-traffic and reads the registers at
+       its end. It passes on the RTL. No model. Open.

@@ -259,21 +259,25 @@ $(BUILD)/port_%/stamps/gds.sha: $(BUILD)/port_%/6_final.odb FORCE
 	$(call content_stamp,$(BUILD)/port_$*/6_final.def $(PORT_LEFS) $(PORT_GDS_CELLS))
 
 # The technology file is a run-time copy of the platform's, with LEF paths
-# relative to the DEF's folder, where KLayout looks for them. The flow's
+# relative to the DEF's folder, where KLayout looks for them. The DEF is
+# streamed from a folder of its own, because KLayout also reads every LEF
+# beside it, and the port's own abstracts there repeat its macro. The flow's
 # merge script keeps the standard cells as instances of their own GDS.
 $(BUILD)/port_%/6_final.gds: $(BUILD)/port_%/stamps/gds.sha
+	mkdir -p $(BUILD)/port_$*/gds
+	cp $(BUILD)/port_$*/6_final.def $(BUILD)/port_$*/gds/6_final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BUILD)/port_$*/klayout.lyt \
+	  --output $(BUILD)/port_$*/gds/klayout.lyt \
 	  --lef-files $(PORT_LEFS) \
-	  --reference-dir $(BUILD)/port_$*
+	  --reference-dir $(BUILD)/port_$*/gds
 	QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
 	  -rd design_name=port_$* \
-	  -rd in_def=$(BUILD)/port_$*/6_final.def \
+	  -rd in_def=$(BUILD)/port_$*/gds/6_final.def \
 	  -rd in_files="$(PORT_GDS_CELLS)" \
 	  -rd seal_file= \
 	  -rd out_file=$(BUILD)/port_$*/6_final.new.gds \
-	  -rd tech_file=$(BUILD)/port_$*/klayout.lyt \
+	  -rd tech_file=$(BUILD)/port_$*/gds/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/port_$*/logs/gds.log 2>&1
 	mv -f $(BUILD)/port_$*/6_final.new.gds $@

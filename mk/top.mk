@@ -6,6 +6,9 @@ TOP_DIR      = $(BUILD)/saponite
 TOP_RTL      = $(sort $(wildcard rtl/saponite.sv rtl/top/*.sv rtl/lib/*.sv rtl/port/*.sv))
 TOP_SDC      = constraints/saponite_func.sdc
 TOP_THREADS  = 4
+
+# The detailed router's memory (about 21 GB) does not grow with its threads
+TOP_ROUTE_THREADS = 8
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # On make's command line, because the platform overwrites DONT_USE_CELLS.
@@ -44,7 +47,7 @@ place-saponite: $(TOP_DIR)/3_place.odb runs/saponite_place.png runs/saponite_pla
            $(TOP_DIR)/stamps/place.sha $(TOP_DIR)/stamps/picture.sha
 
 # openroad on one script in the top's environment:
-# $(call top_run,SCRIPT,LOG,CORNERS); the corners default to slow
+# $(call top_run,SCRIPT,LOG[,CORNERS[,THREADS]]); the corners default to slow
 top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=saponite \
 	STAGE_DIR=$(TOP_DIR) STAGE_SDC=$(TOP_SDC) STAGE_CORNER="$(or $(3),slow)" \
@@ -52,7 +55,7 @@ top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	SAPONITE_MACRO_LIBS_SLOW="$(TOP_PORT_LIBS_SLOW) $(TOP_SRAM_LIBS)" \
 	SAPONITE_MACRO_LIBS_FAST="$(TOP_PORT_LIBS_FAST) $(TOP_SRAM_LIBS)" \
 	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) \
-	$(OPENROAD) -exit -no_splash -no_init -threads $(TOP_THREADS) \
+	$(OPENROAD) -exit -no_splash -no_init -threads $(or $(4),$(TOP_THREADS)) \
 	-log $(TOP_DIR)/logs/$(2).log $(1)
 
 # openroad on one stage script: $(call top_stage,SCRIPT[,CORNERS])
@@ -254,7 +257,7 @@ $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/5_grt.odb flow/top/route.tcl $(TOP_TCL) 
 	$(call content_stamp,$(filter-out FORCE,$^))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha
-	$(call top_stage,route)
+	$(call top_run,flow/top/route.tcl,route,,$(TOP_ROUTE_THREADS))
 
 runs/saponite_route.txt: $(TOP_DIR)/5_route.odb
 	cp $(TOP_DIR)/reports/5_route_summary.txt $@
@@ -301,18 +304,20 @@ $(TOP_DIR)/stamps/gds.sha: $(TOP_DIR)/6_final.odb $(TOP_PORT_GDS) FORCE
 	$(call content_stamp,$(TOP_DIR)/6_final.def $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) $(PORT_GDS_CELLS) $(TOP_PORT_GDS))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds.sha
+	mkdir -p $(TOP_DIR)/gds
+	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/gds/6_final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(TOP_DIR)/klayout.lyt \
+	  --output $(TOP_DIR)/gds/klayout.lyt \
 	  --lef-files $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) \
-	  --reference-dir $(TOP_DIR)
+	  --reference-dir $(TOP_DIR)/gds
 	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
 	  -rd design_name=saponite \
-	  -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_def=$(TOP_DIR)/gds/6_final.def \
 	  -rd in_files="$(PORT_GDS_CELLS) $(TOP_PORT_GDS)" \
 	  -rd seal_file= \
 	  -rd out_file=$(TOP_DIR)/6_final.new.gds \
-	  -rd tech_file=$(TOP_DIR)/klayout.lyt \
+	  -rd tech_file=$(TOP_DIR)/gds/klayout.lyt \
 	  -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1
 	mv -f $(TOP_DIR)/6_final.new.gds $@

@@ -5,6 +5,9 @@
 include = "signoff/saponite.limits.toml"
 design  = "designs/saponite.json"
 
+# The top's own 46,000 cells with eight partitions take each tool longer
+patience = 3
+
 [vars]
 port_view = "6_final"
 
@@ -100,6 +103,12 @@ lib  = { slow = "build/port_south/${port_view}_slow.lib", typical = "build/port_
 workload = "test=workload +core_period_ns=0.8889 +rx_period_ns=1.28 +tx_period_ns=1.28 +ring_period_ns=10"
 from_ns  = "steady_from_ns"
 to_ns    = "steady_to_ns"
+
+# The SRAM views carry no power: 3 mW per accumulator bank, 1.5 mW per delay
+# line, as the specification (section 7) takes them for IR drop
+[power.macro_mw]
+fakeregfile_128x64 = 3.0
+fakeram_256x64     = 1.5
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -1,23 +1,126 @@
 # ============================================================================
-# finish.tcl : timing on extracted parasitics and the final database
+# finish.tcl : timing ECO on extracted parasitics and the final database
 # ============================================================================
 
 source $::env(FLOW_DIR)/top/setup.tcl
 
 read_db $::env(STAGE_DIR)/5_route.odb
+set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports
+file delete $reports/6_eco_drc.rpt
 
 # The routed parasitics come from a session of their own, because extraction
 # drops the router's patches from the database that it reads
 read_routed_timing $stage_dir/5_route.spef
-
-# ----------------------------------------------------------------------------
-# Timing of the routed top
-# ----------------------------------------------------------------------------
+set_flow_parasitics
+set_flow_dont_use
 
 source $::env(FLOW_DIR)/top/report.tcl
-foreach line [slack_table {slow fast} $::own_groups] { puts $line }
+set before [slack_table {slow fast} $::own_groups]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Paths that still fail on extracted parasitics are repaired in place. Only
+# new and resized cells are legalised and only their nets are routed again,
+# so every other wire keeps its shape and its timing.
+set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+                                -endpoint_path_count 1 -slack_max 0]]
+set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                                -endpoint_path_count 1 -slack_max 0]]
+puts "failing on extracted parasitics: $failing_setup setup, $failing_hold hold"
+
+if {$failing_setup + $failing_hold > 0} {
+    remove_fillers
+    set_routing_layers -signal M2-M7 -clock M4-M7
+
+    set before_masters {}
+    set before_locations {}
+    foreach inst [$block getInsts] {
+        dict set before_masters [$inst getName] [[$inst getMaster] getName]
+        dict set before_locations [$inst getName] [$inst getLocation]
+    }
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 2 -verbose
+
+    # New cells stay one site clear of their neighbours, because an abutting
+    # cell can block a neighbour's pin access (DRT-1231)
+    set locked {}
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 1 -right 1 }
+    detailed_placement
+    if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 0 -right 0 }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Nets of new, resized or moved cells lose their wires
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_masters $name]
+            && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+            && [dict get $before_locations $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "cells changed: [llength $changed], nets routed again: [dict size $touched]"
+
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+    # A new cell can take the access point of a neighbour's pin on a net that
+    # kept its wire (DRT-1231). That net loses its wire too, and the route
+    # runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc           $reports/6_eco_drc.rpt \
+                -drc_report_iter_step 10 \
+                -droute_end_iter      64 \
+                -verbose              1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pins] == 0 || $attempt == 3} { error $message }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
+        }
+    }
+
+    source $::env(FLOW_DIR)/common/fill.tcl
+    place_fill
+}
+
+set file [open $reports/6_eco_summary.txt w]
+puts $file "saponite timing ECO on extracted parasitics (flow/top/finish.tcl)"
+puts $file ""
+puts $file "Slack before the ECO, extracted parasitics of the detailed route"
+foreach line $before { puts $file $line }
+puts $file ""
+puts $file "failing endpoints: $failing_setup setup, $failing_hold hold"
+close $file
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
 if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
