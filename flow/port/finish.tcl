@@ -18,34 +18,42 @@ set_flow_parasitics
 set_flow_dont_use
 
 # ----------------------------------------------------------------------------
-# Hold repair
+# Slew and hold repair
 # ----------------------------------------------------------------------------
 
-# A scan path that still fails hold on extracted parasitics gets a buffer
-# here, and the port is routed again in detail
+# A long net whose extracted slew breaks the limit, or a scan path that still
+# fails hold on extracted parasitics, is repaired here, and the port is
+# routed again in detail
+# The limit is taken 30 ps under the library's 320 ps for the repair: the
+# new detailed route moves long nets by more than the resizer's margin, and
+# the fast corner's slews on them came out 6 ps over the limit.
+set_max_transition 290 [current_design]
 set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max 0]]
-puts "hold failures on extracted parasitics: $failing"
+set slews [sta::max_slew_violation_count]
+puts "on extracted parasitics: $failing hold failures, $slews slew violations"
 
-if {$failing > 0} {
+if {$failing + $slews > 0} {
     remove_fillers
     set_routing_layers -signal M2-M6 -clock M4-M6
 
     set before {}
     foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
 
-    # 4 ps in hand, because the detailed route that follows lays every wire
-    # again
+    # 10 ps of slew and 4 ps of hold in hand, because the detailed route that
+    # follows lays every wire again
     global_route -start_incremental
+    repair_design -slew_margin 10 -verbose
     repair_timing -hold -hold_margin 4 -verbose
 
-    # Only the new buffers are legalised, so every other net keeps its guide
-    # and its timing. They stay one site clear of their neighbours, because
-    # an abutting buffer can block a neighbour's pin access (DRT-1231).
+    # Only new and resized cells are legalised, so every other net keeps its
+    # guide and its timing. They stay one site clear of their neighbours,
+    # because an abutting cell can block a neighbour's pin access (DRT-1231).
     set locked {}
     set added {}
     foreach inst [$block getInsts] {
-        if {![dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
             lappend added $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED

@@ -30,9 +30,20 @@ set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 
                                 -endpoint_path_count 1 -slack_max 0]]
 set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                                 -endpoint_path_count 1 -slack_max 0]]
-puts "failing on extracted parasitics: $failing_setup setup, $failing_hold hold"
+set slews [sta::max_slew_violation_count]
+puts "on extracted parasitics: $failing_setup setup and $failing_hold hold failures, $slews slew violations"
 
-if {$failing_setup + $failing_hold > 0} {
+# Nets that the detailed router left with a marker are routed again
+set marker_nets {}
+foreach report [lsort [glob -nocomplain $reports/5_route_drc.rpt]] {
+    set file [open $report]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] { dict set marker_nets $name 1 }
+    close $file
+}
+set marker_nets [dict keys $marker_nets]
+puts "nets with router markers: [llength $marker_nets] $marker_nets"
+
+if {$failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -44,6 +55,7 @@ if {$failing_setup + $failing_hold > 0} {
     }
 
     global_route -start_incremental
+    repair_design -slew_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 2 -verbose
 
@@ -76,6 +88,10 @@ if {$failing_setup + $failing_hold > 0} {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
+    }
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
     }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -119,7 +135,8 @@ puts $file ""
 puts $file "Slack before the ECO, extracted parasitics of the detailed route"
 foreach line $before { puts $file $line }
 puts $file ""
-puts $file "failing endpoints: $failing_setup setup, $failing_hold hold"
+puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
+puts $file "nets with router markers, routed again: [llength $marker_nets]"
 close $file
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]

@@ -54,9 +54,13 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which `.ci/run` calls: `signoff` on the sources (lock, design, bench, mutants), the port flow through global placement, `signoff --early` on every level, and the floorplan check on a good and a damaged database |
+| `make ci` | the test command, which `.ci/run` calls: `signoff` on the sources (lock, design, bench, coverage, mutants), the port flow through global placement, `signoff --early` on every level, and the floorplan check on a good and a damaged database |
 | `make place-ports`, `make place-saponite` | synthesis and placement of every level |
-| `make final-port_west` | the port from placement to GDS and its hand-off views |
+| `make final-ports`, `make final-saponite` | every level from placement to GDS; the ports also write their hand-off views |
+| `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
+| `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split and latency groups; the cases show each check failing on a damaged input |
+| `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
+| `make signoff` | all of the above from a clean checkout, with a summary in `build/signoff_all` |
 | `make model` | the Murphi models of the link commit rules and the bank pipeline (outside CI) |
 
 `build/` holds every generated file and is not committed.
