@@ -109,6 +109,51 @@ and DRC are given from the stage that measures them on.
      - 54,575
      - 8,193.6
 
+   * - route-a
+     - 8d840cc
+     - ``saponite``
+     - detailed route (trial on the netlist of cts-1)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 54,943
+     - 8,220.0
+   * - route-3
+     - 9462436
+     - ``port_south``
+     - routed, repaired, GDS, sign-off (signoff-2: PASS)
+     - +2.5
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 16,226
+     - 2,517.8
+   * - route-3
+     - 9462436
+     - ``port_west``
+     - routed, repaired, GDS, sign-off (signoff-2: FAIL on slew at FF)
+     - +29.6
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 16,378
+     - 2,583.9
+   * - route-4
+     - 9462436
+     - ``saponite``
+     - detailed route, extracted (before its ECO)
+     - -44.5
+     - -902.4
+     - -10.4 (FF)
+     - 0
+     - 0
+     - 58,775
+     - 8,562.4
+
 2. Records
 ==========
 
@@ -180,3 +225,45 @@ setup and hold after repair, hold buffers are 5.69% of the cell area, and
 global routing has no overflow. The scan-port paths between the top and the
 partitions fail in the flow's free test-pin mode because the placed partition
 views load their PHY clock pins with 249 fF; they need the routed views.
+
+2.5 route-a, the top's detailed route in memory
+-----------------------------------------------
+
+The record is runs/saponite_route.rst. With the partitions' routed views and
+no memory budget, the router converged from 19,860 violations to none in 1 h
+15 min at 8 threads and 21.2 GB.
+
+2.6 route-3 and signoff-2, the ports on the three-flag RTL
+----------------------------------------------------------
+
+Both ports were rebuilt from synthesis on the RTL of commit 9462436 (the RTL
+of 22c1b60 gives the same netlists) and signed off at -j 8 with --record
+(runs/port_south_signoff.txt, runs/port_south_checks.txt). ``port_south``
+gives ``SIGNOFF PASS``. Its finish stage first repaired 57 slew violations of
+a 100-load net (370 ps against 320 ps) and routed the port again.
+``port_west`` failed only ``electrical``: after its hold repair and full
+re-route, 22 loads of one 100-load net read up to 326.4 ps at FF, 6.4 ps over
+the limit, where the repair had seen the net within its margin. The finish
+stage now repairs against 290 ps, and ``port_west`` is being rebuilt from its
+detailed route with that setting.
+
+2.7 route-4, the top on the three-flag RTL
+------------------------------------------
+
+The top was rebuilt from synthesis on the RTL of commit 9462436 with the
+partitions' routed views of run route-2. Their pins equal those of route-3,
+and their clock insertion differs by a few ps (217.4 against 214.8 ps mean
+at ``port_south``).
+The eight copies of the forward select took the misses of cts-1 away at the
+clock tree (setup +10.5 ps, hold -3.8 ps at SS after repair). At global route
+the estimate read -58.7 ps on the SRAM write data, from a late G0 flop into a
+GW write port, and the hold repair brought the hold buffers to 8.49% of the
+cell area, over the 8% target. The detailed route ended with no violation in
+about 2 h at 8 threads beside the port runs. On extracted parasitics, before
+the ECO, the top reads (runs/saponite_route_timing.txt)::
+
+   slow     setup       -44.5     -902.4       44   u_bank3.u_ram.u_sram/wdata_in[25]
+   fast     hold        -10.4     -533.6      235   u_bank7.forward_value[24]$_DFF_P_/SI
+
+with 77 slew violations. The finish stage then buffered 16 nets, resized 63
+cells and added 473 hold buffers, and routes the 1,111 touched nets again.

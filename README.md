@@ -11,39 +11,48 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![placed top level](runs/saponite_place.png)
 
-The design is **not signed off**. Every level is placed at full size at
-1.125 GHz, `port_west` is routed, and the top has its clock trees with three
-latency groups and a global route. No whole `signoff` run has been made yet.
+The design is **not signed off**. `port_south` gives `SIGNOFF PASS`
+(run signoff-2). `port_west` passes every check but one: 22 pins of one
+100-load net are up to 6.4 ps over the 320 ps slew limit at FF. The top is
+routed with no router violation and is in its timing ECO. The RTL is frozen
+at commit 22c1b60 (see below).
 
 ## Targets and results
 
 The targets are listed against the measured results below. Timing is at SS,
-0.63 V, 100 C with 5% derates and the setup uncertainty of the constraints.
-Figures that rest on the typical-only SRAM views are estimates. The run names
-are those of `runs/runs.rst`.
+0.63 V, 100 C, and hold at FF, with 5% derates and the setup uncertainty of
+the constraints. Figures that rest on the typical-only SRAM views are
+estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +22.8 ps routed and extracted (`port_west`); +11.9 ps after the clock tree (`port_south`) | 2bd720c, route-1 |
-| core clock, top | 1.125 GHz | functional setup WNS +9.8 ps after the clock tree and repair, -19.4 ps at global route (estimate: typical-only SRAM views, placement parasitics) | 0523560, cts-1 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met at every level; top placement +337 ps or better | 3304785, place-2 |
-| ring clock | 100 MHz | met at every level | 3304785, place-2 |
-| hold at FF | met | `port_west` routed -0.7 ps on 5 endpoints; `port_south` +0.3 ps after the clock tree; top functional -0.2 ps after the clock tree, -12.5 ps at global route; the top's scan paths to the partitions still miss (open) | 2bd720c route-1, 0523560 cts-1 |
-| core insertion delay | at most 600 ps | top flops 394 to 421 ps (estimate); ports 227 ps mean (`port_west` routed), 245 ps (`port_south`) | 0523560 cts-1, 2bd720c route-1 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 27.1 ps skew; GW -48.0 ps against -47 ps re-derived at placement, 15.6 ps skew; GR -196.6 ps against -189 ps, 23.9 ps skew (estimate, placement parasitics) | 0523560, cts-1 |
-| hold buffers | under 8% of standard-cell area per level | 3.52% (`port_west` routed), 5.69% (top after the clock tree) | 2bd720c route-1, 0523560 cts-1 |
-| SLVT share | at most 32% of cells | 5.4% (`port_west`), 6.7% (top) | 2bd720c, place-2 |
-| port utilisation | 58% | 56.7% and 55.5% at placement (before the clock tree) | b7e5b09, place-1 |
+| core clock, ports | 1.125 GHz (888.9 ps) | `port_south` signed off, setup WNS +2.5 ps; `port_west` +29.6 ps routed and extracted | 48493da, signoff-2 and route-3 |
+| core clock, top | 1.125 GHz | routed and extracted: setup WNS -44.5 ps on 44 endpoints, worst at the write data of bank 3's SRAM (estimate: typical-only SRAM views); ECO running | 48493da, route-4 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met at every level; `port_south` +345 ps or better, top routed with no failing PHY path | 48493da, signoff-2 and route-4 |
+| ring clock | 100 MHz | met at every level | 48493da, signoff-2 and route-4 |
+| hold at FF | met | `port_south` +2.6 ps, `port_west` +3.5 ps; top routed -10.4 ps on 235 endpoints before its ECO | 48493da, signoff-2, route-3, route-4 |
+| core insertion delay | at most 600 ps | ports 214 to 226 ps mean; top flops 436 to 500 ps at global route (estimate) | 48493da, route-3 and route-4 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | at global route: G0 64.4 ps skew; GW -45.7 ps against -47 ps planned, 17.9 ps skew; GR -192.3 ps against -189 ps, 25.6 ps skew (estimate) | 48493da, route-4 |
+| hold buffers | under 8% of standard-cell area per level | 5.40% (`port_south`), 5.16% (`port_west`); top 8.49% at global route (miss) | 48493da, route-3 and route-4 |
+| SLVT share | at most 32% of cells | 2.4% (ports), 3.4% (top) | 48493da, route-3 and route-4 |
+| port utilisation | 58% | 61.2% (`port_south`) and 62.3% (`port_west`) routed, with the tree and hold buffers; the own check allows 4 points and fails `port_west` | 48493da, route-3 |
 | top channels | plain, at most 12 um | 3.98 to 4.03 um | 3304785, place-2 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports routed on M2 to M6; top not yet routed | 2bd720c, route-1 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | not yet measured on a workload; top grid estimate 1.70% (estimate, assumed 17 mW per partition) | 3304785, place-2 |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | a2ad6d1, CI function step |
-| cells | about 202,000 planned | about 147,000: ports 14,096 and 13,917 placed, top 45,620 placed; the plan's estimate was corrected after the first synthesis | 3304785, place-2 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6 (sign-off routing check passes); top M2 to M7 | 48493da, signoff-2 and route-4 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | `port_south` 0.13% on its workload; top not yet measured | 48493da, signoff-2 |
+| power | recorded | `port_south` 4.88 mW on the workload at the signed-off periods | 48493da, signoff-2 |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 22c1b60, CI function step |
+| cells | about 202,000 planned | about 189,000: ports 16,226 and 16,378 routed, top 58,775 at global route; the plan's estimate was corrected after the first synthesis | 48493da, route-3 and route-4 |
 
 The open items and their figures are listed in `signoff/pending` and in
-`doc/design_review.rst`. The mutant check catches 24 of 30 mutants over all
-modules against a bar of 85% (commit 3304785, CI function step), and stands
-pending. Control-logic mutants pass their bar.
+`doc/design_review.rst`. The function checks (bench, coverage 99.87% of lines
+and 99.71% of branches, mutants 27 of 30 and 19 of 20) pass in CI at commit
+22c1b60 (`runs/function.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit 22c1b60. After it, an RTL change needs a reason
+from a report, a review item or a failing test, written in its commit
+message.
 
 ## Building and testing
 
