@@ -244,8 +244,13 @@ a 100-load net (370 ps against 320 ps) and routed the port again.
 ``port_west`` failed only ``electrical``: after its hold repair and full
 re-route, 22 loads of one 100-load net read up to 326.4 ps at FF, 6.4 ps over
 the limit, where the repair had seen the net within its margin. The finish
-stage now repairs against 290 ps, and ``port_west`` is being rebuilt from its
-detailed route with that setting.
+stage now repairs against 290 ps. Rebuilt so from its detailed route (run
+route-3b: 4 slew buffers, 124 hold buffers, setup +29.5 ps, hold +3.4 ps),
+``port_west`` passed ``electrical`` and failed only ``clocks`` in run
+signoff-3 (runs/port_west_signoff.txt): the full re-route had laid the clock
+wires again, and nine clock pins read up to 60.99 ps of slew at TT against 60
+ps. The finish stage now keeps the clock wires, and ``port_west`` is being
+rebuilt once more.
 
 2.7 route-4, the top on the three-flag RTL
 ------------------------------------------

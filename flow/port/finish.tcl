@@ -72,9 +72,10 @@ if {$failing + $slews > 0} {
     # The router takes kept wires as fixed and lays new tracks beside them,
     # which left about 240 M1 and M2 spacing markers. Every signal wire goes,
     # the guides stay, and only the nets that the change touched are routed
-    # again globally.
+    # again globally. The clock wires stay as the tree laid them: laid again,
+    # nine clock pins of port_west came out 1 ps over the 60 ps slew limit.
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
