@@ -28,6 +28,10 @@ TOP_PORT_GDS       = $(BUILD)/port_west/6_final.gds $(BUILD)/port_south/6_final.
 
 TOP_TCL = flow/top/setup.tcl flow/common/setup.tcl
 
+# The finish stage repairs timing on extracted parasitics and routes the
+# changed nets again; TOP_ECO=0 takes the detailed route as it is
+TOP_ECO ?= 1
+
 # Power of one partition in the IR estimate, an estimate scaled from the
 # top's own cells until the port flow reports its power
 TOP_PARTITION_MW = 17
@@ -54,7 +58,7 @@ top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
 	SAPONITE_MACRO_LIBS_SLOW="$(TOP_PORT_LIBS_SLOW) $(TOP_SRAM_LIBS)" \
 	SAPONITE_MACRO_LIBS_FAST="$(TOP_PORT_LIBS_FAST) $(TOP_SRAM_LIBS)" \
-	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) \
+	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) SAPONITE_ECO=$(TOP_ECO) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(or $(4),$(TOP_THREADS)) \
 	-log $(TOP_DIR)/logs/$(2).log $(1)
 
@@ -279,7 +283,7 @@ $(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/common/extract.tcl
 
 $(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
                               $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO))
 
 # Also writes 6_final.def and 6_final.v
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/finish.sha

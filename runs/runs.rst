@@ -145,7 +145,7 @@ and DRC are given from the stage that measures them on.
    * - route-4
      - 9462436
      - ``saponite``
-     - detailed route, extracted (before its ECO)
+     - detailed route, extracted, final database without ECO, GDS
      - -44.5
      - -902.4
      - -10.4 (FF)
@@ -249,8 +249,13 @@ route-3b: 4 slew buffers, 124 hold buffers, setup +29.5 ps, hold +3.4 ps),
 ``port_west`` passed ``electrical`` and failed only ``clocks`` in run
 signoff-3 (runs/port_west_signoff.txt): the full re-route had laid the clock
 wires again, and nine clock pins read up to 60.99 ps of slew at TT against 60
-ps. The finish stage now keeps the clock wires, and ``port_west`` is being
-rebuilt once more.
+ps. The finish stage now keeps the clock wires (the repair never changes the
+tree), and ``port_west`` was rebuilt so from its detailed route (run
+route-3c: setup +30.4 ps, hold +3.7 ps). The same nine pins then read 61.2 ps
+(run signoff-4, ``SIGNOFF OPEN`` with the row in signoff/pending), so the
+re-route was not the cause, and the port's clock tree needs leaves with more
+drive or fewer sinks. ``port_south`` was not rebuilt with the last two changes
+of the finish stage, and its signed-off database is that of route-3.
 
 2.7 route-4, the top on the three-flag RTL
 ------------------------------------------
@@ -271,4 +276,21 @@ the ECO, the top reads (runs/saponite_route_timing.txt)::
    fast     hold        -10.4     -533.6      235   u_bank7.forward_value[24]$_DFF_P_/SI
 
 with 77 slew violations. The finish stage then buffered 16 nets, resized 63
-cells and added 473 hold buffers, and routes the 1,111 touched nets again.
+cells and added 473 hold buffers, and routed the 1,111 touched nets again.
+After about 80 minutes at 4 threads its detailed route stopped with DRT-1231 (a
+scan-enable pin lost its access point) at 874 violations and began again
+without that net's wire. That second route could not end in the session, so
+it was stopped, and the final database was written from the detailed route
+without the ECO (``make ... TOP_ECO=0``). Its GDS was merged from the
+partitions of route-3 (``port_south``) and route-3c (``port_west``) by the
+commands of mk/top.mk, run by hand, because make would have rebuilt
+``port_south`` for the finish-stage changes.
+
+The own checks on the final top (runs/saponite_checks.txt, run flat-1) give
+the latency groups within their limits on extracted parasitics (G0 skew 96.2
+ps with the partitions' sinks, GW -49.3 ps against -47, GR -190.6 ps against
+-189, no sink over 600 ps), hold buffers at 8.49% (fail), SLVT 3.4%, channels
+of 3.98 to 4.03 um. Flat timing across the levels reads setup -44.5 ps (41
+endpoints) at SS and hold -13.4 ps (383 endpoints) at FF, the hold misses on
+paths from the partitions into the spines' receive entries. The partitions'
+flops are clocked 394 to 441 ps, the top's 419 to 483 ps.

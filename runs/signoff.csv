@@ -25,11 +25,11 @@ port_west,core_area_um2,4171.98
 port_west,die_area_um2,4501.37
 port_west,excepted_endpoints,2516
 port_west,exceptions,58
-port_west,hold_slack_ns,0.003426
+port_west,hold_slack_ns,0.003697
 port_west,max_delays_ns,16.1689
 port_west,period_ns,0.8889
-port_west,power_mw,4.92605
-port_west,setup_slack_ns,0.029485
+port_west,power_mw,4.92093
+port_west,setup_slack_ns,0.030375
 port_west,synth_cells,14150
 port_west,timed_endpoints,14468
-port_west,wire_length_um,79261.8
+port_west,wire_length_um,78996.2

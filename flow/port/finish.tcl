@@ -72,8 +72,8 @@ if {$failing + $slews > 0} {
     # The router takes kept wires as fixed and lays new tracks beside them,
     # which left about 240 M1 and M2 spacing markers. Every signal wire goes,
     # the guides stay, and only the nets that the change touched are routed
-    # again globally. The clock wires stay as the tree laid them: laid again,
-    # nine clock pins of port_west came out 1 ps over the 60 ps slew limit.
+    # again globally. The clock wires stay as the tree laid them, because
+    # the repair never changes the tree.
     foreach net [$block getNets] {
         if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
         odb::dbWire_destroy [$net getWire]

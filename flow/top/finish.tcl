@@ -43,7 +43,8 @@ foreach report [lsort [glob -nocomplain $reports/5_route_drc.rpt]] {
 set marker_nets [dict keys $marker_nets]
 puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
-if {$failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0} {
+set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
+if {$eco} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -136,7 +137,8 @@ puts $file "Slack before the ECO, extracted parasitics of the detailed route"
 foreach line $before { puts $file $line }
 puts $file ""
 puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
-puts $file "nets with router markers, routed again: [llength $marker_nets]"
+puts $file "nets with router markers: [llength $marker_nets]"
+puts $file [expr {$eco ? "repaired and routed again" : "no repair (TOP_ECO=$::env(SAPONITE_ECO))"}]
 close $file
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
