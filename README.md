@@ -15,9 +15,12 @@ The design is **not signed off**. `port_south` gives `SIGNOFF PASS`
 (run signoff-2). `port_west` gives `SIGNOFF OPEN` (run signoff-4): nine clock
 pins read up to 61.2 ps of slew at TT against 60 ps, listed in
 `signoff/pending`. The top is routed to GDS with no router violation but
-without its timing ECO, and misses setup by 44.5 ps and hold by 10.4 ps on
-extracted parasitics; its first sign-off run had not ended when this was
-written. The RTL is frozen at commit 22c1b60 (see below).
+without its timing ECO. Its first whole sign-off run (signoff-5) passes 23
+checks, among them LVS, routing, crossings, equivalence, gate-level
+simulation, power, IR drop, clocks and mutants, and fails electrical (slew,
+unbuffered ports), slack (setup -44.5 ps, hold -10.4 ps) and macros (an
+older `port_west` abstract); these stand in `signoff/pending`, and its DRC
+had not ended when this was written. The RTL is frozen at commit 22c1b60 (see below).
 
 ## Targets and results
 
