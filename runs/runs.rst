@@ -294,3 +294,35 @@ of 3.98 to 4.03 um. Flat timing across the levels reads setup -44.5 ps (41
 endpoints) at SS and hold -13.4 ps (383 endpoints) at FF, the hold misses on
 paths from the partitions into the spines' receive entries. The partitions'
 flops are clocked 394 to 441 ps, the top's 419 to 483 ps.
+
+2.8 signoff-5, the first whole sign-off run of the top
+------------------------------------------------------
+
+``signoff run signoff/saponite.toml -j 8 --record`` ran on the final database
+of route-4 (without its ECO), with ``port_west`` of route-3c and
+``port_south`` of route-3 (runs/saponite_signoff.txt). Its results, before
+the failing items were listed in signoff/pending, are listed in the
+following table.
+
+=====================  =======  ==================================================
+check                  result   figures or cause
+=====================  =======  ==================================================
+electrical             fail     69 pins over the 320 ps slew limit at SS (up to
+                                365.6 ps); 1,112 top ports wired to partition pins
+                                without a buffer at the top
+slack                  fail     setup -44.5 ps at SS on 45 endpoints; hold -10.4 ps
+                                at FF on 278, -5.6 ps at TT on 7, -0.7 ps at SS on 1
+macros                 fail     ``port_west``'s abstract differs from the one the
+                                top was placed with, in the extent of its
+                                obstructions only
+power, ir              pass     each partition with its own run's power
+                                (``port_west`` 4.92 mW)
+21 others              pass     lock, placement, size, grid, structure, design,
+                                crossings, equivalence, parasitics, corners, bench,
+                                LVS, routing, RTL, coverage, gate-level simulation,
+                                clocks, constraints, exceptions, SDC, mutants
+=====================  =======  ==================================================
+
+The setup and hold misses and the slew misses are those that the ECO of
+route-4 repairs, and the unbuffered ports follow from the flow keeping the
+straight nets to the partitions unbuffered; both are for the next run.
