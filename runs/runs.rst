@@ -300,9 +300,10 @@ flops are clocked 394 to 441 ps, the top's 419 to 483 ps.
 
 ``signoff run signoff/saponite.toml -j 8 --record`` ran on the final database
 of route-4 (without its ECO), with ``port_west`` of route-3c and
-``port_south`` of route-3 (runs/saponite_signoff.txt). Its results, before
-the failing items were listed in signoff/pending, are listed in the
-following table.
+``port_south`` of route-3 (runs/saponite_signoff.txt), in 43 minutes. Its
+verdict was SIGNOFF FAIL, because the failing items were listed in
+signoff/pending only after it began. Its results are listed in the following
+table.
 
 =====================  =======  ==================================================
 check                  result   figures or cause
@@ -315,12 +316,14 @@ slack                  fail     setup -44.5 ps at SS on 45 endpoints; hold -10.4
 macros                 fail     ``port_west``'s abstract differs from the one the
                                 top was placed with, in the extent of its
                                 obstructions only
-power, ir              pass     each partition with its own run's power
-                                (``port_west`` 4.92 mW)
-21 others              pass     lock, placement, size, grid, structure, design,
+power, ir              pass     165 mW in all, each partition with its own
+                                run's power (``port_west`` 4.92 mW); 1.66% drop
+drc                    pass     no violation beyond the stock blocks' rules
+levels                 open     ``port_west`` is open
+22 others              pass     lock, placement, size, grid, structure, design,
                                 crossings, equivalence, parasitics, corners, bench,
                                 LVS, routing, RTL, coverage, gate-level simulation,
-                                clocks, constraints, exceptions, SDC, mutants
+                                clocks, constraints, exceptions, SDC, mutants, goals
 =====================  =======  ==================================================
 
 The setup and hold misses and the slew misses are those that the ECO of

@@ -19,8 +19,8 @@ without its timing ECO. Its first whole sign-off run (signoff-5) passes 23
 checks, among them LVS, routing, crossings, equivalence, gate-level
 simulation, power, IR drop, clocks and mutants, and fails electrical (slew,
 unbuffered ports), slack (setup -44.5 ps, hold -10.4 ps) and macros (an
-older `port_west` abstract); these stand in `signoff/pending`, and its DRC
-had not ended when this was written. The RTL is frozen at commit 22c1b60 (see below).
+older `port_west` abstract); these stand in `signoff/pending`. DRC passes,
+and levels stays open while `port_west` is open. The RTL is frozen at commit 22c1b60 (see below).
 
 ## Targets and results
 
@@ -43,8 +43,8 @@ estimates. The run names are those of `runs/runs.rst`.
 | port utilisation | 58% | 61.2% (`port_south`) and 62.3% (`port_west`) routed, with the tree and hold buffers; the own check allows 4 points and fails `port_west` | 48493da, route-3 |
 | top channels | plain, at most 12 um | 3.98 to 4.03 um | 3304785, place-2 |
 | routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6 (sign-off routing check passes); top M2 to M7, 0 router markers | signoff-2, signoff-4, route-4 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | 0.13% (`port_south`), 0.14% (`port_west`) on the workload; top not yet measured | 48493da signoff-2, 80d54af signoff-4 |
-| power | recorded | 4.88 mW (`port_south`), 4.92 mW (`port_west`) on the workload at the signed-off periods | 48493da signoff-2, 80d54af signoff-4 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | 0.13% (`port_south`), 0.14% (`port_west`), 1.66% at the top (11.6 mV, fed over its M9 pins) on the workload | 48493da signoff-2, 80d54af signoff-4, 7bb59a2 signoff-5 |
+| power | recorded | 4.88 mW (`port_south`), 4.92 mW (`port_west`), 165 mW for the whole design with the SRAMs at 3 and 1.5 mW (estimate) | 48493da signoff-2, 80d54af signoff-4, 7bb59a2 signoff-5 |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 22c1b60, CI function step |
 | cells | about 202,000 planned | about 189,000: ports 16,226 and 16,384 routed, top 58,775 at global route; the plan's estimate was corrected after the first synthesis | 48493da, route-3 and route-4 |
 
