@@ -19,13 +19,14 @@ all:
 # that depends on it reruns on new content and never on a new date alone.
 # Usage, as the recipe of a stamp that also depends on FORCE:
 #   $(call content_stamp,FILES,SETTINGS)
+#
+# The work files carry the shell's process id, because make signoff runs some
+# steps side by side and their makes evaluate the same stamps.
 define content_stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.list
-@echo '$(2)' >> $@.list
-@sha256sum < $@.list > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp $@ changed"; fi
-@rm -f $@.list
+@work=$@.$$$$; sha256sum $(1) > $$work.list && echo '$(2)' >> $$work.list \
+ && sha256sum < $$work.list > $$work.new && rm -f $$work.list \
+ && if cmp -s $$work.new $@; then rm -f $$work.new; else mv -f $$work.new $@; echo "stamp $@ changed"; fi
 endef
 
 .PHONY: FORCE

@@ -316,10 +316,13 @@ $(BUILD)/port_%/stamps/signoff.sha: $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/
 	$(call content_stamp,$(PORT_SIGNOFF_INPUTS))
 
 $(BUILD)/signoff/port_%/report.json: $(BUILD)/port_%/stamps/signoff.sha
-	$(SIGNOFF) run signoff/port_$*.toml -j 8
+	$(SIGNOFF) run signoff/port_$*.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-port_%: $(BUILD)/signoff/port_%/report.json ;
 
-# Each sign-off run takes the whole thread budget, so the ports run in turn
+# Each sign-off run takes the whole thread budget, so the ports run in turn,
+# and the second runs whatever the first gave
 signoff-ports: final-ports
-	$(foreach level,$(PORT_LEVELS),$(MAKE) --no-print-directory signoff-$(level) &&) true
+	@failed=0; \
+	for level in $(PORT_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || failed=1; done; \
+	test $$failed -eq 0

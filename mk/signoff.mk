@@ -3,7 +3,18 @@
 # ============================================================================
 
 SIGNOFF_ALL_DIR = $(BUILD)/signoff_all
-SIGNOFF_STEPS   = final-ports signoff-port_west signoff-port_south final-saponite signoff-saponite checks dft
+
+# Steps in the order they run; the steps of one group run side by side, and
+# the top's flow and sign-off, which take most of the time, need only the
+# ports' final views. A step that runs its own parts in turn is one chain of
+# targets (signoff-ports).
+SIGNOFF_GROUPS = final-ports \
+                 signoff-ports+final-saponite \
+                 signoff-saponite+checks+dft
+SIGNOFF_STEPS  = $(subst +, ,$(SIGNOFF_GROUPS))
+
+# make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 
@@ -13,14 +24,18 @@ SIGNOFF_STEPS   = final-ports signoff-port_west signoff-port_south final-saponit
 signoff:
 	@mkdir -p $(SIGNOFF_ALL_DIR); rm -f $(SIGNOFF_ALL_DIR)/summary.txt; \
 	start=$$(date +%s); failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	    begin=$$(date +%s); \
-	    if $(MAKE) --no-print-directory -j2 $$step > $(SIGNOFF_ALL_DIR)/$$step.log 2>&1; then \
-	        result=PASS; \
-	    else \
-	        result=FAIL; failed=$$((failed + 1)); \
-	    fi; \
-	    echo "$$result $$step in $$(( $$(date +%s) - begin )) s" | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
+	for group in $(SIGNOFF_GROUPS); do \
+	    for step in $$(echo $$group | tr + ' '); do \
+	        ( begin=$$(date +%s); \
+	          if $(MAKE) --no-print-directory -j2 $$step > $(SIGNOFF_ALL_DIR)/$$step.log 2>&1; then \
+	              result=PASS; else result=FAIL; fi; \
+	          echo "$$result $$step in $$(( $$(date +%s) - begin )) s" > $(SIGNOFF_ALL_DIR)/$$step.result ) & \
+	    done; \
+	    wait; \
+	    for step in $$(echo $$group | tr + ' '); do \
+	        cat $(SIGNOFF_ALL_DIR)/$$step.result | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
+	        grep -q '^PASS' $(SIGNOFF_ALL_DIR)/$$step.result || failed=$$((failed + 1)); \
+	    done; \
 	done; \
 	for level in port_west port_south saponite; do \
 	    verdict=$$($(PYTHON3) -c "import json,sys; print(json.load(open(sys.argv[1]))['verdict'])" \

@@ -7,8 +7,10 @@ TOP_RTL      = $(sort $(wildcard rtl/saponite.sv rtl/top/*.sv rtl/lib/*.sv rtl/p
 TOP_SDC      = constraints/saponite_func.sdc
 TOP_THREADS  = 4
 
-# The detailed router's memory (about 21 GB) does not grow with its threads
-TOP_ROUTE_THREADS = 8
+# The detailed router's memory (about 21 GB) does not grow with its threads.
+# The detailed route and the finish stage, whose ECO routes again, run alone
+# and take 12 threads; the count is fixed, since the router's result follows it.
+TOP_ROUTE_THREADS = 12
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # On make's command line, because the platform overwrites DONT_USE_CELLS.
@@ -258,7 +260,7 @@ runs/saponite_grt.txt: $(TOP_DIR)/5_grt.odb
 
 # The router reads no timing, so one corner serves
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/5_grt.odb flow/top/route.tcl $(TOP_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sha
 	$(call top_run,flow/top/route.tcl,route,,$(TOP_ROUTE_THREADS))
@@ -283,11 +285,11 @@ $(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/common/extract.tcl
 
 $(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
                               $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
 # Also writes 6_final.def and 6_final.v
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/finish.sha
-	$(call top_stage,finish,$(TOP_REPAIR_CORNERS))
+	$(call top_run,flow/top/finish.tcl,finish,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/stamps/final_report.sha: $(TOP_DIR)/6_final.odb flow/top/final_report.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
@@ -339,6 +341,6 @@ $(TOP_DIR)/stamps/signoff.sha: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.odb FOR
 	$(call content_stamp,$(TOP_SIGNOFF_INPUTS))
 
 $(BUILD)/signoff/saponite/report.json: $(TOP_DIR)/stamps/signoff.sha
-	$(SIGNOFF) run signoff/saponite.toml -j 8
+	$(SIGNOFF) run signoff/saponite.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-saponite: $(BUILD)/signoff/saponite/report.json ;

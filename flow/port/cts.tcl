@@ -18,14 +18,16 @@ set_flow_dont_use
 # LVT BUFx12 throughout, on the M5 wire estimate of setup.tcl. The gated FIFO
 # entries get their own subtrees below their ICGs, and the builder delays the
 # free branches to match them. Without dummy loads the tree has 40% fewer
-# cells for about 5 ps more skew.
+# cells for about 5 ps more skew. Leaves of 30 sinks left nine clock pins of
+# port_west at up to 61.2 ps of slew at TT against 60 ps (run signoff-4), so
+# a leaf drives at most 24.
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 clock_tree_synthesis \
     -buf_list                     $clock_buffers \
     -root_buf                     BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size         30 \
+    -sink_clustering_size         24 \
     -sink_clustering_max_diameter 40 \
     -dont_use_dummy_load \
     -repair_clock_nets

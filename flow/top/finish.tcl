@@ -43,6 +43,48 @@ foreach report [lsort [glob -nocomplain $reports/5_route_drc.rpt]] {
 set marker_nets [dict keys $marker_nets]
 puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
+# Signal and clock nets of the placed cells whose outlines come within
+# margin_um of a changed cell along its row, or lie in the rows next to it
+proc neighbour_nets {block names margin_um} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin_um * $dbu)}]
+    set bin [expr {2 * $dbu}]
+    set index {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            dict lappend index "[$box yMin] $x" $inst
+        }
+    }
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set nets {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+            for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+                if {![dict exists $index "$y $x"]} continue
+                foreach other [dict get $index "$y $x"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
 set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
 if {$eco} {
     remove_fillers
@@ -94,10 +136,17 @@ if {$eco} {
         set net [$block findNet $name]
         if {$net ne "NULL"} { dict set touched $name $net }
     }
+
+    # A new cell can take the access point of a neighbour's pin on a net that
+    # keeps its wire, and the router then stops on DRT-1231 after its first
+    # pass over the die. The nets of every cell within half a micron along
+    # the row, or in the rows above and below, are therefore routed again too.
+    set neighbour_nets [neighbour_nets $block $changed 0.5]
+    foreach net $neighbour_nets { dict set touched [$net getName] $net }
     foreach net [dict values $touched] {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "cells changed: [llength $changed], nets routed again: [dict size $touched]"
+    puts "cells changed: [llength $changed], neighbours' nets: [llength $neighbour_nets], nets routed again: [dict size $touched]"
 
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
@@ -138,7 +187,13 @@ foreach line $before { puts $file $line }
 puts $file ""
 puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
 puts $file "nets with router markers: [llength $marker_nets]"
-puts $file [expr {$eco ? "repaired and routed again" : "no repair (TOP_ECO=$::env(SAPONITE_ECO))"}]
+if {$eco} {
+    puts $file "repaired and routed again: [llength $changed] cells new or resized,\
+                [llength $neighbour_nets] neighbours' nets, [dict size $touched] nets routed again,\
+                $attempt detailed route(s), [detailed_route_num_drvs] violations left"
+} else {
+    puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO))"
+}
 close $file
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
