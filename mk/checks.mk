@@ -11,18 +11,18 @@ PYTHON3          ?= python3
 
 # The pattern targets flat-timing-LEVEL and shares-LEVEL are not phony,
 # because make searches no pattern rule for a phony target
-.PHONY: checks flat-timing shares ir-split latency-groups-check checks-cases \
-        flat-timing-case shares-case ir-split-case latency-groups-check-case
+.PHONY: checks flat-timing shares ir-split latency-groups-check straight-ports checks-cases \
+        flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
 
 # Every check runs to the end whatever the others gave
 checks:
 	@failed=0; \
-	for target in flat-timing shares ir-split latency-groups-check; do \
+	for target in flat-timing shares ir-split latency-groups-check straight-ports; do \
 	    $(MAKE) --no-print-directory -k $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$failed of 4 failed"; test $$failed -eq 0
+	echo "checks: $$failed of 5 failed"; test $$failed -eq 0
 
-checks-cases: flat-timing-case shares-case ir-split-case latency-groups-check-case
+checks-cases: flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -165,3 +165,30 @@ latency-groups-check-case:
 	    echo "the latency-group check passed a flop 300 ps late"; exit 1; \
 	fi
 	grep "FAIL insertion: 1 of" $(CHECKS_DIR)/case/late_flop_check.log
+
+# ----------------------------------------------------------------------------
+# Port buffers across the partitions
+# ----------------------------------------------------------------------------
+
+# Stands in for sign-off's electrical port_buffers at the top, which takes a
+# partition pin for logic: each top port that meets no top buffer must reach
+# only the partition's port buffers (see the README's pending rows)
+STRAIGHT_PARTITION_NETLISTS ?= port_west=$(BUILD)/port_west/6_final.v port_south=$(BUILD)/port_south/6_final.v
+
+straight_ports = $(PYTHON3) tools/straight_ports.py --top $(1) \
+	$(addprefix --partition ,$(2)) --out $(3)
+
+straight-ports:
+	@mkdir -p $(CHECKS_REPORTS)
+	$(call straight_ports,$(BUILD)/saponite/6_final.v,$(STRAIGHT_PARTITION_NETLISTS),$(CHECKS_REPORTS)/straight_ports.txt)
+
+# A port buffer of port_west made an AND gate must fail the four ports on it
+straight-ports-case:
+	@mkdir -p $(CHECKS_DIR)/case
+	$(PYTHON3) tests/cases/straight_ports_logic.py $(BUILD)/port_west/6_final.v $(CHECKS_DIR)/case/port_west_logic.v
+	if $(call straight_ports,$(BUILD)/saponite/6_final.v,port_west=$(CHECKS_DIR)/case/port_west_logic.v \
+	    port_south=$(BUILD)/port_south/6_final.v,$(CHECKS_DIR)/case/straight_ports.txt) \
+	    > $(CHECKS_DIR)/case/straight_ports.log 2>&1; then \
+	    echo "the port-buffer check passed a port that meets an AND gate"; exit 1; \
+	fi
+	grep "FAIL straight_ports: 4 failing" $(CHECKS_DIR)/case/straight_ports.log

@@ -72,7 +72,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make place-ports`, `make place-saponite` | synthesis and placement of every level |
 | `make final-ports`, `make final-saponite` | every level from placement to GDS; the ports also write their hand-off views |
 | `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
-| `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split and latency groups; the cases show each check failing on a damaged input |
+| `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | all of the above from a clean checkout, with a summary in `build/signoff_all` |
 | `make model` | the Murphi models of the link commit rules and the bank pipeline (outside CI) |
