@@ -50,7 +50,7 @@ SCAN_TOP_NETLIST = $(if $(SCAN_TOP_ODB),$(DFT_DIR)/scan_saponite/$(basename $(no
 scan-shift-saponite: $(DFT_CELLS)
 	$(if $(SCAN_TOP_ODB),$(PYTHON3) tools/scan_shift.py netlist --odb $(SCAN_TOP_ODB) --out $(SCAN_TOP_NETLIST))
 	$(PYTHON3) tools/scan_shift.py run --level saponite --netlist $(SCAN_TOP_NETLIST) \
-	    --chains $(BUILD)/saponite/reports/3_scan_chains.txt \
+	    --chains $(BUILD)/saponite/reports/4_scan_chains.txt \
 	    $(foreach level,$(PORT_LEVELS),--partition $(level):$(BUILD)/$(level)/6_final.v:$(BUILD)/$(level)/reports/3_scan_chains.txt) \
 	    --models $(DFT_SRAM_MODELS) --cells $(DFT_CELLS) --work $(DFT_DIR)/scan_saponite --threads $(DFT_THREADS)
 

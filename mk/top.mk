@@ -193,7 +193,11 @@ $(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) $(TOP_TCL) $(TO
 $(TOP_DIR)/4_tree.odb: $(TOP_DIR)/stamps/cts.sha
 	$(call top_stage,cts)
 
-$(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl $(TOP_REPORT_TCL) \
+# The stitching record comes with the global placement
+$(TOP_DIR)/reports/3_scan_chains.txt: $(TOP_DIR)/3_gplace.odb ;
+
+$(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl flow/top/scan_reorder.tcl \
+                                  $(TOP_DIR)/reports/3_scan_chains.txt $(TOP_REPORT_TCL) \
                                   $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
 

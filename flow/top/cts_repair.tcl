@@ -20,6 +20,11 @@ set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
 
+# Scan chains along the clock leaves, ahead of the hold repair
+source $::env(FLOW_DIR)/top/scan_reorder.tcl
+scan_reorder $block $::env(STAGE_DIR)/reports/3_scan_chains.txt $::env(STAGE_DIR)/reports/4_scan_chains.txt
+estimate_parasitics -placement
+
 set before [slack_table {slow fast} $own_groups]
 
 # ----------------------------------------------------------------------------
