@@ -78,10 +78,11 @@ TOP_ORFS = $(TOP_DIR)/orfs
 $(TOP_DIR)/stamps/synth.sha: $(TOP_RTL) flow/top/config.mk flow/common/orfs.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),saponite $(TOP_DONT_USE))
 
-# synth.v is the name that the sign-off configuration reads
+# synth.v is the name that the sign-off configuration reads. The flow's two
+# synthesis steps must run in turn, whatever -j the caller gives.
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
 	rm -rf $(TOP_ORFS)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	  WORK_HOME=$(abspath $(TOP_ORFS)) \
 	  SAPONITE_VERILOG="$(abspath $(TOP_RTL))" \

@@ -329,3 +329,48 @@ levels                 open     ``port_west`` is open
 The setup and hold misses and the slew misses are those that the ECO of
 route-4 repairs, and the unbuffered ports follow from the flow keeping the
 straight nets to the partitions unbuffered; both are for the next run.
+
+2.9 reorder-1, the top's scan chains along the clock leaves
+-----------------------------------------------------------
+
+On the clock tree of route-4, before repair, 4,582 endpoints missed hold at
+FF. A probe of each miss found 3,896 shift paths between flops on two
+different clock leaves, one shift path within a leaf, and 685 functional
+paths. The chains had been stitched by location at global placement, before
+the tree existed. flow/top/scan_reorder.tcl now walks each leaf's flops in
+one run after the tree is built, and cts_repair.tcl repairs afterwards. Run
+reorder-1 is that stage on route-4's tree (commit 3c38ce2, scratch build).
+
+The stage summaries before and after the change are compared in the
+following table.
+
+==============================  ==============  ==============
+figure after cts_repair         route-4         reorder-1
+==============================  ==============  ==============
+hops between leaves, core chain not counted     782
+core chain wire                 26,784 um       25,806 um
+hold misses at FF before repair 4,581           1,041
+hold buffers                    7,945 (6.89%)   1,526 (1.40%)
+cells                           56,660          50,240
+setup WNS at SS after repair    +10.5 ps        +9.2 ps
+hold WNS at SS / FF             -3.8 / -1.8 ps  +8.3 / +0.2 ps
+==============================  ==============  ==============
+
+The scan shift simulation (tools/scan_shift.py) passes on the re-ordered
+netlist of reorder-1 with all 34 chains, the partitions' included.
+
+2.10 holdcmp-1, partition views against flat timing
+----------------------------------------------------
+
+Flat timing of route-4 (flat-1) read hold at FF 13.4 ps short at
+``g_spine[2]``'s receive entries, where the top read the same path met by
+1.5 ps. Both sessions agree up to ``u_port2/core_clk`` (135.7 and 136.7 ps).
+The view's arc to ``rxw_data[32]`` then reads 158.3 ps, with the
+constraints' early derate applied, and the partition's netlist and SPEF give
+146.5 ps from the pin to the output buffer. The cause inside the view was
+not found. The top's session read the views of route-2 and flat timing the
+netlists of route-3c, whose clock insertion differs by a few ps only. A
+further early derate of
+the views' arcs in the top's flow sessions only (0.86 in place of 0.95, commit
+75c0bed) reads that path at -13.5 ps, so the flow's hold repair now sees what
+flat timing sees. Sign-off reads the constraints without it.

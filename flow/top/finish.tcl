@@ -97,10 +97,12 @@ if {$eco} {
         dict set before_locations [$inst getName] [$inst getLocation]
     }
 
+    # Margins in hand, because the detailed route that follows lays every
+    # signal wire again
     global_route -start_incremental
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 2 -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 4 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -120,7 +122,8 @@ if {$eco} {
     if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 0 -right 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Nets of new, resized or moved cells lose their wires
+    # Nets of new, resized or moved cells, and of the cells beside them, are
+    # routed again globally
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -136,23 +139,29 @@ if {$eco} {
         set net [$block findNet $name]
         if {$net ne "NULL"} { dict set touched $name $net }
     }
-
-    # A new cell can take the access point of a neighbour's pin on a net that
-    # keeps its wire, and the router then stops on DRT-1231 after its first
-    # pass over the die. The nets of every cell within half a micron along
-    # the row, or in the rows above and below, are therefore routed again too.
     set neighbour_nets [neighbour_nets $block $changed 0.5]
     foreach net $neighbour_nets { dict set touched [$net getName] $net }
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts "cells changed: [llength $changed], neighbours' nets: [llength $neighbour_nets], nets routed again globally: [dict size $touched]"
+
+    source $::env(FLOW_DIR)/common/fill.tcl
+    place_fill
+
+    # The detailed router takes kept wires as fixed. In the ECO of route-4
+    # it still laid the whole die again, and stopped twice on DRT-1231 where
+    # a kept wire blocked a pin (once after 80 minutes, once in its third
+    # pass). Every signal wire therefore goes and the guides stay, as in the
+    # ports' finish stage. Clock wires stay unless a changed cell sits
+    # beside one of their pins, because the repair never changes the tree.
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
+        odb::dbWire_destroy [$net getWire]
     }
-    puts "cells changed: [llength $changed], neighbours' nets: [llength $neighbour_nets], nets routed again: [dict size $touched]"
 
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-    # A new cell can take the access point of a neighbour's pin on a net that
-    # kept its wire (DRT-1231). That net loses its wire too, and the route
-    # runs again.
+    # A pin that a kept clock wire blocks stops the router (DRT-1231). Its
+    # net loses its wire too, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -175,8 +184,6 @@ if {$eco} {
         }
     }
 
-    source $::env(FLOW_DIR)/common/fill.tcl
-    place_fill
 }
 
 set file [open $reports/6_eco_summary.txt w]
@@ -189,7 +196,7 @@ puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew vi
 puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
     puts $file "repaired and routed again: [llength $changed] cells new or resized,\
-                [llength $neighbour_nets] neighbours' nets, [dict size $touched] nets routed again,\
+                [llength $neighbour_nets] neighbours' nets, [dict size $touched] nets routed again globally,\
                 $attempt detailed route(s), [detailed_route_num_drvs] violations left"
 } else {
     puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO))"
