@@ -280,11 +280,22 @@ are listed in the following table.
        spans less than two 10 ns ring cycles, so the ring node's session can
        see the acknowledge of such a domain fall and rise again between two
        of its edges.
-     - None yet. These crossings carry no count, only the ring's request
-       and acknowledge levels, so the double step of I3 cannot occur, but a
-       session reopened from a stale acknowledge has not been ruled out. A
-       minimum reset length of two ``ring_clk`` cycles for every domain, or
-       a model of the ring crossing, would settle it.
-     - ``resets_alone`` resets the receive, transmit and core domains alone
-       at their minimum lengths in mid-traffic and reads the registers at
-       its end. It passes on the RTL. No model. Open.
+     - None yet. The Murphi model of one ring crossing (models/ring.m)
+       fails on the design as built. Two domain resets of minimum length
+       close together let the domain take the ring's acknowledge of the
+       first reset for an answer to the second, raise OPEN for a few ring
+       edges, and perform an access that the ring node then reports as
+       failed. With every domain reset spanning three ring edges (30 ns) and
+       no domain clock pause, the model passes; at two edges it fails. A
+       domain clock that stops for less than the activity timeout and runs
+       again without a reset makes it fail at any reset length. A longer
+       minimum reset with a reset on every clock restart, or an RTL change
+       to the ring crossing, is needed. The model's synchronisers may catch
+       a level one edge late, which link.m does not allow, so I3's two-edge
+       bound deserves the same check.
+     - ``make model-ring``: fails on the invariant that a domain is up only
+       while the ring's handshake is complete or flushing (1,985,848 states,
+       134 s). Passes with resets of three ring edges and no pauses
+       (2,323,414 states, 174 s, a scratch variant), and fails when the
+       peer's OPEN is dropped from that variant. ``resets_alone`` passes on
+       the RTL, because it never places two resets so close. Open.

@@ -1,12 +1,12 @@
 # =============================================================================
-# model.mk    Murphi models of the link and the bank
+# model.mk    Murphi models of the link, the bank and the ring
 # =============================================================================
 #
 # Included by the top Makefile, or run alone from the repository root as
 # make -f mk/model.mk model. Needs rumur (Debian package rumur) and a C
 # compiler.
 
-MODEL_NAMES   := link bank
+MODEL_NAMES   := link bank ring
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 2
 MODEL_TIMEOUT ?= 300
@@ -14,8 +14,12 @@ RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
 # Clock edges and core cycles are always enabled, so no state lacks a
-# successor. A hang shows up as the progress invariant of link.m or the
-# liveness property of bank.m failing instead.
+# successor. A hang shows up as the progress invariants of link.m and ring.m
+# or the liveness property of bank.m failing instead.
+#
+# ring.m fails on the design as built, with domain resets of the minimum
+# lengths of the interface specification (section 2.2). Its header gives the
+# trace and the settings under which it passes.
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 MODEL_CFLAGS      := -O2 -mcx16
 
