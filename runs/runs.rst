@@ -374,3 +374,37 @@ further early derate of
 the views' arcs in the top's flow sessions only (0.86 in place of 0.95, commit
 75c0bed) reads that path at -13.5 ps, so the flow's hold repair now sees what
 flat timing sees. Sign-off reads the constraints without it.
+
+2.11 route-5 and signoff-6, make signoff in a fresh clone
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran in a fresh clone with an empty
+build folder. Its first invocation began at commit daec2f0, and the clone
+was moved forward to 16fbe9c, 3c38ce2 and 75c0bed while the ports were
+built. Those commits change the top's flow, the own checks and
+signoff/pending, not the ports' flow. The ports took 6,171 s to GDS. The
+top's synthesis then failed after 7 s, because make's -j2 reached the flow's
+two synthesis steps and they ran side by side (fixed in 768bb55). The ports'
+sign-off runs of that invocation gave ``SIGNOFF PASS`` for ``port_south``,
+and for ``port_west`` a failure only on its stale pending row: leaves of 24
+sinks took its clock slew at TT within 60 ps.
+
+The second invocation, at 768bb55 with ``TOP_ECO=0``, found the ports up to
+date and signed both off (run signoff-6, 1,379 s, runs/port_west_signoff.txt
+and runs/port_south_signoff.txt). The clone had no lock folder beside it, so
+lock read N/A there; ``signoff run --only lock`` in the clone with the lock
+in place passed for both ports.
+
+The ports' sign-off figures are listed in the following table.
+
+==================  ==============  ==============
+figure              ``port_west``   ``port_south``
+==================  ==============  ==============
+verdict             SIGNOFF PASS    SIGNOFF PASS
+setup WNS, SS       +34.4 ps        +25.5 ps
+hold WNS, FF        +0.3 ps         +3.3 ps
+power               4.98 mW         4.93 mW
+IR drop             0.139%          0.145%
+utilisation         62.2%           61.2%
+hold buffers        4.81%           5.29%
+==================  ==============  ==============
