@@ -70,8 +70,8 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
 | `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
-| `make signoff` | all of the above from a clean checkout, with a summary in `build/signoff_all` |
-| `make model` | the Murphi models of the link commit rules and the bank pipeline (outside CI) |
+| `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, and the top's beside the own checks; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI); the ring model fails on the design as built (review item I4, `signoff/pending`) |
 
 `build/` holds every generated file and is not committed.
 
