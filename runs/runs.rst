@@ -153,6 +153,39 @@ and DRC are given from the stage that measures them on.
      - 0
      - 58,775
      - 8,562.4
+   * - route-5
+     - 16fbe9c
+     - ``port_west``
+     - final database, GDS, views
+     - +34.3
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 16,259
+     - 2,577.0
+   * - route-5
+     - 16fbe9c
+     - ``port_south``
+     - final database, GDS, views
+     - +25.5
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 16,198
+     - 2,517.7
+   * - route-5
+     - 768bb55
+     - ``saponite``
+     - global route (detailed route not finished in the session)
+     - -56.0
+     - -282.1
+     - -11.6 (FF), -38.5 (SS)
+     - 0
+     - not routed
+     - 50,979
+     - 7,988.5
 
 2. Records
 ==========
@@ -408,3 +441,51 @@ IR drop             0.139%          0.145%
 utilisation         62.2%           61.2%
 hold buffers        4.81%           5.29%
 ==================  ==============  ==============
+
+2.12 eco-1 and eco-2, the top's ECO on route-4
+-----------------------------------------------
+
+Both runs repaired the extracted route-4 database in scratch folders at 6
+threads. eco-1 (commit daec2f0) added 473 hold buffers, 16 slew buffers and
+63 resized cells, reached +5.0 ps of setup in the repair's own timing, and
+dropped the wires of the 7,628 nets of the changed cells and their
+neighbours. Its detailed route then laid the whole die again with every
+kept wire fixed: 17,815 violations after the first pass, as many as a route
+from scratch. In the third pass, after about 60 minutes, it stopped on
+DRT-1231 at two flops' SI pins, and began again. It was stopped there.
+
+eco-2 (commit 768bb55) drops every signal wire and keeps the guides, as the
+ports' finish stage does, with 10 ps of setup and 4 ps of hold in hand. Its
+repair changed 1,551 cells (1,451 hold buffers), and 15,382 nets were routed
+again globally. It was stopped after its track assignment, to leave the
+machine's memory to the top's detailed route of route-5, so its route and
+timing are not known. make signoff therefore ran with ``TOP_ECO=0``.
+
+2.13 route-5, the top in make signoff
+-------------------------------------
+
+The second invocation of make signoff (2.11) built the top from synthesis
+on the new partition views, with the scan chains re-ordered along the clock
+leaves (2.9) and the flow's extra early derate on the partition views
+(2.10). The core chain has 781 hops between leaves (25,997 um of chain).
+The stage summaries are runs/saponite_place.txt, runs/saponite_cts.txt and
+runs/saponite_grt.txt, and the main figures are compared with route-4 in
+the following table.
+
+==============================  ==============  ==============
+figure                          route-4         route-5
+==============================  ==============  ==============
+hold buffers after cts_repair   7,945 (6.89%)   1,577 (1.45%)
+hold buffers at global route    9,970 (8.49%)   2,261 (2.06%)
+cells at global route           58,775          50,979
+setup WNS at global route, SS   -58.7 ps        -56.0 ps
+failing setup endpoints, SS     25              28
+hold WNS at global route, SS    -6.4 ps         -38.5 ps
+hold WNS at global route, FF    -11.8 ps        -11.6 ps
+global route overflow           0               0
+==============================  ==============  ==============
+
+The top's detailed route at 12 threads was still running when this record
+was written, so the top has no final database, GDS or sign-off verdict from
+this run. Its hold miss at SS (-38.5 ps, 8 endpoints, the delay-line
+control's node data) is new with route-5 and is not yet explained.
