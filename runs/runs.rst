@@ -487,5 +487,11 @@ global route overflow           0               0
 
 The top's detailed route at 12 threads was still running when this record
 was written, so the top has no final database, GDS or sign-off verdict from
-this run. Its hold miss at SS (-38.5 ps, 8 endpoints, the delay-line
-control's node data) is new with route-5 and is not yet explained.
+this run. Its hold miss at SS (-38.5 ps, 8 endpoints) is a path from
+``u_delay3``'s SRAM, clocked in the GR group at 240 ps, straight into
+``u_delay_control.node_data[193]``, whose flop sits behind the delay
+control's clock gate at 498 ps. The SRAM's 196 ps clock-to-output does not
+cover the 257 ps between the two clocks, and the repair at global route left
+it. The setup miss (-56.0 ps) runs from ``g_queue[7].u_queue.head_valid``
+into ``u_bank0.stage3_data[54]``. Both were read from a probe session on
+5_grt.odb (global-route parasitics) and are work for the next run.
