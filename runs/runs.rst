@@ -178,12 +178,12 @@ and DRC are given from the stage that measures them on.
    * - route-5
      - 768bb55
      - ``saponite``
-     - global route (detailed route not finished in the session)
-     - -56.0
-     - -282.1
-     - -11.6 (FF), -38.5 (SS)
+     - detailed route, extracted, final database without ECO, GDS
+     - -92.1
+     - -1,274.2
+     - -12.6 (FF), -20.3 (SS)
      - 0
-     - not routed
+     - 0
      - 50,979
      - 7,988.5
 
@@ -485,9 +485,13 @@ hold WNS at global route, FF    -11.8 ps        -11.6 ps
 global route overflow           0               0
 ==============================  ==============  ==============
 
-The top's detailed route at 12 threads was still running when this record
-was written, so the top has no final database, GDS or sign-off verdict from
-this run. Its hold miss at SS (-38.5 ps, 8 endpoints) is a path from
+The top's detailed route at 12 threads ended with no violation, and the
+stage chain to GDS took 8,580 s from synthesis (final-saponite), with
+``TOP_ECO=0``. On extracted parasitics the flow report (runs/saponite_final.txt)
+reads setup -92.1 ps at SS on 107 endpoints, hold -12.6 ps at FF on 135 and
+-20.3 ps at SS on 2, and 69 slew violations. The top's sign-off run and the
+own checks of this make signoff had begun, but their results are not in
+this record. Its hold miss at SS (-38.5 ps, 8 endpoints) is a path from
 ``u_delay3``'s SRAM, clocked in the GR group at 240 ps, straight into
 ``u_delay_control.node_data[193]``, whose flop sits behind the delay
 control's clock gate at 498 ps. The SRAM's 196 ps clock-to-output does not

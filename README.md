@@ -14,12 +14,14 @@ on an L-shaped outline whose notch holds the chip's timebase.
 The design is **not signed off**. Both partitions give `SIGNOFF PASS` from
 one `make signoff` run in a fresh clone (run signoff-6, commit 768bb55):
 `port_west` and `port_south`, 25 checks each, with their own checks passing
-except `port_west`'s utilisation. The same run rebuilt the top through
-global route (route-5: no overflow, setup -56.0 ps at SS on 28 endpoints,
-hold buffers 2.06% of the cell area) and was in the top's detailed route
-when this revision was written, so the top has no sign-off verdict of its
-own layout yet. Its last complete sign-off run (signoff-5, on the older
-layout of route-4) failed electrical, slack and macros, which stand in
+except `port_west`'s utilisation. The same run routed the top to GDS with no
+router violation in 8,580 s (route-5, without its timing ECO, `TOP_ECO=0`).
+Its flow report on extracted parasitics reads setup -92.1 ps at SS on 107
+endpoints, hold -12.6 ps at FF on 135 and -20.3 ps at SS on 2, and 69 slew
+violations, with hold buffers at 2.06% of the cell area. The top's own
+sign-off run of that layout had begun when this revision was written, and
+its verdict is not recorded. The last complete one (signoff-5, on the older
+layout of route-4) failed electrical, slack and macros. The misses stand in
 `signoff/pending` with their figures. The RTL is frozen at commit 22c1b60
 (see below); review item I4 (the ring crossing under short domain resets)
 is open and its model fails.
@@ -34,13 +36,13 @@ estimates. The run names are those of `runs/runs.rst`.
 | target | requirement | measured | commit, run |
 |---|---|---|---|
 | core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +34.4 ps (`port_west`), +25.5 ps (`port_south`), both signed off | 768bb55, signoff-6 |
-| core clock, top | 1.125 GHz | route-5 at global route: setup WNS -56.0 ps on 28 endpoints (u_bank0.stage3_data); route-4 final, extracted: -44.5 ps on 44 endpoints, flat across the levels -44.5 ps on 41 (estimates: typical-only SRAM views) | 768bb55 route-5; 80d54af route-4 and flat-1 |
+| core clock, top | 1.125 GHz | route-5 final database, extracted, flow report: setup WNS -92.1 ps on 107 endpoints (u_bank0.stage3_data), no ECO; route-4: -44.5 ps on 44, flat across the levels -44.5 ps on 41 (estimates: typical-only SRAM views) | 768bb55 route-5; 80d54af route-4 and flat-1 |
 | port receive and transmit clocks | 781.25 MHz (1.28 ns) | met at every level; `port_south` +345 ps or better, top routed with no failing PHY path | 48493da, signoff-2 and route-4 |
 | ring clock | 100 MHz | met at every level | 48493da, signoff-2 and route-4 |
-| hold at FF | met | `port_west` +0.3 ps, `port_south` +3.3 ps (signed off); top at global route of route-5 -11.6 ps at FF on 12 endpoints and -38.5 ps at SS on 8; route-4 final -10.4 ps on 235, flat -13.4 ps on 383 | 768bb55 signoff-6 and route-5; route-4 and flat-1 |
+| hold at FF | met | `port_west` +0.3 ps, `port_south` +3.3 ps (signed off); top route-5, extracted, flow report: -12.6 ps at FF on 135 endpoints and -20.3 ps at SS on 2, no ECO; route-4 flat across the levels -13.4 ps on 383 | 768bb55 signoff-6 and route-5; route-4 and flat-1 |
 | core insertion delay | at most 600 ps | top flops 419 to 483 ps, partition flops 394 to 441 ps through their pins (flat, SS); no sink over 600 ps | 80d54af, route-4 and flat-1 |
 | core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | routed and extracted: G0 96.2 ps skew (partition sinks included); GW -49.3 ps against -47 ps planned, 17.9 ps skew; GR -190.6 ps against -189 ps, 23.7 ps skew | 80d54af, route-4 |
-| hold buffers | under 8% of standard-cell area per level | 4.81% (`port_west`), 5.29% (`port_south`); top 2.06% at global route of route-5 with the scan chains re-ordered along the clock leaves (route-4: 8.49%, a miss) | 768bb55, route-5; route-4 |
+| hold buffers | under 8% of standard-cell area per level | 4.81% (`port_west`), 5.29% (`port_south`); top 2.06% on the routed route-5, with the scan chains re-ordered along the clock leaves (route-4: 8.49%, a miss) | 768bb55, route-5; route-4 |
 | SLVT share | at most 32% of cells | 2.4% (ports), 3.4% (top) | 48493da, route-3 and route-4 |
 | port utilisation | 58% | 62.2% (`port_west`) and 61.2% (`port_south`) routed, with the tree and hold buffers; the own check allows 4 points and fails `port_west` | 768bb55, route-5 |
 | top channels | plain, at most 12 um | 3.98 to 4.03 um | 3304785, place-2 |
