@@ -98,11 +98,12 @@ if {$eco} {
     }
 
     # Margins in hand, because the detailed route that follows lays every
-    # signal wire again
+    # signal wire again. Laid again from kept guides, wires move slack by up
+    # to about 7 ps, so hold keeps 8 ps and setup 15 ps.
     global_route -start_incremental
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 4 -verbose
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 8 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
