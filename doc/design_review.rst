@@ -280,22 +280,22 @@ are listed in the following table.
        spans less than two 10 ns ring cycles, so the ring node's session can
        see the acknowledge of such a domain fall and rise again between two
        of its edges.
-     - None yet. The Murphi model of one ring crossing (models/ring.m)
-       fails on the design as built. Two domain resets of minimum length
-       close together let the domain take the ring's acknowledge of the
-       first reset for an answer to the second, raise OPEN for a few ring
-       edges, and perform an access that the ring node then reports as
-       failed. With every domain reset spanning three ring edges (30 ns) and
-       no domain clock pause, the model passes; at two edges it fails. A
-       domain clock that stops for less than the activity timeout and runs
-       again without a reset makes it fail at any reset length. A longer
-       minimum reset with a reset on every clock restart, or an RTL change
-       to the ring crossing, is needed. The model's synchronisers may catch
-       a level one edge late, which link.m does not allow, so I3's two-edge
-       bound deserves the same check.
-     - ``make model-ring``: fails on the invariant that a domain is up only
-       while the ring's handshake is complete or flushing (1,985,848 states,
-       134 s). Passes with resets of three ring edges and no pauses
-       (2,323,414 states, 174 s, a scratch variant), and fails when the
-       peer's OPEN is dropped from that variant. ``resets_alone`` passes on
-       the RTL, because it never places two resets so close. Open.
+     - The minimum lengths of the core, receive and transmit resets span
+       four ``ring_clk`` cycles: 46 ``core_clk`` and 32 receive or transmit
+       cycles (interface specification, sections 2.2 and 2.3). The RTL is
+       unchanged. The Murphi model of one ring crossing (models/ring.m)
+       found the case: two domain resets of the old minimum length close
+       together let the domain take the ring's acknowledge of the first
+       reset for an answer to the second, raise OPEN for a few ring edges,
+       and perform an access that the ring node then reports as failed. With
+       resets of three ring edges the same trace needs a pause of the domain
+       clock just after the reset. The testbench applies the new lengths.
+     - ``make model-ring``: no error with resets of four ring edges and
+       pauses of the domain clock (7,372,993 states, 585 s at 2 threads).
+       ``make model-ring-short`` (resets of three ring edges, pauses) fails
+       on the invariant that a domain is up only while the ring's handshake
+       is complete or flushing (2,620,620 states, 220 s), and the old
+       minimum failed it at 1,985,848 states. ``resets_alone`` and
+       ``resets_together`` pass on the RTL at the new lengths. The gate-level
+       benches of the sign-off runs recorded in runs/runs.rst before this
+       change used the old lengths.

@@ -61,17 +61,18 @@ flops of section 6.2, which have an asynchronous clear. The resets are listed in
 ====================  ===========================================  ==================
 reset                 clears                                       minimum length
 ====================  ===========================================  ==================
-``core_rst_n``        the core domain of the top and of all ports  4 ``core_clk``
-``phyN_rx_rst_n``     the receive domain of port N                 4 ``phyN_rx_clk``
-``phyN_tx_rst_n``     the transmit domain of port N                4 ``phyN_tx_clk``
+``core_rst_n``        the core domain of the top and of all ports  46 ``core_clk``
+``phyN_rx_rst_n``     the receive domain of port N                 32 ``phyN_rx_clk``
+``phyN_tx_rst_n``     the transmit domain of port N                32 ``phyN_tx_clk``
 ``ring_rst_n``        the ring domain of the top and of all ports  4 ``ring_clk``
 ====================  ===========================================  ==================
 
 The minimum length is counted in cycles of the domain's own clock, which must
 be running. The reset does not have to cover the handshake with the other side
 of a crossing, because the session protocol of section 2.3 keeps the side
-closed until that handshake has ended. It must span two cycles of the other
-clock of each FIFO crossing, which the lengths above do (section 2.3).
+closed until that handshake has ended. A core, receive or transmit reset must
+span two cycles of the other clock of each FIFO crossing and four ``ring_clk``
+cycles (section 2.3). The second bound sets the lengths above.
 
 No port accepts a transfer while the logic behind it is in reset or its
 session is not up. In that state ``convN_ready``, ``rxw_ready`` and
@@ -140,9 +141,24 @@ A reset of either side of the receive or transmit FIFO must span at least two
 cycles of the other side's clock. A shorter one can let the other side's ACK
 fall and rise again, so that side completes its handshake for a single cycle
 between the old FLUSH and the new one, and the reset side takes that for a
-finished handshake. The minimum lengths of section 2.2 meet this bound: 4
-``core_clk`` cycles (3.56 ns) contain two edges of a 1.28 ns clock, and 4
-receive or transmit cycles (5.12 ns) contain five core edges.
+finished handshake. The minimum lengths of section 2.2 meet this bound by far.
+
+A core, receive or transmit reset must also span four ``ring_clk`` cycles
+(40 ns) because of the ring crossing, where the ring samples the domain's flags
+only every 10 ns. When a reset starts shortly after the domain lowered FLUSH
+at the end of the previous handshake, the ring's ACK of the old FLUSH can fall
+as late as the third ring edge inside the reset, and it rises again on the
+fourth as the answer to the new FLUSH. If the reset ends between the two, the
+domain can catch the falling ACK as 1 and complete its handshake on it, so it
+raises OPEN before the ring has answered the new FLUSH. The ring can then come
+up on that OPEN and run an access that takes effect but ends with error set.
+With a reset of two ring edges this happens while the domain clock runs, and
+with three it needs a pause of the domain clock just after the reset. The
+minimum lengths of section 2.2 contain four ring edges for any ``ring_clk``
+period up to 10.2 ns, because 46 ``core_clk`` cycles last 40.9 ns and 32
+receive or transmit cycles last 40.96 ns. The ring reset of 4 ``ring_clk``
+cycles spans at least 44 core cycles or 31 receive or transmit cycles, far
+more than the two cycles of the other clock that a crossing needs.
 
 A single flag with the states UP, FLUSH, ACK and DROP is not enough. When both
 sides leave reset at different times, the first side takes the second side's
@@ -536,6 +552,10 @@ an asynchronous clear from a ring flop, until the clock is seen running again,
 and runs the session handshake before ready is set again. An access that ends
 with a timeout may have taken effect before the clock stopped, and never takes
 effect afterwards.
+
+A domain clock may stop and run again without a reset at any time outside the
+domain's reset. If the ring has not declared the clock stopped in between, the
+session and any access in progress continue where they stood.
 
 6.3 Register map
 ----------------

@@ -616,8 +616,8 @@ CRC                       a good or bad flag, odd timestamps folded   CRC-32
                           into it
 session                   three flags, each bit synchronised alone    three flags (interface 2.3)
                           in 1 or 2 edges
-resets                    2 of either domain at any edge, each        at least 4 cycles of its own clock
-                          spanning 2 edges of the other domain
+resets                    2 of either domain at any edge, each        46 ``core_clk`` or 32 receive or
+                          spanning 2 edges of the other domain        transmit cycles at least
 not modelled              sequence numbers, gap and error counters,   
                           which do not steer the data path
 ========================  ==========================================  ====================================
@@ -625,7 +625,10 @@ not modelled              sequence numbers, gap and error counters,
 The session holds only if every reset spans two edges of the other domain's
 clock. The model fails with resets of one edge, and the design's minimum reset
 lengths meet the rule on both FIFO crossings. The ring crossings carry no
-count and are not modelled.
+count. Their session is the subject of a third model (models/ring.m), which
+needs every core, receive or transmit reset to span four ``ring_clk`` edges;
+the minimum lengths are set by that bound (interface specification, section
+2.3).
 
 A second model covers the bank pipeline cycle by cycle with its forward path,
 arbitration and playout clears. The reference model of the testbench computes

@@ -9,7 +9,7 @@
 MODEL_NAMES   := link bank ring
 MODEL_BUILD   ?= build/model
 MODEL_THREADS ?= 2
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 1200
 RUMUR         ?= rumur
 MODEL_CC      ?= cc
 
@@ -17,9 +17,10 @@ MODEL_CC      ?= cc
 # successor. A hang shows up as the progress invariants of link.m and ring.m
 # or the liveness property of bank.m failing instead.
 #
-# ring.m fails on the design as built, with domain resets of the minimum
-# lengths of the interface specification (section 2.2). Its header gives the
-# trace and the settings under which it passes.
+# ring.m takes domain resets of the minimum lengths of the interface
+# specification (section 2.2), which span four ring_clk edges. Its header
+# gives the trace that shorter resets allow; model-ring-short runs it with
+# resets of three ring edges and must fail.
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 MODEL_CFLAGS      := -O2 -mcx16
 
@@ -27,9 +28,9 @@ MODEL_SOURCES  := $(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(MODEL_NAMES)))
 MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 MODEL_RUNS     := $(addprefix model-,$(MODEL_NAMES))
 
-.PHONY: model $(MODEL_RUNS)
+.PHONY: model $(MODEL_RUNS) model-ring-short
 
-model: $(MODEL_RUNS)
+model: $(MODEL_RUNS) model-ring-short
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -58,3 +59,33 @@ $(MODEL_RUNS): model-%: $(MODEL_BUILD)/%
 	  exit 1; \
 	fi; \
 	echo "model $*: pass, $$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/$*.log | sed 's/^[[:space:]]*//')"
+
+# ring.m with domain resets of three ring edges, one fewer than the
+# specification's minimum: the verifier must report the invariant that a
+# domain is up only while the ring's handshake is complete or flushing.
+$(MODEL_BUILD)/ring_short.m: models/ring.m | $(MODEL_BUILD)
+	sed 's/^  RESET_EDGES   : 4;/  RESET_EDGES   : 3;/' $< > $@
+	grep -q '^  RESET_EDGES   : 3;' $@
+
+$(MODEL_BUILD)/ring_short.c: $(MODEL_BUILD)/ring_short.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/ring_short: $(MODEL_BUILD)/ring_short.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+model-ring-short: $(MODEL_BUILD)/ring_short
+	@echo "model ring-short: running, limit $(MODEL_TIMEOUT) s, log $(MODEL_BUILD)/ring_short.log"
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/ring_short.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model ring-short: FAIL, no result within $(MODEL_TIMEOUT) s"; \
+	  exit 1; \
+	fi; \
+	if grep -q 'invariant "ring up only while the domain.s handshake is complete or it flushes" failed' \
+	     $(MODEL_BUILD)/ring_short.log; then \
+	  echo "model ring-short: pass, the shortened resets fail as expected ($$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/ring_short.log | sed 's/^[[:space:]]*//'))"; \
+	else \
+	  echo "model ring-short: FAIL, the shortened resets were not caught (exit status $$status)"; \
+	  exit 1; \
+	fi

@@ -15,9 +15,10 @@
 --                   domain and used one edge later; a level that changed on
 --                   its own domain's last edge is caught as 0 or 1, each bit
 --                   on its own
---   domain reset    at any domain edge, one or more domain edges long, so a
---                   reset of minimum length spans one ring edge or none; the
---                   domain clock runs through it
+--   domain reset    at any domain edge, and held until RESET_EDGES ring
+--                   edges have passed inside it; the minimum lengths of the
+--                   interface specification (section 2.2) contain four ring
+--                   edges; the domain clock runs through it
 --   ring reset      at any ring edge, one or more ring edges long
 --   pauses          with PAUSES the domain clock may stop and run again
 --                   without a reset
@@ -35,20 +36,20 @@
 --   events          up to EVENTS domain resets, ring resets and pauses, from
 --                   power-up or from both sessions up
 --
--- The design fails this model with two domain resets of minimum length. The
--- second one starts just after the ring has sampled the domain's FLUSH low at
--- the end of the first handshake, and ends while the ring's ACK to the first
--- reset is still high. The domain takes that ACK for an answer to its new
--- FLUSH, completes its handshake and raises OPEN until the ring's ACK to the
--- new FLUSH arrives. The ring sees that OPEN and is up for a single edge, so
--- an access requested on that edge is performed by the domain and completes
--- with done and error.
+-- With resets that span no more than one ring edge, the shortest that the
+-- specification allowed before review item I4, the design fails this model.
+-- A second domain reset starts just after the ring has sampled the domain's
+-- FLUSH low at the end of the first handshake, and ends while the ring's ACK
+-- to the first reset is still high. The domain takes that ACK for an answer
+-- to its new FLUSH, completes its handshake and raises OPEN until the ring's
+-- ACK to the new FLUSH arrives. The ring sees that OPEN and is up for a single
+-- edge, so an access requested on that edge is performed by the domain and
+-- completes with done and error.
 --
--- With RESET_EDGES at 3 and PAUSES false, so that every domain reset spans
--- three ring edges and the domain clock never pauses, the model passes. At 2
--- it fails, because the first ring edge inside the reset can resolve the new
--- FLUSH late. A domain clock that pauses for less than the timeout makes it
--- fail at any RESET_EDGES.
+-- RESET_EDGES is 4, the minimum lengths of section 2.2, with PAUSES true.
+-- At 3 the same trace needs a pause of the domain clock just after the reset
+-- (make model-ring-short builds that variant and expects it to fail); at 3
+-- without pauses, and at 4 with or without them, the model passes.
 --
 -- The variables under "checks" exist for the checks only.
 
@@ -60,7 +61,7 @@ const
   EVENTS        : 3;
   PAUSES        : true;
   FAST_EDGES    : 7;
-  RESET_EDGES   : 0;
+  RESET_EDGES   : 4;
   ACTIVE_EDGES  : 2;
   SILENT_EDGES  : 2;
   TIMEOUT_EDGES : 16;

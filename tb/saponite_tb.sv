@@ -15,6 +15,12 @@ module saponite_tb;
   localparam int RING_TIMEOUT = 700;    // ring cycles before a frame is given up
   localparam int SLOTS        = 6;      // peer transmissions queued at once
 
+  // minimum reset lengths, in cycles of each domain's own clock
+  localparam int CORE_RESET_LENGTH = 46;
+  localparam int RX_RESET_LENGTH   = 32;
+  localparam int TX_RESET_LENGTH   = 32;
+  localparam int RING_RESET_LENGTH = 4;
+
   // lanes 0 and 1 of sources 0 to 2 in the round-robin order check
   localparam int ORDER_PROBE [2][3] = '{'{20000, -20000, 20000}, '{-20000, 20000, 20000}};
 
@@ -1265,12 +1271,12 @@ module saponite_tb;
   endtask
 
   // every domain in reset together, each for its minimum length
-  task automatic all_resets(int length);
-    core_reset_request = length;
-    ring_reset_request = length;
+  task automatic all_resets();
+    core_reset_request = CORE_RESET_LENGTH;
+    ring_reset_request = RING_RESET_LENGTH;
     for (int n = 0; n < 8; n++) begin
-      rx_reset_request[n] = length;
-      tx_reset_request[n] = length;
+      rx_reset_request[n] = RX_RESET_LENGTH;
+      tx_reset_request[n] = TX_RESET_LENGTH;
     end
     #50;
   endtask
@@ -1346,7 +1352,7 @@ module saponite_tb;
         @(posedge phy_rx_clk[n]);
     repeat (delay) @(posedge phy_rx_clk[0]);
     core_exact = 1;
-    core_reset(4);
+    core_reset(CORE_RESET_LENGTH);
     core_exact = 0;
     wait_ticks(1);
   endtask
@@ -1558,7 +1564,7 @@ module saponite_tb;
           while (peer_beat7_count[1] == seen)
             @(posedge phy_rx_clk[1]);
           repeat (k) @(posedge phy_rx_clk[1]);
-          rx_reset(1, 4);
+          rx_reset(1, RX_RESET_LENGTH);
           repeat (40) @(posedge phy_rx_clk[1]);
         end
         rx_force_start[1] = 0;
@@ -1570,7 +1576,7 @@ module saponite_tb;
           while (conv_groups[4] == groups)
             @(posedge core_clk);
           repeat (k) @(posedge phy_tx_clk[4]);
-          tx_reset(4, 4);
+          tx_reset(4, TX_RESET_LENGTH);
           repeat (60) @(posedge phy_tx_clk[4]);
         end
       end
@@ -1588,7 +1594,7 @@ module saponite_tb;
       while (peer_crc_count[0] == seen)
         @(posedge phy_rx_clk[0]);
       core_cycles(1 + k);
-      core_reset(4);
+      core_reset(CORE_RESET_LENGTH);
       wait_ticks(3);
     end
     wait_ticks(6);
@@ -1617,7 +1623,7 @@ module saponite_tb;
     ring_got = 0;
     ring_waiting = 1;
     ring_release_frame = 1;
-    ring_reset_request = 4;
+    ring_reset_request = RING_RESET_LENGTH;
     start = ring_cycle;
     while (!ring_got && ring_cycle - start < RING_TIMEOUT)
       @(posedge ring_clk);
@@ -1646,7 +1652,7 @@ module saponite_tb;
     wait_ticks(30);
 
     // again in mid-traffic
-    all_resets(4);
+    all_resets();
     wait_ready();
     wait_ticks(40);
     finish_run(8'hFF, 8'h63);
@@ -1928,7 +1934,7 @@ module saponite_tb;
 
   initial begin
     int seed;
-    int start_length;
+    int start_extra;
     real period;
 
 
@@ -2099,15 +2105,15 @@ module saponite_tb;
         model.fail("bench: CRC-32 check value wrong");
     end
 
-    // Start reset, at the minimum length in resets_together. The engines take
-    // one cycle fewer, because the first edge of each clock already sees the
-    // reset low.
-    start_length = (test_name == "resets_together") ? 4 : 8;
-    core_reset_request = start_length - 1;
-    ring_reset_request = (test_name == "resets_together") ? 3 : 5;
+    // Start reset, at the minimum lengths in resets_together and four cycles
+    // longer otherwise. The engines take one cycle fewer, because the first
+    // edge of each clock already sees the reset low.
+    start_extra = (test_name == "resets_together") ? 0 : 4;
+    core_reset_request = CORE_RESET_LENGTH + start_extra - 1;
+    ring_reset_request = RING_RESET_LENGTH + start_extra / 2 - 1;
     for (int n = 0; n < 8; n++) begin
-      rx_reset_request[n] = start_length - 1;
-      tx_reset_request[n] = start_length - 1;
+      rx_reset_request[n] = RX_RESET_LENGTH + start_extra - 1;
+      tx_reset_request[n] = TX_RESET_LENGTH + start_extra - 1;
     end
     clocks_ready = 1;
 

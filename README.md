@@ -23,8 +23,9 @@ sign-off run of that layout had begun when this revision was written, and
 its verdict is not recorded. The last complete one (signoff-5, on the older
 layout of route-4) failed electrical, slack and macros. The misses stand in
 `signoff/pending` with their figures. The RTL is frozen at commit 22c1b60
-(see below); review item I4 (the ring crossing under short domain resets)
-is open and its model fails.
+(see below). Review item I4 (the ring crossing under short domain resets)
+is closed by longer minimum reset lengths in the interface specification,
+with the RTL unchanged; the ring model passes at those lengths.
 
 ## Targets and results
 
@@ -79,7 +80,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, and the top's beside the own checks; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI); the ring model fails on the design as built (review item I4, `signoff/pending`) |
+| `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI), and the ring model with resets one ring edge shorter than the minimum, which must fail (review item I4) |
 
 `build/` holds every generated file and is not committed.
 
