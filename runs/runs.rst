@@ -499,3 +499,46 @@ cover the 257 ps between the two clocks, and the repair at global route left
 it. The setup miss (-56.0 ps) runs from ``g_queue[7].u_queue.head_valid``
 into ``u_bank0.stage3_data[54]``. Both were read from a probe session on
 5_grt.odb (global-route parasitics) and are work for the next run.
+
+2.14 eco-3, the top's ECO on route-5
+------------------------------------
+
+eco-3 ran the finish stage (flow/top/finish.tcl, commit a3d5ad0, 12 threads,
+10 ps of setup and 4 ps of hold in hand) in a scratch folder on route-5's
+routed database and SPEF. Before the repair it read 107 failing setup
+endpoints, 137 failing hold endpoints and 69 slew violations. The repair
+put 24 buffers on 20 nets for slew, resized 107 cells, cloned 3 and added 1
+buffer for setup (215 endpoints, +10.2 ps in its own timing), and added 456
+hold buffers (477 endpoints, +4.0 ps). The hold repair stayed at -20.9 ps on
+``u_delay_control.node_data[193]`` for about 470 iterations before it
+cleared. Its detailed route of every signal wire was killed by the kernel
+for lack of memory (25.8 GB resident), because the top's sign-off run and the
+own checks of another run had been started beside it, so its routed timing
+is not known. The finish stage now keeps 15 ps of setup and 8 ps of hold in
+hand (commit 279a8a2), since the route from kept guides moves slack by a few
+ps. That change has not been run.
+
+2.15 model-4, the ring crossing at the new minimum reset lengths
+----------------------------------------------------------------
+
+Review item I4 (doc/design_review.rst) is closed by minimum lengths of the
+core, receive and transmit resets that span four ``ring_clk`` cycles (46
+``core_clk``, 32 receive or transmit cycles; interface specification,
+section 2.2), with the RTL unchanged (commit 6b11bd2). The scratch runs of
+models/ring.m gave the following results at 2 threads.
+
+=======================  ========  ===========  =======  =========
+resets span              pauses    states       time     result
+=======================  ========  ===========  =======  =========
+4 ring edges             yes       7,372,993    585 s    no error
+4 ring edges             no        1,928,077    147 s    no error
+3 ring edges             yes       2,618,179    195 s    invariant fails
+=======================  ========  ===========  =======  =========
+
+``make model-ring model-ring-short`` at commit 6b11bd2 gave the first row
+again and failed the variant with three ring edges as it must (2,620,620
+states, 220 s; a search that finds an error stops wherever its two threads
+stand, so that count varies between runs). ``signoff run signoff/saponite.toml --only
+lock,design,bench,coverage,mutants`` on the work tree of that commit passed:
+bench 30 of 30 items (163 s), lines 99.87% and branches 99.71%, mutants 27
+of 30 and 19 of 20 with the survivors of runs/function.rst.
