@@ -11,16 +11,23 @@ PYTHON3          ?= python3
 
 # The pattern targets flat-timing-LEVEL and shares-LEVEL are not phony,
 # because make searches no pattern rule for a phony target
-.PHONY: checks flat-timing shares ir-split latency-groups-check straight-ports checks-cases \
+.PHONY: checks checks-beside flat-timing shares ir-split latency-groups-check straight-ports checks-cases \
         flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
+
+CHECKS_TARGETS ?= flat-timing shares ir-split latency-groups-check straight-ports
 
 # Every check runs to the end whatever the others gave
 checks:
 	@failed=0; \
-	for target in flat-timing shares ir-split latency-groups-check straight-ports; do \
+	for target in $(CHECKS_TARGETS); do \
 	    $(MAKE) --no-print-directory -k $$target || failed=$$((failed + 1)); \
 	done; \
-	echo "checks: $$failed of 5 failed"; test $$failed -eq 0
+	echo "checks: $$failed of $(words $(CHECKS_TARGETS)) failed"; test $$failed -eq 0
+
+# The checks that need no sign-off report, which make signoff runs beside the
+# top's sign-off; the IR split reads every level's report and runs after it
+checks-beside:
+	@$(MAKE) --no-print-directory checks CHECKS_TARGETS="$(filter-out ir-split,$(CHECKS_TARGETS))"
 
 checks-cases: flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
 

@@ -7,10 +7,12 @@ SIGNOFF_ALL_DIR = $(BUILD)/signoff_all
 # Steps in the order they run; the steps of one group run side by side, and
 # the top's flow and sign-off, which take most of the time, need only the
 # ports' final views. A step that runs its own parts in turn is one chain of
-# targets (signoff-ports).
+# targets (signoff-ports). The IR split reads the sign-off report of every
+# level, so it comes after the top's sign-off.
 SIGNOFF_GROUPS = final-ports \
                  signoff-ports+final-saponite \
-                 signoff-saponite+checks+dft
+                 signoff-saponite+checks-beside+dft \
+                 ir-split
 SIGNOFF_STEPS  = $(subst +, ,$(SIGNOFF_GROUPS))
 
 # make signoff SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run
