@@ -186,6 +186,39 @@ and DRC are given from the stage that measures them on.
      - 0
      - 50,979
      - 7,988.5
+   * - route-6
+     - 279a8a2
+     - ``port_west``
+     - final database, GDS, views, signed off (signoff-7)
+     - +34.4
+     - 0
+     - +0.3 (FF)
+     - 0
+     - 0
+     - 16,259
+     - 2,577.0
+   * - route-6
+     - 279a8a2
+     - ``port_south``
+     - final database, GDS, views, signed off (signoff-7)
+     - +25.5
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 16,198
+     - 2,517.7
+   * - route-6
+     - 279a8a2
+     - ``saponite``
+     - detailed route, extracted, final database without ECO, GDS, sign-off FAIL (signoff-7)
+     - -116.2
+     - -2,072.3
+     - -16.3 (FF), -2.9 (SS)
+     - 0
+     - 0
+     - 50,991
+     - 7,989.2
 
 2. Records
 ==========
@@ -542,3 +575,59 @@ stand, so that count varies between runs). ``signoff run signoff/saponite.toml -
 lock,design,bench,coverage,mutants`` on the work tree of that commit passed:
 bench 30 of 30 items (163 s), lines 99.87% and branches 99.71%, mutants 27
 of 30 and 19 of 20 with the survivors of runs/function.rst.
+
+2.16 route-6 and signoff-7, make signoff in a fresh clone
+---------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record TOP_ECO=0`` ran once in a fresh clone
+of commit 279a8a2 with an empty build folder, on a new machine, with the
+lock beside it. Its summary (build/signoff_all/summary.txt) is listed in the
+following table; the whole run took 16,267 s.
+
+====================  ======  =========  ===============================================
+step                  result  time (s)   what failed
+====================  ======  =========  ===============================================
+final-ports           PASS    6,118
+signoff-ports         PASS    1,599      nothing: ``SIGNOFF PASS`` for both ports
+final-saponite        PASS    7,367      nothing: routed with 0 router markers, GDS
+signoff-saponite      FAIL    2,780      clocks; slack and electrical open
+checks                FAIL    672        flat timing, ``port_west`` utilisation, IR split
+dft                   PASS    353        nothing: scan shift at every level, four-state
+====================  ======  =========  ===============================================
+
+``port_west`` and ``port_south`` gave ``SIGNOFF PASS`` with 26 checks each
+and the same figures as signoff-6 (runs/port_west_signoff.txt and
+runs/port_south_signoff.txt). The top gave ``SIGNOFF FAIL`` with 26 checks
+passing (runs/saponite_signoff.txt): clocks failed on the core_clk slew at
+TT, 70.8 ps against 60 ps on 10 of 11,329 pins, the worst at
+``u_bank7.stage3_epoch[12]``; slack was open at -116.2 ps of setup at SS on
+115 endpoints (``g_queue[1].u_queue.head_valid`` into
+``u_bank4.stage3_epoch[7]``) and -16.3 ps of hold at FF on 174 (into the scan
+input of ``u_bank5.stage3_epoch[1]``); electrical was open on 25 to 53 slew
+pins and the port_buffers ``tool:`` row. Power was 164.4 mW (132.1 mW in the
+SRAMs, an estimate on typical-only views) and the static IR drop 1.06%. The
+layout had no timing ECO (``TOP_ECO=0``).
+
+The top's layout is not the layout of route-5, although the top's flow
+scripts and thread counts were the same: the final report reads 50,991
+cells and 2,274 hold buffers against 50,979 and 2,261, and setup -116.2 ps
+on 115 endpoints against -92.1 ps on 107 (runs/saponite_final.txt). Where
+the two runs first part was not traced.
+
+The own checks ran beside the top's sign-off, so the IR split found no top
+report and failed. ``make ir-split`` in the same clone after the sign-off
+passed: 0.14% and 0.15% in the ports, 1.06% at the top, 1.20% stacked
+(runs/saponite_checks.txt). make signoff now runs the IR split after the
+top's sign-off (mk/signoff.mk, commit after this run; not yet run as part of
+a whole make signoff). The other own checks gave: flat timing failing with
+the sign-off's misses, ``port_west`` utilisation 62.2% against 58% within 4
+points, hold buffers 4.81%, 5.29% and 2.07%, SLVT 2.42%, 2.43% and 3.86%,
+channels 3.98 to 4.03 um, latency groups within their skew and offset
+bounds with no sink over 600 ps, and the port buffers standing in for the
+``tool:`` row passing.
+
+With the interface specification's new minimum reset lengths (commit
+6b11bd2, section 2.15), ``signoff run --only bench,gatesim,power`` on the
+ports' netlists of this run passed for both ports (bench 16 of 16, gatesim
+20 of 20, power 6 of 6; 4.98 and 4.94 mW), and CI passed at commit 333b462
+in 900 s.

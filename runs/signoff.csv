@@ -37,16 +37,16 @@ saponite,bench_accumulations_per_epoch,36
 saponite,bench_cycles,14741
 saponite,bench_steady_from_ns,749
 saponite,bench_steady_to_ns,2375
-saponite,cell_area_um2,8562.44
+saponite,cell_area_um2,7989.17
 saponite,core_area_um2,103234
 saponite,die_area_um2,104626
 saponite,excepted_endpoints,1252
 saponite,exceptions,26
-saponite,hold_slack_ns,-0.010427
+saponite,hold_slack_ns,-0.016342
 saponite,max_delays_ns,16.1689
 saponite,period_ns,0.8889
-saponite,power_mw,165.001
-saponite,setup_slack_ns,-0.044502
+saponite,power_mw,164.383
+saponite,setup_slack_ns,-0.116157
 saponite,synth_cells,44845
 saponite,timed_endpoints,51708
-saponite,wire_length_um,555059
+saponite,wire_length_um,539242
