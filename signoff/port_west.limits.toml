@@ -31,3 +31,7 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.010, 0.120]
+
+[[goal]]
+figure = "die_area_um2"
+max = 5800

@@ -71,3 +71,7 @@ output_ns = [4.0, 4.0]
 [[goal]]
 figure = "bench_accumulations_per_epoch"
 min = 36
+
+[[goal]]
+figure = "die_area_um2"
+max = 118000
