@@ -94,7 +94,8 @@
       "+test=link_down",
       "+test=window",
       "+test=stall",
-      "+test=sync_jitter"
+      "+test=sync_jitter",
+      "+test=holdback"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,6 +21,13 @@ module saponite_tb;
   localparam int TX_RESET_LENGTH   = 32;
   localparam int RING_RESET_LENGTH = 4;
 
+  // With the idle cycles before the CRC beat, the reads of a packet may wait
+  // 1.76 ns (2 core cycles) at 16 entries and 18.04 ns (20.3 cycles) at 24.
+  // A stop of 12 cycles lies well between, so 16 entries must drop and 24
+  // must not.
+  localparam int HOLDBACK_CYCLES = 12;
+  localparam int HOLDBACKS       = 6;
+
   // lanes 0 and 1 of sources 0 to 2 in the round-robin order check
   localparam int ORDER_PROBE [2][3] = '{'{20000, -20000, 20000}, '{-20000, 20000, 20000}};
 
@@ -256,6 +263,8 @@ module saponite_tb;
   bit    tx_fixed;
   bit    clocks_ready = 1'b0;
   bit    rx_clock_run [8];
+  int    core_stop_cycles;
+  int    stopped_phase;
   bit    marker_data;
   int    gap_mode [8];
   bit [15:0] epoch_base;
@@ -333,6 +342,14 @@ module saponite_tb;
     forever begin
       #(half_period(core_period, core_slow_period, core_fixed)) core_clk = 1;
       #(half_period(core_period, core_slow_period, core_fixed)) core_clk = 0;
+
+      // A stop holds the timebase too, so stopped_phase keeps the peers
+      // sending in real time
+      while (core_stop_cycles > 0) begin
+        #(core_period);
+        stopped_phase += 1000;
+        core_stop_cycles--;
+      end
     end
   end
 
@@ -807,7 +824,7 @@ module saponite_tb;
 
   // a peer that has fallen behind skips pairs rather than send words near the window edge
   function automatic bit peer_due(int n);
-    int now_u = real_epoch + peer_offset;
+    int now_u = real_epoch + peer_offset + (tick_phase + stopped_phase) / 9155;
     if (!peer_enable[n])
       return 0;
     if (peer_next_u[n] < now_u + 6)
@@ -815,7 +832,7 @@ module saponite_tb;
     // a spread pair starts up to two epochs late, by an offset that every link shares
     if (pair_spread)
       return longint'(peer_next_u[n] - PEER_LEAD) * 9155 + pair_delay[peer_next_u[n] % 64]
-             <= longint'(now_u) * 9155 + tick_phase;
+             <= longint'(real_epoch + peer_offset) * 9155 + tick_phase + stopped_phase;
     return peer_next_u[n] <= now_u + PEER_LEAD;
   endfunction
 
@@ -1914,6 +1931,28 @@ module saponite_tb;
     finish_run(8'h08, 8'hFF);
   endtask
 
+  // The reads are held back by stopping core_clk a few cycles after a CRC
+  // beat of port 0, one receive cycle later each time, while every link goes
+  // on sending. Forcing rxw_ready low at a port would not do, because the
+  // top's skid pair takes words on its own registered ready.
+  task automatic run_holdback();
+    wait_ready();
+    start_ticks();
+    start_traffic(8'hFF, 1, 8'hFF);
+    wait_ticks(20);
+    for (int k = 0; k < HOLDBACKS; k++) begin
+      int seen = peer_crc_count[0];
+      while (peer_crc_count[0] == seen)
+        @(posedge phy_rx_clk[0]);
+      repeat (2 + k) @(posedge phy_rx_clk[0]);
+      core_stop_cycles = HOLDBACK_CYCLES;
+      while (peer_crc_count[0] < seen + 8)
+        @(posedge phy_rx_clk[0]);
+    end
+    wait_ticks(20);
+    finish_run(8'hFF, 8'h22);
+  endtask
+
   task automatic run_sync_jitter();
     jitter = 1;
     wait_ready();
@@ -1957,7 +1996,7 @@ module saponite_tb;
         rx_phase[n]  = 0.0;
       end
       rx_clock_run[n] = 1;
-      gap_mode[n] = (test_name == "aligned") ? 2 : 0;
+      gap_mode[n] = (test_name == "aligned" || test_name == "holdback") ? 2 : 0;
     end
 
     // A clock that a plusarg sets keeps that period through the whole run, as
@@ -1977,6 +2016,8 @@ module saponite_tb;
       ring_period = period;
     jitter = 0;
     slow_clocks = 0;
+    core_stop_cycles = 0;
+    stopped_phase = 0;
     core_slow_period = 5.0;
     marker_data = 0;
     epoch_base = 16'd0;
@@ -2128,6 +2169,7 @@ module saponite_tb;
       "window":          run_window();
       "stall":           run_stall();
       "sync_jitter":     run_sync_jitter();
+      "holdback":        run_holdback();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");

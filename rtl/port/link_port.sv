@@ -3,7 +3,7 @@
 // ============================================================================
 
 module link_port #(
-  parameter int RX_FIFO_DEPTH = 16
+  parameter int RX_FIFO_DEPTH = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
