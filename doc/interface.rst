@@ -364,9 +364,9 @@ each counted packet, one word per cycle while ``rxw_ready`` is high, and then
 steps its own Gray count of read packets, which crosses back to the receive
 side to free the space.
 
-The FIFO depth is ``RX_FIFO_DEPTH`` entries (16, a multiple of 8). The design
+The FIFO depth is ``RX_FIFO_DEPTH`` entries (24, a multiple of 8). The design
 specification (section on sizes) derives why fewer than 16 drops every second
-packet at 79% load.
+packet at 79% load, and how long the core may hold back its reads.
 
 5. Top
 ======
@@ -406,10 +406,13 @@ cycle  stage
 =====  ======================================================================
 0      top input register at the partition boundary, a skid pair
 1      spine transport register
-2      source queue head at the corner, requesting its bank
-3      bank input register after round-robin grant among the nine sources;
-       window check; SRAM read address
-4      SRAM read data, same-slot forward, saturating add, SRAM write
+2      source queue head at the corner, requesting its bank; round-robin
+       grant among the nine sources, which pops the granted head
+3      select stage: the bank's registered grant selects the word from the
+       sources' issue registers
+4      stage 3, the bank input register; window check; SRAM read address
+5      stage 4, SRAM read data, same-slot forward, saturating add, SRAM
+       write
 =====  ======================================================================
 
 Each bank grants one request per cycle. A playout clear (section 5.4) has

@@ -34,24 +34,27 @@ level           instances                    PHY edge    cells (planned)    SRAM
 
 The block as planned is about 8 x 23,000 + 18,000 = 202,000 cells and 12 SRAMs.
 
-The first synthesis corrected these estimates. Its counts are listed in the
-following table (ORFS synthesis at the slow corner, before scan and repair).
+The first synthesis corrected these estimates, and the synthesis of the
+current RTL (sections 3.3 and 4.6) gives the current counts. Both are listed in the following table (ORFS synthesis at
+the slow corner, before scan and repair).
 
-==============  ==================  ==========================================
-level           cells (synthesis)   note
-==============  ==================  ==========================================
-``port_west``   14,148              ``RX_FIFO_DEPTH`` 16 (16,197 at 24)
-``port_south``  14,148              same RTL
-``saponite``    about 34,000 own    Yosys count of the top's own logic
-==============  ==================  ==========================================
+==============  ==================  ==================  ===================================
+level           first synthesis     current synthesis   change
+==============  ==================  ==================  ===================================
+``port_west``   14,148              16,282              ``RX_FIFO_DEPTH`` 16 to 24
+``port_south``  14,148              16,282              same RTL
+``saponite``    44,845 own          46,239 own          grant and select stage (4.6)
+==============  ==================  ==================  ===================================
 
-The ports came out at 61% of the estimate, and no function was left out of
-them, so the planned port size is corrected to about 14,100 cells and the
-port outline to 115.8 x 38.9 um (section 7.2). The top's own logic came out
-at about twice its estimate. Most of the excess is the corner source queues,
-which hold a whole packet for each source (section 3.4), and the spine
-registers. The block as synthesised is about 8 x 14,100 + 34,000 = 147,000
-cells and 12 SRAMs.
+The ports came out at 61% of the estimate at 16 entries and 71% at 24, and
+no function was left out of them, so the planned port size is corrected to
+about 16,300 cells and the port outline to 141.7 x 38.9 um (section 6.2).
+The top's own logic came out at more than twice its estimate. Most of the
+excess is the corner source queues, which hold a whole packet for each
+source (section 3.4), and the spine registers. The block as synthesised is
+about 8 x 16,300 + 46,200 = 176,600 cells and 12 SRAMs. Scan, the clock
+trees and repair added 14% from synthesis to routing in run route-6, which
+gives about 201,000 cells routed.
 
 1.2 SRAMs
 ---------
@@ -163,16 +166,25 @@ gives for 16 entries (2 slots) and for 24 entries (3 slots).
 
 At 16 entries the third packet needs the first one's slot back 32.55 ns after
 the first ``sop``, which leaves 32.55 - 27.31 = 5.24 ns. Idle PHY cycles placed
-before the CRC beat can take 2.72 x 1.28 = 3.48 ns of it. The core may
+before the CRC beat can take 2.72 x 1.28 = 3.48 ns of it. The core could
 therefore hold back the reads of a packet by at most 1.76 ns, two core cycles.
-At 24 entries the margin grows by a whole packet slot of 16.28 ns.
+At 24 entries the fourth packet needs the first one's slot, at 48.83 ns, and
+the margin grows by a whole packet slot to 1.76 + 16.28 = 18.04 ns, about 20
+core cycles.
 
-``RX_FIFO_DEPTH`` is set to 16. Neither depth comes near the 23,000-cell
-estimate (14,148 cells at 16 and 16,197 at 24), and the corner source queues
-absorb the aligned-links wait (section 3.4), so the third slot would add area
-without a gain in throughput. The ``aligned`` run of the testbench (section
-10.2) confirms the choice. A third slot adds
-8 x 82 = 656 storage flops and their read multiplexer.
+``RX_FIFO_DEPTH`` is 24. The sizing rule sets the depth after trial synthesis,
+within 8 to 24, to come nearest the planned size, and at 16 the block placed
+about 159,000 cells against the 202,000 planned. At 24 the port synthesises
+to 16,282 cells and 2,355 um2 (2,036 um2 at 16), of which the third slot's
+8 x 82 = 656 storage flops and their read multiplexer are most. The third
+slot also lets the core hold back a packet's reads for up to about 20 cycles
+during a burst, where 16 entries allowed two. The ``holdback`` run of the
+testbench (section 10.2) stops ``core_clk`` for 12 cycles six times during a
+burst on all eight links, which holds back the reads of every port FIFO, and
+checks that no packet is dropped. ``make bench-fifo16`` runs it on a copy of
+the RTL with 16 entries, where it must drop packets. The table above is
+conservative. In scratch runs of the RTL a stop of up to 7 cycles passed at
+16 entries and up to 24 cycles at 24 entries.
 
 The transmit FIFO holds 16 words, two groups of eight. One group fills over
 an epoch pair (16.28 ns) while the other leaves as a 10-beat packet in
@@ -190,14 +202,16 @@ pair (2 words), the spine transport register (1 word) and the source queue at
 the corner. The reads are held back only by the part of the wait that this
 room does not absorb.
 
-Section 3.3 allows two cycles at 16 entries, so the room must be at least
+At 16 entries section 3.3 allowed two cycles, so the room had to be at least
 8 - 2 = 6 words and ``SOURCE_QUEUE_DEPTH`` at least 3 by this estimate. A unit
 bench of the top with all links aligned measured up to 16 cycles (12.5 on
 average) to accept a packet's eight words with 4 entries, because the waits
 of successive words add up. With 6 entries and the skid pair a whole packet is
 absorbed in 9 cycles, so ``SOURCE_QUEUE_DEPTH`` is 6. The ``aligned`` run of
-the testbench confirms it with no dropped packet. At 24 entries the
-port FIFO absorbs the wait by itself.
+the testbench confirms it with no dropped packet. At 24 entries the port
+FIFO absorbs the wait by itself. ``SOURCE_QUEUE_DEPTH`` stays at 6, so that
+the aligned wait is absorbed at the corner without relying on the FIFO's
+third slot, which leaves that slot to the core's read hold-back.
 
 4. Bank pipeline timing
 =======================
@@ -350,6 +364,29 @@ group arrival against its planned offset, SS           within 25 ps
 G0 insertion                                           about 350 ps, planned
 =====================================================  ====================
 
+4.6 Grant and select
+--------------------
+
+Each bank grants one of the nine source queues in cycle 2 and registers the
+grant, and the queues' heads of that cycle are held in one issue register
+per source. In cycle 3 the registered grant selects the word from the issue
+registers into the bank input register. Until commit 22c1b60 the grant and
+the select shared cycle 2, and that path missed setup at SS in every run of
+the top: from ``g_queue[k].u_queue.head_valid`` through the request decode,
+the round-robin arbiter, the grant's fanout to 80 select gates and the 9:1
+select into ``u_bankN.stage3_epoch`` and ``stage3_data``, with the far banks
+60 to 100 um from the queues. The worst slack at global route was -56.0 ps
+(run route-5), and -92.1 and -116.2 ps routed and extracted (runs route-5
+and route-6). The extra stage leaves cycle 2 with the arbiter, the pop and
+the grant register beside the bank, and cycle 3 with the wire from the issue
+registers and the select.
+
+A word thus takes six cycles from the partition boundary to its SRAM write,
+within the seven-cycle budget. A source can still pop in every cycle. A
+playout clear passes the same stage, and the window pointer takes one more
+register, so that it still changes as the clear enters stage 3. The issue
+registers add 9 x 80 = 720 flops and the select stages 8 x 17 = 136.
+
 5. Timing budgets at the boundaries
 ===================================
 
@@ -452,11 +489,16 @@ ports and three 4 um channels fill an arm of 165 um, which gives
 0.136 um2 per cell for 23,000 cells. At the same average the top's own cells
 take 18,000 x 0.136 = 2,450 um2.
 
-These sizes are planned. After the first synthesis the outline is derived
-again from the synthesised cell area, the growth that the scan flops add, and
-the growth of repair and clock tree, and the arm length and channels follow
-from it. The arm then holds 4 x 38 + 3 x 4 = 164 um of ports and channels.
-The channels between ports are plain, 4 um planned and at most 12 um.
+These sizes are planned. The outline is derived from the routed area of the
+previous layout, scaled by the synthesised area of the current RTL, so that
+the routed utilisation, with the clock tree and hold buffers in, comes to
+58% within 2 points. Run signoff-7 routed 2,595 um2 (``port_west``) and
+2,548 um2 (``port_south``) from 2,036 um2 synthesised at 16 entries. At 24
+entries 2,355 um2 are synthesised, which gives about 3,000 and 2,950 um2
+routed, and a core of 139.5 x 36.7 um (5,124 um2, 58.6% and 57.5%). The
+outline is 141.7 x 38.9 um, 5,509 um2. The arm holds 4 x 38.9 + 3 x 4 =
+167.5 um of ports and channels. The channels between ports are plain, 4 um
+planned and at most 12 um.
 
 6.3 Spines and corner region
 ----------------------------
@@ -662,6 +704,9 @@ run                    what it covers
 ``stall``              a peer stream stalled for many epochs while the convolver discards whole
                        epochs
 ``sync_jitter``        clocks with period jitter, so that every crossing sees many alignments
+``holdback``           ``core_clk`` stopped for 12 cycles after six CRC beats of port 0, all links
+                       back to back with idle cycles before the CRC beat, no dropped packet
+                       (``make bench-fifo16`` shows the drops at 16 entries)
 =====================  ===========================================================================
 
 10.3 Sign-off

@@ -664,8 +664,18 @@ module saponite #(
     end
   end
 
+  // Issue registers (cycle 3): each source's head of the cycle before, which
+  // the bank that granted it selects by its registered grant
+  logic [8:0][63:0] issue_data;
+  logic [8:0][15:0] issue_epoch;
+
+  always_ff @(posedge core_clk) begin
+    issue_data  <= head_data;
+    issue_epoch <= head_epoch;
+  end
+
   // --------------------------------------------------------------------------
-  // Accumulator banks (cycles 3 and 4)
+  // Accumulator banks (cycles 3 to 5)
   // --------------------------------------------------------------------------
 
   logic [7:0]       clear_request;
@@ -679,8 +689,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[0]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[0]),
     .clear_request  (clear_request[0]),
     .clear_row      (clear_row),
@@ -694,8 +704,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[1]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[1]),
     .clear_request  (clear_request[1]),
     .clear_row      (clear_row),
@@ -709,8 +719,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[2]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[2]),
     .clear_request  (clear_request[2]),
     .clear_row      (clear_row),
@@ -724,8 +734,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[3]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[3]),
     .clear_request  (clear_request[3]),
     .clear_row      (clear_row),
@@ -739,8 +749,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[4]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[4]),
     .clear_request  (clear_request[4]),
     .clear_row      (clear_row),
@@ -754,8 +764,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[5]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[5]),
     .clear_request  (clear_request[5]),
     .clear_row      (clear_row),
@@ -769,8 +779,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[6]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[6]),
     .clear_request  (clear_request[6]),
     .clear_row      (clear_row),
@@ -784,8 +794,8 @@ module saponite #(
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .request        (bank_request[7]),
-    .source_data    (head_data),
-    .source_epoch   (head_epoch),
+    .source_data    (issue_data),
+    .source_epoch   (issue_epoch),
     .grant          (bank_grant[7]),
     .clear_request  (clear_request[7]),
     .clear_row      (clear_row),

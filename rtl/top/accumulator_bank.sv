@@ -37,6 +37,30 @@ module accumulator_bank #(
     .grant   (grant)
   );
 
+  // --------------------------------------------------------------------------
+  // Select stage
+  // --------------------------------------------------------------------------
+
+  // The grant is registered here, and the sources' issue registers hold the
+  // granted words, so the select starts from flops on both sides.
+  logic [SOURCES-1:0] select_grant;
+  logic               select_clear;
+  logic [6:0]         select_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_grant <= '0;
+      select_clear <= 1'b0;
+    end else begin
+      select_grant <= grant;
+      select_clear <= clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_row <= clear_row;
+  end
+
   logic [63:0] selected_data;
   logic [15:0] selected_epoch;
 
@@ -44,8 +68,8 @@ module accumulator_bank #(
     selected_data  = '0;
     selected_epoch = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      selected_data  = selected_data  | (source_data[s]  & {64{grant[s]}});
-      selected_epoch = selected_epoch | (source_epoch[s] & {16{grant[s]}});
+      selected_data  = selected_data  | (source_data[s]  & {64{select_grant[s]}});
+      selected_epoch = selected_epoch | (source_epoch[s] & {16{select_grant[s]}});
     end
   end
 
@@ -65,14 +89,14 @@ module accumulator_bank #(
       stage3_valid <= 1'b0;
       stage3_clear <= 1'b0;
     end else begin
-      stage3_valid <= clear_request | (request != '0);
-      stage3_clear <= clear_request;
+      stage3_valid <= select_clear | (select_grant != '0);
+      stage3_clear <= select_clear;
     end
   end
 
   always_ff @(posedge clk) begin
     stage3_data  <= selected_data;
-    stage3_epoch <= selected_epoch | {8'h00, clear_row & {7{clear_request}}, 1'b0};
+    stage3_epoch <= selected_epoch | {8'h00, select_row & {7{select_clear}}, 1'b0};
   end
 
   assign stage3_row = stage3_epoch[7:1];

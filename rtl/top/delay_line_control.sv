@@ -31,12 +31,15 @@ module delay_line_control (
   // Clear pipeline
   // --------------------------------------------------------------------------
 
-  // A clear issued in cycle x reaches bank stage 4 in x + 3, where its row
-  // value is captured. The play pointer still holds its epoch until x + 4.
+  // A clear issued in cycle x reaches bank stage 4 in x + 4, where its row
+  // value is captured. The play pointer still holds its epoch then, because
+  // the next clear issues in x + 4 at the earliest.
   logic        issued_stage2;
   logic        issued_stage3;
+  logic        issued_stage4;
   logic        played_stage2;
   logic        played_stage3;
+  logic        played_stage4;
   logic        phase_write;
   logic        phase_even;
   logic        phase_odd;
@@ -48,6 +51,7 @@ module delay_line_control (
     if (!rst_n) begin
       issued_stage2 <= 1'b0;
       issued_stage3 <= 1'b0;
+      issued_stage4 <= 1'b0;
       phase_write   <= 1'b0;
       phase_even    <= 1'b0;
       phase_odd     <= 1'b0;
@@ -55,7 +59,8 @@ module delay_line_control (
     end else begin
       issued_stage2 <= clear_issued;
       issued_stage3 <= issued_stage2;
-      phase_write   <= issued_stage3;
+      issued_stage4 <= issued_stage3;
+      phase_write   <= issued_stage4;
       phase_even    <= phase_write && played_hold;
       phase_odd     <= phase_even;
       phase_output  <= phase_odd;
@@ -65,8 +70,9 @@ module delay_line_control (
   always_ff @(posedge clk) begin
     played_stage2 <= clear_played;
     played_stage3 <= played_stage2;
-    if (issued_stage3) begin
-      played_hold <= played_stage3;
+    played_stage4 <= played_stage3;
+    if (issued_stage4) begin
+      played_hold <= played_stage4;
       epoch_hold  <= play_pointer;
     end
   end
@@ -82,8 +88,8 @@ module delay_line_control (
       line_enable <= 1'b0;
       line_write  <= 1'b0;
     end else begin
-      line_enable <= sweep_write || issued_stage3 || (phase_write && played_hold) || phase_even;
-      line_write  <= sweep_write || issued_stage3;
+      line_enable <= sweep_write || issued_stage4 || (phase_write && played_hold) || phase_even;
+      line_write  <= sweep_write || issued_stage4;
     end
   end
 
@@ -91,7 +97,7 @@ module delay_line_control (
     always_ff @(posedge clk) begin
       if (sweep_write) begin
         line_address[p] <= sweep_address;
-      end else if (issued_stage3) begin
+      end else if (issued_stage4) begin
         line_address[p] <= play_pointer[7:0];
       end else if (phase_write) begin
         line_address[p] <= epoch_hold[7:0] - node_delay[2*p];
@@ -105,7 +111,7 @@ module delay_line_control (
 
   clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (sweep_write || issued_stage3),
+    .enable    (sweep_write || issued_stage4),
     .test_mode (test_mode),
     .gated_clk (data_clock)
   );
@@ -174,8 +180,8 @@ module delay_line_control (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(sweep_write && issued_stage3));
-      assert (!(issued_stage3 && (phase_write || phase_even)));
+      assert (!(sweep_write && issued_stage4));
+      assert (!(issued_stage4 && (phase_write || phase_even)));
     end
   end
 

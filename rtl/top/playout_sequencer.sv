@@ -147,9 +147,14 @@ module playout_sequencer (
     end
   end
 
+  // The window pointer follows a clear through the banks' select stage, so
+  // it changes as the clear enters stage 3
+  logic [15:0] pointer_select;
+
   always_ff @(posedge clk) begin
     clear_row      <= sweeping_banks ? sweep_count[6:0] : next_epoch[7:1];
-    window_pointer <= play_pointer;
+    pointer_select <= play_pointer;
+    window_pointer <= pointer_select;
   end
 
   always_ff @(posedge clk) begin
