@@ -370,7 +370,7 @@ G0 insertion                                           about 350 ps, planned
 Each bank grants one of the nine source queues in cycle 2 and registers the
 grant, and the queues' heads of that cycle are held in one issue register
 per source. In cycle 3 the registered grant selects the word from the issue
-registers into the bank input register. Until commit 22c1b60 the grant and
+registers into the bank input register. Before commit 13edceb the grant and
 the select shared cycle 2, and that path missed setup at SS in every run of
 the top: from ``g_queue[k].u_queue.head_valid`` through the request decode,
 the round-robin arbiter, the grant's fanout to 80 select gates and the 9:1
@@ -385,7 +385,8 @@ A word thus takes six cycles from the partition boundary to its SRAM write,
 within the seven-cycle budget. A source can still pop in every cycle. A
 playout clear passes the same stage, and the window pointer takes one more
 register, so that it still changes as the clear enters stage 3. The issue
-registers add 9 x 80 = 720 flops and the select stages 8 x 17 = 136.
+registers add 9 x 80 = 720 flops, the select stages 8 x 17 = 136, the window
+pointer 16 and the delay-line control 2, 874 in all.
 
 5. Timing budgets at the boundaries
 ===================================

@@ -20,7 +20,9 @@ MODEL_CC      ?= cc
 # ring.m takes domain resets of the minimum lengths of the interface
 # specification (section 2.2), which span four ring_clk edges. Its header
 # gives the trace that shorter resets allow; model-ring-short runs it with
-# resets of three ring edges and must fail.
+# resets of three ring edges and must fail. bank.m moves the window pointer
+# as a clear enters stage 3; model-bank-early moves it a cycle earlier, as
+# the clear enters the select stage, and must fail.
 MODEL_RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 MODEL_CFLAGS      := -O2 -mcx16
 
@@ -28,9 +30,9 @@ MODEL_SOURCES  := $(addprefix $(MODEL_BUILD)/,$(addsuffix .c,$(MODEL_NAMES)))
 MODEL_BINARIES := $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 MODEL_RUNS     := $(addprefix model-,$(MODEL_NAMES))
 
-.PHONY: model $(MODEL_RUNS) model-ring-short
+.PHONY: model $(MODEL_RUNS) model-ring-short model-bank-early
 
-model: $(MODEL_RUNS) model-ring-short
+model: $(MODEL_RUNS) model-ring-short model-bank-early
 
 $(MODEL_BUILD):
 	mkdir -p $@
@@ -87,5 +89,34 @@ model-ring-short: $(MODEL_BUILD)/ring_short
 	  echo "model ring-short: pass, the shortened resets fail as expected ($$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/ring_short.log | sed 's/^[[:space:]]*//'))"; \
 	else \
 	  echo "model ring-short: FAIL, the shortened resets were not caught (exit status $$status)"; \
+	  exit 1; \
+	fi
+
+# bank.m with POINTER_LEAD at 1: the verifier must report a played value
+# that differs from the sum of its words.
+$(MODEL_BUILD)/bank_early.m: models/bank.m | $(MODEL_BUILD)
+	sed 's/^  POINTER_LEAD : 0;/  POINTER_LEAD : 1;/' $< > $@
+	grep -q '^  POINTER_LEAD : 1;' $@
+
+$(MODEL_BUILD)/bank_early.c: $(MODEL_BUILD)/bank_early.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found (Debian package rumur)"; exit 1; }
+	$(RUMUR) $(MODEL_RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/bank_early: $(MODEL_BUILD)/bank_early.c
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+model-bank-early: $(MODEL_BUILD)/bank_early
+	@echo "model bank-early: running, limit $(MODEL_TIMEOUT) s, log $(MODEL_BUILD)/bank_early.log"
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/bank_early.log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model bank-early: FAIL, no result within $(MODEL_TIMEOUT) s"; \
+	  exit 1; \
+	fi; \
+	if grep -q 'played value differs from the sum of the words accepted for its epoch' \
+	     $(MODEL_BUILD)/bank_early.log; then \
+	  echo "model bank-early: pass, the early window pointer fails as expected ($$(grep -E 'states, .* rules fired' $(MODEL_BUILD)/bank_early.log | sed 's/^[[:space:]]*//'))"; \
+	else \
+	  echo "model bank-early: FAIL, the early window pointer was not caught (exit status $$status)"; \
 	  exit 1; \
 	fi

@@ -2,9 +2,11 @@
 -- bank.m    Accumulator bank pipeline, cycle by cycle
 -- =============================================================================
 --
--- Stages 3 and 4 of one accumulator bank, two word sources, the playout
--- sequencer and the clear sweep after a core reset. Every rule is one core
--- cycle. Reduced against the design:
+-- The select stage and stages 3 and 4 of one accumulator bank, two word
+-- sources, the playout sequencer and the clear sweep after a core reset.
+-- Every rule is one core cycle. The grant loads a word or a clear into the
+-- select stage (the registered grant and the source's issue register), and
+-- it enters stage 3 on the next cycle. Reduced against the design:
 --
 --   banks           1 bank of 2 rows holding every epoch, row = epoch mod 2
 --                   (design: 8 banks of 128 rows, bank {epoch[0], pair})
@@ -12,29 +14,44 @@
 --   sources         2 (design: 9)
 --   data            one lane, saturating to -1..1; source 0 sends words of
 --                   +1 and source 1 words of -1 (design: four 16-bit lanes)
---   sequencer       a tick on any cycle (design: one per 9.2 cycles), with
---                   up to 2 playout clears owed; the latency changes by one
---                   epoch at a time, with 1 catch-up clear or 1 held tick
---                   owed at most
+--   sequencer       a tick on any cycle (design: one per 9.2 cycles) and a
+--                   clear on any cycle (design: one in four), with up to 2
+--                   playout clears owed; the latency changes by one epoch at
+--                   a time, with 1 catch-up clear or 1 held tick owed at most
 --   not modelled    late and early counters, node outputs and delay lines
 --
--- Epochs are kept as offsets from the play pointer P, and rows as offsets
+-- Epochs are kept as offsets from the window pointer P, and rows as offsets
 -- from the row of P, so that states which differ only in P fold together.
--- Each playout clear advances P and renames every epoch and row. The shadow
--- sums and the expected values carried by playout operations are for the
--- checks only.
+-- P advances as a playout clear enters stage 3, as the design's window
+-- pointer does, and every epoch and row is renamed then. The shadow sums and
+-- the expected values carried by playout operations are for the checks
+-- only. Fields that no later cycle reads are undefined, so that states which
+-- differ only in them fold together: the forward register unless the next
+-- operation reads its row, the read data of sweeps and catch-up clears, and
+-- the first sign of an epoch whose words have mixed signs.
+--
+-- With POINTER_LEAD at 1, P advances as the clear enters the select stage,
+-- which is the window pointer of the design without its second register,
+-- and the model fails. A word for epoch P + 3 (P + 257 in the design), which
+-- shares the row of P + 1, is in stage 3 while the clear of P + 1 is in the
+-- select stage. It is judged against the advanced pointer and accepted, and
+-- its write in stage 4 is forwarded to the clear in stage 3. The clear reads
+-- the word with epoch P + 1 and writes zero over it, so a played epoch comes
+-- out with a sum that differs from its words (make model-bank-early builds
+-- that variant and expects it to fail).
 
 -- -----------------------------------------------------------------------------
 -- Sizes
 -- -----------------------------------------------------------------------------
 
 const
-  ROWS    : 2;
-  EPOCHS  : 4;
-  WINDOW  : 2;
-  SOURCES : 2;
-  LOW     : -1;
-  HIGH    : 1;
+  ROWS         : 2;
+  EPOCHS       : 4;
+  WINDOW       : 2;
+  SOURCES      : 2;
+  LOW          : -1;
+  HIGH         : 1;
+  POINTER_LEAD : 0;
 
 type
   row_t    : 0..ROWS-1;
@@ -80,6 +97,7 @@ var
   head      : array [source_t] of head_t;
   next_turn : source_t;
 
+  select : op_t;
   stage3 : op_t;
   stage4 : op_t;
 
@@ -160,11 +178,13 @@ begin
   if shadow[epoch].exact + value >= -2 & shadow[epoch].exact + value <= 2 then
     shadow[epoch].exact := shadow[epoch].exact + value;
   endif;
-  if shadow[epoch].sign = -value then
-    shadow[epoch].mixed := true;
-  endif;
-  if shadow[epoch].sign = 0 then
-    shadow[epoch].sign := value;
+  if !shadow[epoch].mixed then
+    if shadow[epoch].sign = -value then
+      shadow[epoch].mixed := true;
+      undefine shadow[epoch].sign;
+    elsif shadow[epoch].sign = 0 then
+      shadow[epoch].sign := value;
+    endif;
   endif;
 end;
 
@@ -178,14 +198,25 @@ begin
   op.kind := IDLE;
 end;
 
+-- Sweeps and catch-up clears write zero. What they read goes only to the
+-- delay lines, which are not modelled, so it is not kept.
+function Reads(op : op_t) : boolean;
+begin
+  if op.kind = WORD then
+    return true;
+  endif;
+  if op.kind = PLAYOUT then
+    return op.play;
+  endif;
+  return false;
+end;
+
 -- Stage 4 takes the SRAM read data, or the forward register when the
 -- operation in stage 4 on the cycle before wrote the same row.
 function Base() : value_t;
 begin
   if forward_valid then
-    if forward_row = stage4.row then
-      return forward_value;
-    endif;
+    return forward_value;
   endif;
   return stage4.data;
 end;
@@ -193,7 +224,9 @@ end;
 procedure Stage4(var result : value_t);
 var base : value_t;
 begin
-  base := Base();
+  if Reads(stage4) then
+    base := Base();
+  endif;
   switch stage4.kind
   case WORD:
     result := Sat(base, stage4.value);
@@ -212,9 +245,18 @@ begin
   endswitch;
 end;
 
--- Stage 3 checks the window and reads the SRAM. The read comes before the
--- write of stage 4 in the same cycle.
+-- Stage 3 reads the SRAM before the write of stage 4 in the same cycle
 procedure Stage3();
+begin
+  if Reads(stage3) then
+    stage3.data := sram[stage3.row];
+  endif;
+end;
+
+-- The window check is made as the word is stored in stage 3, once P has
+-- moved for that cycle. Nothing moves P again before the word's stage 3
+-- cycle, so the outcome is the same and a dropped word leaves no state.
+procedure Judge();
 begin
   if stage3.kind = WORD then
     if InWindow(stage3.offset) then
@@ -224,8 +266,21 @@ begin
       Empty(stage3);
     endif;
   endif;
-  if stage3.kind != IDLE then
-    stage3.data := sram[stage3.row];
+end;
+
+-- The forward register is kept only for a next operation that reads the
+-- row it wrote, as the design decides the forward select a cycle ahead.
+-- That operation's own read data is then stale and is dropped.
+procedure KeepForward();
+begin
+  if forward_valid then
+    if Reads(stage4) & forward_row = stage4.row then
+      undefine stage4.data;
+    else
+      forward_valid := false;
+      undefine forward_row;
+      undefine forward_value;
+    endif;
   endif;
 end;
 
@@ -249,9 +304,13 @@ begin
       head[s].offset := (head[s].offset + EPOCHS - 1) % EPOCHS;
     endif;
   endfor;
+  if select.kind = WORD then
+    select.offset := (select.offset + EPOCHS - 1) % EPOCHS;
+  endif;
   if stage3.kind = WORD then
     stage3.offset := (stage3.offset + EPOCHS - 1) % EPOCHS;
   endif;
+  FlipRow(select);
   FlipRow(stage3);
   FlipRow(stage4);
   if forward_valid then
@@ -267,14 +326,15 @@ begin
 end;
 
 -- -----------------------------------------------------------------------------
--- Stage 3 input: sweep, then playout, then round-robin among sources
+-- Select stage input: sweep, then playout, then round-robin among sources
 -- -----------------------------------------------------------------------------
 
--- The window opens once the last row is in stage 3, with P on row 0.
+-- The window opens once the last row is in the select stage, with P on
+-- row 0.
 procedure LoadSweep();
 begin
-  stage3.kind := SWEEP;
-  stage3.row := sweep_row;
+  select.kind := SWEEP;
+  select.row := sweep_row;
   if sweep_row = ROWS - 1 then
     sweeping := false;
     undefine sweep_row;
@@ -288,30 +348,40 @@ begin
   endif;
 end;
 
+-- The clear takes the sum of epoch P + 1 as it stands when P moves past it
+procedure MovePointer(var playout : op_t);
+begin
+  if playout.play then
+    playout.expect := shadow[1].sum;
+    playout.other := Unsaturated(shadow[1].exact);
+    playout.mixed := shadow[1].mixed;
+  endif;
+  Advance();
+end;
+
 -- Playout takes epoch P + 1 and clears its row. A catch-up clear plays
 -- nothing.
 procedure LoadClear();
 begin
-  stage3.kind := PLAYOUT;
-  stage3.row := 1;
-  stage3.play := catch_up = 0;
-  stage3.expect := shadow[1].sum;
-  stage3.other := Unsaturated(shadow[1].exact);
-  stage3.mixed := shadow[1].mixed;
+  select.kind := PLAYOUT;
+  select.row := 1;
+  select.play := catch_up = 0;
   if catch_up > 0 then
     catch_up := catch_up - 1;
   else
     owed := owed - 1;
   endif;
-  Advance();
+  if POINTER_LEAD = 1 then
+    MovePointer(select);
+  endif;
 end;
 
 procedure LoadWord(s : source_t);
 begin
-  stage3.kind := WORD;
-  stage3.offset := head[s].offset;
-  stage3.value := (s = 0) ? 1 : -1;
-  stage3.row := head[s].offset % ROWS;
+  select.kind := WORD;
+  select.offset := head[s].offset;
+  select.value := (s = 0) ? 1 : -1;
+  select.row := head[s].offset % ROWS;
   undefine head[s];
   head[s].valid := false;
   next_turn := (s + 1) % SOURCES;
@@ -327,7 +397,7 @@ end;
 procedure Load();
 var s : source_t;
 begin
-  Empty(stage3);
+  Empty(select);
   if sweeping then
     LoadSweep();
   elsif owed > 0 | (catch_up > 0 & !Requests()) then
@@ -338,6 +408,16 @@ begin
       s := (s + 1) % SOURCES;
     endif;
     LoadWord(s);
+  endif;
+end;
+
+-- P moves as a clear enters stage 3
+procedure Enter();
+begin
+  stage3 := select;
+  Empty(select);
+  if stage3.kind = PLAYOUT & POINTER_LEAD = 0 then
+    MovePointer(stage3);
   endif;
 end;
 
@@ -423,7 +503,10 @@ ruleset offer0 : offer_t; offer1 : offer_t; tick : boolean; change : change_t do
     endif;
 
     stage4 := stage3;
+    KeepForward();
+    Enter();
     Load();
+    Judge();
 
     Offer(0, offer0);
     Offer(1, offer1);
@@ -439,6 +522,7 @@ end;
 -- The registers restart, the sweep begins and the SRAM keeps its contents.
 procedure Restart();
 begin
+  Empty(select);
   Empty(stage3);
   Empty(stage4);
   forward_valid := false;

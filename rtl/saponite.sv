@@ -836,6 +836,37 @@ module saponite #(
     .sweep_address  (sweep_address)
   );
 
+  // The window pointer moves exactly when a playout clear enters stage 3,
+  // to the clear's epoch, once the first tick after the sweep has set it
+  logic [7:0]  clear_select;
+  logic [7:0]  clear_stage3;
+  logic [6:0]  row_select;
+  logic [6:0]  row_stage3;
+  logic [15:0] pointer_before;
+  logic [1:0]  open_cycles;
+
+  always_ff @(posedge core_clk) begin
+    clear_select   <= clear_request;
+    clear_stage3   <= clear_select;
+    row_select     <= clear_row;
+    row_stage3     <= row_select;
+    pointer_before <= window_pointer;
+    if (!core_reset_n || !window_open)
+      open_cycles <= 2'd0;
+    else if (open_cycles != 2'd3)
+      open_cycles <= open_cycles + 2'd1;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset_n && open_cycles == 2'd3) begin
+      assert ((window_pointer != pointer_before) == (clear_stage3 != 8'h00));
+      if (clear_stage3 != 8'h00) begin
+        assert (clear_stage3 == (window_pointer[0] ? 8'hf0 : 8'h0f));
+        assert (row_stage3 == window_pointer[7:1]);
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Delay lines and node outputs
   // --------------------------------------------------------------------------

@@ -41,8 +41,9 @@ module accumulator_bank #(
   // Select stage
   // --------------------------------------------------------------------------
 
-  // The grant is registered here, and the sources' issue registers hold the
-  // granted words, so the select starts from flops on both sides.
+  // The grant is registered here, and each source's issue register holds
+  // its head of the cycle before, so the select starts from flops on both
+  // sides.
   logic [SOURCES-1:0] select_grant;
   logic               select_clear;
   logic [6:0]         select_row;
@@ -59,6 +60,13 @@ module accumulator_bank #(
 
   always_ff @(posedge clk) begin
     select_row <= clear_row;
+  end
+
+  // A clear takes the bank alone
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(select_clear && (select_grant != '0)));
+    end
   end
 
   logic [63:0] selected_data;

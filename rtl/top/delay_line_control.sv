@@ -182,6 +182,7 @@ module delay_line_control (
     if (rst_n) begin
       assert (!(sweep_write && issued_stage4));
       assert (!(issued_stage4 && (phase_write || phase_even)));
+      assert (!(issued_stage4 && (clear_issued || issued_stage2 || issued_stage3)));
     end
   end
 
