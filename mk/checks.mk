@@ -110,7 +110,8 @@ shares-%:
 	CHECK_REPORT=$(CHECKS_REPORTS)/shares_$*.txt \
 	$(OPENROAD) -exit -no_init -no_splash -log $(CHECKS_DIR)/logs/shares_$*.log tools/shares.tcl
 
-# Rows of extra hold buffers in port_south must fail on hold_share
+# Rows of extra hold buffers in port_south must fail on hold_share, and a
+# port_west crowded 3 points past its utilisation band on utilisation
 shares-case:
 	@mkdir -p $(CHECKS_DIR)/case
 	CASE_INPUT=$(BUILD)/port_south/6_final.odb CASE_OUTPUT=$(CHECKS_DIR)/case/hold_row.odb \
@@ -120,6 +121,14 @@ shares-case:
 	    echo "the share check passed rows of extra hold buffers"; exit 1; \
 	fi
 	grep "FAIL hold_share" $(CHECKS_DIR)/case/hold_row.log
+	CASE_INPUT=$(BUILD)/port_west/6_final.odb CASE_OUTPUT=$(CHECKS_DIR)/case/crowded.odb \
+	    $(OPENROAD) -exit -no_init -no_splash tests/cases/shares_crowded.tcl
+	if $(MAKE) --no-print-directory shares-port_west SHARES_ODB=$(CHECKS_DIR)/case/crowded.odb \
+	    CHECKS_REPORTS=$(CHECKS_DIR)/case > $(CHECKS_DIR)/case/crowded.log 2>&1; then \
+	    echo "the share check passed a port crowded past its utilisation band"; exit 1; \
+	fi
+	grep "FAIL utilisation" $(CHECKS_DIR)/case/crowded.log
+	grep "PASS hold_share" $(CHECKS_DIR)/case/crowded.log
 
 # ----------------------------------------------------------------------------
 # IR drop split

@@ -4,7 +4,7 @@
 
 PORT_LEVELS   = port_west port_south
 PORT_RTL      = $(sort $(wildcard rtl/port/*.sv) $(wildcard rtl/lib/*.sv))
-PORT_THREADS  = 4
+PORT_THREADS  = 6
 
 PORT_SDC      = constraints/port_func.sdc
 
@@ -38,7 +38,7 @@ place-port_%: $(BUILD)/port_%/3_place.odb $(BUILD)/port_%/3_place.lef $(BUILD)/p
 port_run = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=$(1) \
 	STAGE_DIR=$(BUILD)/$(1) STAGE_SDC=$(PORT_SDC) STAGE_CORNER=$(or $(4),slow) \
-	STAGE_RUNS=$(abspath $(RUNS)) QT_QPA_PLATFORM=offscreen \
+	STAGE_RUNS=$(abspath $(RUNS)) QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(PORT_THREADS) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(PORT_THREADS) \
 	-log $(BUILD)/$(1)/logs/$(3)$(if $(4),_$(4)).log $(2)
 
@@ -190,7 +190,7 @@ PORT_REPAIR_CORNERS = slow fast
 port_stage_repair = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 	FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_LEVEL=$(1) \
 	STAGE_DIR=$(BUILD)/$(1) STAGE_SDC=$(PORT_SDC) STAGE_CORNER="$(PORT_REPAIR_CORNERS)" \
-	QT_QPA_PLATFORM=offscreen \
+	QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(PORT_THREADS) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(PORT_THREADS) \
 	-log $(BUILD)/$(1)/logs/$(2).log flow/port/$(2).tcl
 

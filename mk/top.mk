@@ -61,6 +61,7 @@ top_run = mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports && \
 	SAPONITE_MACRO_LIBS_SLOW="$(TOP_PORT_LIBS_SLOW) $(TOP_SRAM_LIBS)" \
 	SAPONITE_MACRO_LIBS_FAST="$(TOP_PORT_LIBS_FAST) $(TOP_SRAM_LIBS)" \
 	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) SAPONITE_ECO=$(TOP_ECO) \
+	OMP_NUM_THREADS=$(or $(4),$(TOP_THREADS)) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(or $(4),$(TOP_THREADS)) \
 	-log $(TOP_DIR)/logs/$(2).log $(1)
 
@@ -103,19 +104,19 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/1_synth.v flow/top/floorplan.tcl $(TOP_TCL) \
                                  $(TOP_PORT_LEFS) $(TOP_PORT_LIBS_SLOW) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
 	$(call top_stage,floorplan)
 
 $(TOP_DIR)/stamps/grid.sha: $(TOP_DIR)/2_floorplan.odb flow/top/grid.tcl $(TOP_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 $(TOP_DIR)/2_grid.odb: $(TOP_DIR)/stamps/grid.sha
 	$(call top_stage,grid)
 
 $(TOP_DIR)/stamps/scan.sha: $(TOP_DIR)/2_grid.odb flow/top/scan.tcl $(TOP_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/stamps/scan.sha
 	$(call top_stage,scan)
@@ -126,14 +127,14 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/stamps/scan.sha
 
 $(TOP_DIR)/stamps/global_place.sha: $(TOP_DIR)/2_scan.odb flow/top/global_place.tcl $(TOP_TCL) \
                                     $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 $(TOP_DIR)/3_gplace.odb: $(TOP_DIR)/stamps/global_place.sha
 	$(call top_stage,global_place)
 
 $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/3_gplace.odb flow/top/place.tcl $(TOP_TCL) \
                              $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 # place.tcl also writes 3_place.def for the picture
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sha
@@ -189,7 +190,7 @@ cts-saponite: $(TOP_DIR)/4_cts.odb runs/saponite_cts.png runs/saponite_cts.txt ;
 
 $(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) $(TOP_TCL) $(TOP_SDC) \
                            $(TOP_PORT_LIBS_SLOW) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
 $(TOP_DIR)/4_tree.odb: $(TOP_DIR)/stamps/cts.sha
 	$(call top_stage,cts)
@@ -200,7 +201,7 @@ $(TOP_DIR)/reports/3_scan_chains.txt: $(TOP_DIR)/3_gplace.odb ;
 $(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl flow/top/scan_reorder.tcl \
                                   $(TOP_DIR)/reports/3_scan_chains.txt $(TOP_REPORT_TCL) \
                                   $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) threads=$(TOP_THREADS))
 
 # cts_repair.tcl also writes 4_cts.def for the picture
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts_repair.sha
@@ -254,7 +255,7 @@ route-saponite: $(TOP_DIR)/5_route.odb runs/saponite_route.txt ;
 
 $(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) threads=$(TOP_THREADS))
 
 # Stops on any overflow, before the detailed router
 $(TOP_DIR)/5_grt.odb: $(TOP_DIR)/stamps/global_route.sha

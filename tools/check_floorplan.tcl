@@ -10,9 +10,11 @@ set database $::env(CHECK_ODB)
 # Targets
 # ----------------------------------------------------------------------------
 
-# utilisation: planned share of the core, then the band that a placed port
-#   must lie in (cells, taps and macros over the core, as sign-off counts it).
-#   The band allows 4 points either way for repair and scan growth.
+# utilisation: planned share of the core after routing, then the band that a
+#   placed port must lie in (cells, taps and macros over the core, as
+#   sign-off counts it). The clock tree, repair and hold buffers added 5.5
+#   points from placement to routing in run signoff-7, so a placed port at
+#   50 to 55% routes at 58% within about 2 points.
 # phy_edges: die edge of each PHY pin group; every other pin faces the
 #   opposite edge, or a notch edge at the top
 # chains: clock port of each chain, by scan_in index. The top's chains from
@@ -21,7 +23,7 @@ set database $::env(CHECK_ODB)
 # signal_layer, supply_layer: highest routing layer for signals and supplies
 set targets {
     port_west {
-        utilisation  {58 54 62}
+        utilisation  {58 50 55}
         phy_edges    {phy_* west}
         chains       {core_clk phy_rx_clk phy_tx_clk ring_clk}
         keep_out     2.16
@@ -29,7 +31,7 @@ set targets {
         supply_layer M6
     }
     port_south {
-        utilisation  {58 54 62}
+        utilisation  {58 50 55}
         phy_edges    {phy_* south}
         chains       {core_clk phy_rx_clk phy_tx_clk ring_clk}
         keep_out     2.16

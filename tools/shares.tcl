@@ -32,8 +32,8 @@ proc verdict {name ok detail} {
 #   as the floorplan check takes it; empty where the level has no target
 # channel: widest plain channel between partitions, in um
 set targets {
-    port_west  { hold_share 8 slvt_share 32 utilisation {58 4} channel {} }
-    port_south { hold_share 8 slvt_share 32 utilisation {58 4} channel {} }
+    port_west  { hold_share 8 slvt_share 32 utilisation {58 2} channel {} }
+    port_south { hold_share 8 slvt_share 32 utilisation {58 2} channel {} }
     saponite   { hold_share 8 slvt_share 32 utilisation {}     channel 12 }
 }
 if {![dict exists $targets $level]} {

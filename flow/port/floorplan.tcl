@@ -12,24 +12,24 @@ set level $::env(STAGE_LEVEL)
 # Outline
 # ----------------------------------------------------------------------------
 
-# Outline from the first synthesis of link_port (RX_FIFO_DEPTH 16):
+# Outline from the routed area of run signoff-7 (RX_FIFO_DEPTH 16), scaled
+# by the synthesized area at RX_FIFO_DEPTH 24:
 #
-#   synthesized cell area                      2036.3 um2   14,148 cells
-#   scan twins, 3,479 flops x 0.0729 um2       + 253.6 um2   (12.5%)
-#   repair, clock tree and hold buffers, 5%    + 114.5 um2
-#   taps and end caps, 548 x 0.0292 um2        +  16.0 um2
-#   cells at sign-off                          2420.4 um2
-#   core at 58% utilisation                    4173   um2
+#                                            port_west    port_south
+#   synthesized cell area, 16 entries        2036.3 um2   2036.3 um2
+#   routed cells, taps, tree, hold buffers   2595   um2   2548   um2
+#   routed over synthesized                  1.274        1.251
+#   synthesized cell area, 24 entries        2355.4 um2   2355.4 um2
+#   routed area expected                     3001   um2   2947   um2
+#   core 139.536 x 36.720 um                 5123.8 um2   5123.8 um2
+#   routed utilisation expected              58.6%        57.5%
 #
 # The short side stays at the planned 38.88 um, so the pin edges keep their
-# spacing and the arms of the top keep their length. The long side follows
-# from the area: a 36.72 um core height needs 113.6 um of core width, and
-# with 1.08 um margins the die needs 115.76 um, met by 115.776 um (a
-# multiple of 1.728 um, on every routing pitch up to M7). Placement then
-# sits near 56.5% and grows to 58% with the clock tree and hold repair.
-# port_south has 538 short rows, whose 1,051 taps and end caps add 0.4%.
-set synthesized_area 2036.3
-set outline_long     115.776
+# spacing and the arms of the top keep their length. The long side of
+# 141.696 um (1.728 um x 82, on every routing pitch up to M7) gives the core
+# above with 1.08 um margins, and a die of 5,509 um2.
+set synthesized_area 2355.4
+set outline_long     141.696
 set outline_short    38.880
 set core_margin      1.080
 

@@ -157,12 +157,15 @@ foreach clock {core_clk ring_clk} {
 # Register trees
 # ----------------------------------------------------------------------------
 
+# Leaves of 30 sinks over 40 um reached 70.8 ps of clock slew at TT in run
+# route-6, against the 60 ps limit; 20 sinks over 30 um load a leaf buffer
+# with about two thirds of that wire and pin capacitance.
 clock_tree_synthesis \
     -buf_list                     $clock_buffers \
     -root_buf                     BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \
-    -sink_clustering_size         30 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_size         20 \
+    -sink_clustering_max_diameter 30 \
     -dont_use_dummy_load \
     -repair_clock_nets
 

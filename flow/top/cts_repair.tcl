@@ -35,6 +35,7 @@ set before [slack_table {slow fast} $own_groups]
 # 30 ps and take a buffer or two each: a margin of 5 ps cost 7,652 buffers
 # (6.8% of the cell area), so the margin is the ports' 3 ps.
 set_dont_touch [get_nets [straight_nets]]
+set_dont_touch [get_cells [straight_buffers]]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 

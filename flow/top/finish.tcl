@@ -97,13 +97,12 @@ if {$eco} {
         dict set before_locations [$inst getName] [$inst getLocation]
     }
 
-    # Margins in hand, because the detailed route that follows lays every
-    # signal wire again. Laid again from kept guides, wires move slack by up
-    # to about 7 ps, so hold keeps 8 ps and setup 15 ps.
+    # Margins in hand for the wires that the route lays again, which move
+    # slack by a few ps
     global_route -start_incremental
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 8 -verbose
+    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 3 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -147,22 +146,17 @@ if {$eco} {
     source $::env(FLOW_DIR)/common/fill.tcl
     place_fill
 
-    # The detailed router takes kept wires as fixed. In the ECO of route-4
-    # it still laid the whole die again, and stopped twice on DRT-1231 where
-    # a kept wire blocked a pin (once after 80 minutes, once in its third
-    # pass). Every signal wire therefore goes and the guides stay, as in the
-    # ports' finish stage. Clock wires stay unless a changed cell sits
-    # beside one of their pins, because the repair never changes the tree.
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-        if {[$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} continue
-        odb::dbWire_destroy [$net getWire]
+    # Only the touched nets lose their wires, and the detailed router keeps
+    # every other wire as it is. Dropping every signal wire, as runs eco-2
+    # and eco-3 did, made the router lay the whole die again.
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
 
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-    # A pin that a kept clock wire blocks stops the router (DRT-1231). Its
-    # net loses its wire too, and the route runs again.
+    # A pin that a kept wire blocks stops the router (DRT-1231). Its net
+    # loses its wire too, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {

@@ -58,11 +58,15 @@ proc track_density {layers} {
 # (0.27 um).
 set placement_grid 0.54
 
-set edge_margin  2.16
 set core_margin  1.08
 set channel      4.00
 set row_halo     2.16
 set sram_halo    6.48
+
+# Between the die edge and the partitions, four rows (or a column as wide)
+# hold the top's buffer of each PHY pin, outside the partitions' row halo.
+set port_band    1.08
+set edge_margin  [expr {$core_margin + $port_band + $row_halo}]
 
 # ----------------------------------------------------------------------------
 # Spine width

@@ -40,6 +40,7 @@ estimate_parasitics -global_routing
 # The straight PHY nets stay as they are, and legalisation moves cells, so
 # each repair ends with an incremental route of the nets it touched
 set_dont_touch [get_nets [straight_nets]]
+set_dont_touch [get_cells [straight_buffers]]
 set before [slack_table {slow fast} $own_groups]
 
 repair_design

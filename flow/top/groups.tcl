@@ -5,7 +5,10 @@
 # G0 also holds every flop of the top and every partition core_clk pin,
 # whose flops inside must land at the G0 arrival. Offsets are at SS against
 # the mean arrival of G0, as derived from the placed slack intervals by
-# flow/top/offsets.tcl.
+# flow/top/offsets.tcl. The delay lines join GW, although their interval
+# reaches GR: that interval counts hold at FF only, and at SS their read data
+# missed hold by up to 38.5 ps into the gated node output flops of G0 (run
+# route-5), since GR's offset exceeds most of their clock to output.
 set latency_groups {
     G0 {
         offset     0
@@ -14,14 +17,14 @@ set latency_groups {
     GW {
         offset   -47
         sinks      {u_bank0.u_ram.u_sram/wclk u_bank1.u_ram.u_sram/wclk u_bank3.u_ram.u_sram/wclk
-                    u_bank4.u_ram.u_sram/wclk u_bank6.u_ram.u_sram/wclk u_bank7.u_ram.u_sram/wclk}
+                    u_bank4.u_ram.u_sram/wclk u_bank6.u_ram.u_sram/wclk u_bank7.u_ram.u_sram/wclk
+                    u_delay0.u_sram/clk u_delay1.u_sram/clk u_delay2.u_sram/clk u_delay3.u_sram/clk}
     }
     GR {
         offset  -189
         sinks      {u_bank0.u_ram.u_sram/rclk u_bank1.u_ram.u_sram/rclk u_bank2.u_ram.u_sram/rclk
                     u_bank3.u_ram.u_sram/rclk u_bank4.u_ram.u_sram/rclk u_bank5.u_ram.u_sram/rclk
-                    u_bank6.u_ram.u_sram/rclk u_bank7.u_ram.u_sram/rclk
-                    u_delay0.u_sram/clk u_delay1.u_sram/clk u_delay2.u_sram/clk u_delay3.u_sram/clk}
+                    u_bank6.u_ram.u_sram/rclk u_bank7.u_ram.u_sram/rclk}
     }
 }
 

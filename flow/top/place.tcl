@@ -43,11 +43,13 @@ foreach port {scan_en test_mode} {
     if {[llength $buffers]} { remove_buffers {*}$buffers }
 }
 
-# Only the pins of the top's logic get a buffer
-set straight [get_nets [straight_nets]]
-set_dont_touch $straight
+# Every switching pin gets a buffer, the PHY pins too, whose nets run
+# straight to a partition pin. Each buffer is placed at its pin and lands in
+# the band of rows between the die edge and the partition, and the PHY
+# buffers and their nets then stay as they are.
 buffer_ports -inputs -outputs
-unset_dont_touch $straight
+set_dont_touch [get_nets [straight_nets]]
+set_dont_touch [get_cells [straight_buffers]]
 
 # Loads are grouped in square bins, one bin size a level, and each group of
 # at most fanout loads is driven by a buffer placed near its centroid.

@@ -20,6 +20,9 @@ place_fill
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# The finish stage reroutes every net that this report names, so a report
+# left from an earlier run must not stand
+file delete -force $reports/5_route_drc.rpt
 detailed_route \
     -output_drc           $reports/5_route_drc.rpt \
     -drc_report_iter_step 10 \

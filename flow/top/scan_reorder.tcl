@@ -8,8 +8,9 @@
 # between flops of two leaves, and one was between flops of one leaf. Each
 # chain keeps its flops, its first and its last flop and its synchroniser
 # pairs, and now walks every leaf's flops in one run: the leaves in the order
-# in which the chain first met them, each leaf's flops nearest first. Only
-# the hops between leaves keep a clock skew that hold repair has to mend.
+# of a depth-first walk of the clock tree, each leaf's flops nearest first.
+# Only the hops between leaves keep a clock skew that hold repair has to
+# mend.
 #
 # Reads   reports/3_scan_chains.txt (the stitching record)
 # Writes  reports/4_scan_chains.txt (the same format, the new order)
@@ -41,6 +42,27 @@ proc scan_read_chains {path} {
 proc scan_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The clock tree cells above a leaf net, from the root down, joined into
+# one key, so that sorting the keys walks the tree depth first
+proc scan_tree_path {leaf} {
+    set block [ord::get_db_block]
+    set net [$block findNet $leaf]
+    set path {}
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        set path [linsert $path 0 [$inst getName]]
+        set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    return [join $path "\x01"]
 }
 
 # The new order of one chain: a list of instances
@@ -79,6 +101,21 @@ proc scan_reorder_chain {block names} {
     if {$first_leaf ne $last_leaf} {
         set leaves [concat [lsearch -all -inline -not -exact $leaves $last_leaf] [list $last_leaf]]
     }
+
+    # Leaves in the order of a walk down the clock tree, so that a hop
+    # between two leaves mostly joins siblings, whose clock paths part only
+    # at their common parent. A hop between leaves whose paths part near the
+    # root carries the derates of both whole branches into its hold check.
+    # The walk starts at the first flop's leaf, and the last flop's leaf goes
+    # last.
+    set walk [lsort -ascii -index 1 [lmap leaf $leaves { list $leaf [scan_tree_path $leaf] }]]
+    set walk [lmap entry $walk { lindex $entry 0 }]
+    set start [lsearch -exact $walk $first_leaf]
+    set walk [concat [lrange $walk $start end] [lrange $walk 0 [expr {$start - 1}]]]
+    if {$last_leaf ne $first_leaf} {
+        set walk [concat [lsearch -all -inline -not -exact $walk $last_leaf] [list $last_leaf]]
+    }
+    set leaves $walk
 
     set order {}
     set tail {}

@@ -24,19 +24,47 @@ proc read_flow_sdc {} {
     if {[llength $partitions]} { set_timing_derate -early 0.86 -cell_delay $partitions }
 }
 
-# Nets from a top pin straight to a partition pin, such as the PHY pins. The
-# partition's own port buffer serves each of them, so the top never buffers
-# or repairs them.
+# Nets from a top pin to a partition pin, such as the PHY pins, straight or
+# through the top's one port buffer, and the PHY clocks, which are never
+# buffered at the top. Their timing is the partitions' and the PHY budgets',
+# so the top's repair leaves these nets and their buffers alone.
 proc straight_nets {} {
     set nets {}
     foreach bterm [[ord::get_db_block] getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set cells 0
+        set cells {}
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} { incr cells }
+            if {![[[$iterm getInst] getMaster] isBlock]} { lappend cells $iterm }
         }
-        if {$cells == 0} { lappend nets [$net getName] }
+        if {[llength $cells] == 0} {
+            lappend nets [$net getName]
+            continue
+        }
+        set inst [[lindex $cells 0] getInst]
+        if {[llength $cells] != 1 || ![string match BUF* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set other [$iterm getNet]
+            if {$other eq "NULL" || $other eq $net || [$other getSigType] ne "SIGNAL"} continue
+            if {[llength [$other getBTerms]]} continue
+            set partitions 1
+            foreach load [$other getITerms] {
+                if {[$load getInst] ne $inst && ![[[$load getInst] getMaster] isBlock]} { set partitions 0 }
+            }
+            if {$partitions} { lappend nets [$net getName] [$other getName] }
+        }
     }
     return $nets
+}
+
+# The top's buffers on those nets
+proc straight_buffers {} {
+    set buffers {}
+    foreach name [straight_nets] {
+        foreach iterm [[[ord::get_db_block] findNet $name] getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} { dict set buffers [$inst getName] 1 }
+        }
+    }
+    return [dict keys $buffers]
 }
