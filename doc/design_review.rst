@@ -299,3 +299,94 @@ are listed in the following table.
        ``resets_together`` pass on the RTL at the new lengths. The gate-level
        benches of the sign-off runs recorded in runs/runs.rst before this
        change used the old lengths.
+
+4. Changes after the first RTL freeze
+=====================================
+
+Two changes were made to the RTL frozen at commit 22c1b60, each for a
+reason from a report. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 35 24
+
+   * - id
+     - reason
+     - change
+     - covered by
+   * - C1
+     - At 16 receive FIFO entries the design placed about 159,000 cells
+       against about 202,000 planned, and the core could hold back a
+       packet's reads by only two core cycles during a burst.
+     - ``RX_FIFO_DEPTH`` is 24, the end of the sizing range (design
+       specification, section 3.3), commit 5230f50.
+     - The ``holdback`` run (``core_clk`` stopped for 12 cycles six times
+       during a burst) passes at 24 entries. ``make bench-fifo16`` runs it
+       at 16 entries, where port 0 drops packets.
+   * - C2
+     - The top's worst setup path at SS ran in one cycle from a source
+       queue's head through the bank arbiter, the grant's fanout and the
+       9:1 select into the bank input register: -56.0 ps at global route
+       and -116.2 ps routed (runs route-5 and route-6).
+     - The grant is registered in a select stage of each bank, and the
+       sources' issue registers hold their heads of the cycle before
+       (design specification, section 4.6), commit 13edceb.
+     - ``make model-bank`` with the select stage, and ``make
+       model-bank-early`` failing with the window pointer one cycle early;
+       RTL assertions on the pointer alignment (commit 0faf8e3); the whole
+       testbench on the RTL.
+
+C2 changes the architecture, and it was reviewed once, by an engineer who
+had no part in it, against the interface specification (sections 5.2, 5.4
+to 5.6) and the design specification (section 4). The review traced a
+clear issued in cycle x through the pipeline: the arbiter is blocked in
+x + 1, the clear is in the select stage in x + 2 and in stage 3 in x + 3,
+when the window pointer shows its epoch, and in stage 4 in x + 4, when the
+delay-line control captures its row value while the play pointer still
+holds its epoch. ``node_valid`` follows in x + 9, still 6 cycles after
+stage 3. A word for the cleared row next to the clear is covered by the
+forward path, and a source can still pop in every cycle. The findings and
+what was done with them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 15 40
+
+   * - id
+     - finding
+     - severity
+     - disposition
+   * - C2.1
+     - The pop path (``head_valid`` through the arbiters and ``head_pop``
+       into the queue's head registers and pointers) is still one cycle.
+     - medium
+     - Read at placement on the placed port views (run exp-a): it is the
+       worst core path at +16.2 ps. Its slack after the tree and at global
+       route is recorded in runs/runs.rst.
+   * - C2.2
+     - The testbench cannot see the window pointer's alignment. A copy with
+       the old single pointer register passed every run.
+     - medium
+     - The top asserts that the pointer moves exactly when a playout clear
+       enters stage 3, to that clear's epoch and row (commit 0faf8e3).
+   * - C2.3
+     - The row-value capture at x + 4 has no margin against the four-cycle
+       holdoff, and no assertion covered a second clear in flight.
+     - low
+     - Assertion in the delay-line control.
+   * - C2.4
+     - Nothing asserted that a clear and a grant never share the select
+       stage.
+     - low
+     - Assertion in the bank.
+   * - C2.5
+     - The specification's count of new flops left out the pointer and the
+       delay-line stage, and cited the wrong commit.
+     - low
+     - Corrected to 874 flops and commit 13edceb.
+   * - C2.6
+     - The 720 issue flops load in every cycle without an enable, and each
+       bank keeps its own copy of the clear row (56 flops where 7 would do).
+     - low
+     - Left as they are. The power figure of the next sign-off run includes
+       them.

@@ -673,9 +673,15 @@ needs every core, receive or transmit reset to span four ``ring_clk`` edges;
 the minimum lengths are set by that bound (interface specification, section
 2.3).
 
-A second model covers the bank pipeline cycle by cycle with its forward path,
-arbitration and playout clears. The reference model of the testbench computes
-every output from what is driven into the block.
+A second model (models/bank.m) covers the bank pipeline cycle by cycle with
+its select stage, forward path, arbitration and playout clears, in one bank
+of two rows with two sources and epochs modulo 4. The window pointer moves as
+a clear enters stage 3. ``make model-bank-early`` moves it one cycle earlier,
+as the clear enters the select stage, and must fail, since a word for the
+cleared row is then accepted and lost in the clear. The testbench cannot see
+that alignment, because it treats words at the window edge as free either
+way, so the top also asserts it. The reference model of the testbench
+computes every output from what is driven into the block.
 
 10.2 Testbench runs
 -------------------
