@@ -39,8 +39,10 @@ set_dont_touch [get_cells [straight_buffers]]
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
+# optimize_mirroring is left out: two builds of one commit flipped two
+# cells differently after it (runs exp-b and route-7), and nothing else in
+# the placement differed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

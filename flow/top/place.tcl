@@ -121,8 +121,10 @@ repair_design
 # Legalisation
 # ----------------------------------------------------------------------------
 
+# optimize_mirroring is left out: two builds of one commit flipped two
+# cells differently after it (runs exp-b and route-7), and nothing else in
+# the placement differed.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
