@@ -73,6 +73,12 @@ model           result   figures
 ``bank.m``      pass     2,563,693 states, 43,379,391 rules, 203 s
 ==============  =======  =================================================
 
+The bank model with the select stage (commit 0faf8e3) gave 2,474,313 states
+in 197 s at 2 threads with no error, and its variant with the window
+pointer one cycle early (``make model-bank-early``) failed as it must, at
+55,447 states. The survivors of section 2 are the same on the RTL of commit
+0faf8e3 (27 of 30 and 19 of 20 caught).
+
 The two-flag session of the previous RTL fails ``link.m`` (1,757,647 states,
 29 s, a trace of 22 rules that breaks "core sees no more packets in the FIFO
 than it holds"), and the three-flag session fails it with resets of one edge

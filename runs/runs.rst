@@ -219,6 +219,61 @@ and DRC are given from the stage that measures them on.
      - 0
      - 50,991
      - 7,989.2
+   * - exp-a
+     - fdb95c3 (work tree before it)
+     - ``saponite``
+     - detailed placement on the placed port views (scratch)
+     - +16.2
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 48,788
+     - 7,851.9
+   * - route-7
+     - fdb95c3
+     - ``port_west``
+     - final database, GDS, views, signed off (signoff-8)
+     - +7.8
+     - 0
+     - +3.2 (FF)
+     - 0
+     - 0
+     - 18,833
+     - 2,935.2
+   * - route-7
+     - fdb95c3
+     - ``port_south``
+     - final database, GDS, views, sign-off FAIL (signoff-8)
+     - -2.8
+     - -11.1
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 19,056
+     - 3,015.1
+   * - route-7
+     - 3f93d66
+     - ``saponite``
+     - clock trees and repair (global route not finished)
+     - -52.0
+     - -3,993.6
+     - +0.8 (FF), +4.1 (SS)
+     - not routed
+     - not routed
+     - 56,854
+     - 8,698.1
+   * - exp-d
+     - 3f93d66 and a second arbiter copy (not committed)
+     - ``saponite``
+     - detailed placement (scratch)
+     - -117.5
+     - -22,215.9
+     - not timed
+     - not routed
+     - not routed
+     - 49,952
+     - 7,979.6
 
 2. Records
 ==========
@@ -631,3 +686,124 @@ With the interface specification's new minimum reset lengths (commit
 ports' netlists of this run passed for both ports (bench 16 of 16, gatesim
 20 of 20, power 6 of 6; 4.98 and 4.94 mW), and CI passed at commit 333b462
 in 900 s.
+
+2.17 exp-a, the select stage and the new top flow on placed views
+------------------------------------------------------------------
+
+Scratch run exp-a placed the top of commits 13edceb and fdb95c3 (before the
+last fixes) with the partitions' placed views (3_place). At detailed
+placement core_clk read +16.2 ps at SS with ideal clocks, the worst path
+being the queues' pop (``g_queue[7].u_queue.head_valid`` through the
+arbiters into ``g_queue[4].u_queue.write_pointer[0]``). The same placement
+with the routed views (route-7, below) read -152.6 ps on that class, so the
+placed views do not predict it, and the +16.2 ps of the commit message of
+13edceb is not a measure of the select stage.
+
+Its repair after the tree stopped on DPL-0036 after 11,231 hold buffers.
+The hold repair began at -351.7 ps on the partitions' ``phy_rx_data`` pins,
+whose top buffers were new: with the placed views each PHY clock pin carries
+all its partition's flops, so that slack means nothing (as report.tcl
+notes), but the repair acted on it. The PHY buffers and their nets are now
+``dont_touch`` with the straight PHY clocks (commit fdb95c3).
+
+Three orders of the scan chains were compared on exp-a's tree before any
+repair (probe sessions on 4_tree.odb, placement parasitics), as listed in
+the following table.
+
+===============================  ===========  ===========  ==========
+chain order                      SI misses    SI misses    core chain
+                                 at SS        at FF        wire
+===============================  ===========  ===========  ==========
+leaves as first met (before)     295          445          28,918 um
+leaves by falling arrival        236          372          30,074 um
+depth-first walk of the tree     3            26           36,883 um
+===============================  ===========  ===========  ==========
+
+The functional hold misses (583 at SS, 1,049 at FF) were the same under all
+three. The depth-first order is in commit fdb95c3.
+
+2.18 repeat-1, two builds of one commit
+----------------------------------------
+
+The top of commit fdb95c3 was built twice from the same partition views: in
+the main build folder and in scratch run exp-b, a copy of the work tree at
+another path, both at 4 threads and side by side. Synthesis gave the same
+netlist once the ``src`` attributes, which hold the path, are stripped (two
+further scratch syntheses agreed too). The databases 2_floorplan, 2_grid,
+2_scan and 3_gplace were byte-identical. 3_place differed only in the
+orientation of two cells (``_66370_`` FS against S, and one receive-input
+flop), which optimize_mirroring sets after legalisation, and nothing else in
+the DEF. optimize_mirroring was taken out of placement and of the repair
+after the tree (commit 3f93d66), and both builds ran again from placement:
+3_place, 4_tree and 4_cts are then byte-identical.
+
+2.19 route-7 and signoff-8, the ports at 24 FIFO entries
+---------------------------------------------------------
+
+``make final-ports`` built both ports from the port RTL and flow of commit
+fdb95c3 (outline 141.696 x 38.88 um) in 6,353 s at 6 threads each, and
+``make signoff-port_west`` and ``signoff-port_south`` with
+``SIGNOFF_FLAGS=--record`` signed them off in the main build folder (run
+signoff-8, 694 s and 747 s). The figures are listed in the following table
+(runs/port_west_final.txt, runs/port_south_final.txt and the sign-off
+excerpts).
+
+====================  ==============  ===============================================
+figure                ``port_west``   ``port_south``
+====================  ==============  ===============================================
+verdict               SIGNOFF PASS    SIGNOFF FAIL: electrical (67 slew pins), slack
+setup WNS, SS         +7.8 ps         -2.8 ps on 9 endpoints
+hold WNS, FF          +3.2 ps         +3.3 ps
+utilisation, routed   57.6%           59.7%
+hold buffers          5.72%           5.60%
+cells, routed         18,833          19,056
+power                 5.43 mW         5.42 mW
+IR drop               0.122%          0.166%
+die area              5,509.1 um2     5,509.1 um2
+====================  ==============  ===============================================
+
+Both ports' finish stages found a few hold misses on extracted parasitics
+(2 and 3), repaired them and laid every signal wire again. At
+``port_south`` the new wires left 67 pins over the 320 ps slew limit, the
+loads of one net (``net1123``, 116 pins behind a BUFx10, worst 343 ps), and
+-2.8 ps of setup from the ``rxw_ready`` input through the 24-entry read
+multiplexer into ``rxw_data``, a path that had 8.6 ps at placement. The
+finish stage repairs slew with a 10% margin and does not repair setup; both
+are for the next run, as is the ports' margin on that path.
+
+2.20 route-7, the top on the select-stage RTL
+---------------------------------------------
+
+The top of commit 3f93d66 was built on route-7's port views to the clock
+tree's repair (runs/saponite_place.txt, runs/saponite_cts.txt). The die is
+340.74 um square (116,104 um2 of bounding box) with the notch at 168.48 um.
+At detailed placement core_clk read -152.6 ps at SS (ideal clocks) on 553
+endpoints. Before the repair after the tree it read -273.9 ps on 945
+endpoints and hold -93.0 ps at FF on 2,567 (the new ``issue_data`` and
+``issue_epoch`` registers, loaded straight from the queue heads), and after
+it -52.0 ps on 272 endpoints, hold +0.8 ps at FF, with 4,311 hold buffers
+(3.61%) and 56,854 cells. No crossbar path remains among the failing
+endpoints. Of the 272 failing endpoints after the repair, 203 are the
+queues' pop, from a queue's ``head_valid`` through the bank arbiters and
+the OR of the eight grants into another queue's head registers
+(``g_queue[5]`` into ``g_queue[8]`` 78 times), 68 lie inside the banks
+(``u_bank6``, ``u_bank4``, ``u_bank1`` and ``u_bank3``), and one is a
+convolver input. A probe of the worst path on 4_cts.odb placed the
+launching head flop at (131, 124) um, the arbiter's cells by bank 0 and
+bank 4 at about (40 to 48, 93 to 99) um and the captured head register at
+(159, 155) um, about 200 um of wire in one cycle. runs/saponite_cts.png
+shows the banks' logic spread west of the bank rows, across the corner
+region, where route-6 kept it by the inner corner.
+
+Two attempts at the pop class were made in scratch runs. A region holding
+the arbiters' and select flops with the queue heads by the inner corner
+(exp-c, 48 x 54 um and then 78 x 78 um) stopped global placement twice on
+GPL-0307 (divergence). A second copy of each bank's arbiter with its own
+state, the first driving the pops and the second the registered grant
+(exp-d, not committed), placed at -117.5 ps against -152.6 ps, with the
+same path class and a long wire left into the head registers' input
+multiplexer.
+
+The top's global route of route-7 ran beyond an hour at 4 threads, through
+more than 90 congestion iterations, and the top was not routed in this
+session.

@@ -11,23 +11,25 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![placed top level](runs/saponite_place.png)
 
-The design is **not signed off**. One `make signoff SIGNOFF_FLAGS=--record
-TOP_ECO=0` in a fresh clone with an empty build folder (commit 279a8a2, run
-signoff-7, 16,267 s) built every level to GDS (route-6) and ran `signoff` on
-each in both modes at every corner. `port_west` and `port_south` give
-`SIGNOFF PASS`, 26 checks each. The top gives `SIGNOFF FAIL`: 26 checks
-pass, clocks fails (core_clk slew 70.8 ps against 60 ps at TT on 10 pins),
-and slack and electrical are open on their pending rows (setup -116.2 ps at
-SS on 115 endpoints, hold -16.3 ps at FF on 174, slews on 25 to 53 pins),
-without the top's timing ECO, which has not yet finished a run. The own
-checks fail flat timing (the same misses) and `port_west`'s utilisation;
-the scan shift and four-state simulations pass. The misses stand in
-`signoff/pending` with their figures. The RTL is frozen at commit 22c1b60
-(see below). Review item I4 (the ring crossing under short domain resets) is
-closed by longer minimum reset lengths in the interface specification, with
-the RTL unchanged (commit 6b11bd2, after signoff-7); the ring model passes at
-those lengths, and the ports' bench, gate-level simulation and power with
-the new lengths pass on signoff-7's netlists.
+The design is **not signed off**. The RTL changed twice after the last whole
+`make signoff` (run signoff-7 at commit 279a8a2): the receive FIFOs grew
+from 16 to 24 entries, and each bank registers its grant in a new select
+stage (commits 5230f50 and 13edceb, with their reasons). The port outline
+was derived again from the routed area (141.7 x 38.9 um), and the top's
+flow gained PHY port buffers, smaller clock leaves, scan chains along the
+clock tree and the delay lines in GW (fdb95c3, 3f93d66). On that state
+(run route-7, built level by level in one build folder, not yet by one
+`make signoff`) `port_west` gives `SIGNOFF PASS` with 27 checks (run
+signoff-8), and `port_south` gives `SIGNOFF FAIL` on 67 slew pins (343 ps
+against 320 ps) and setup at SS (-2.8 ps on 9 endpoints), both left by its
+finish stage's reroute. The top was built to the clock tree: the select
+stage took the crossbar path out, and the queues' pop (head to arbiter and
+back to the queue) is now the worst core path at -52.0 ps at SS after the
+tree's repair, with the banks' logic spread across the corner region. The
+top was not routed in this state. Two builds of one commit now give
+byte-identical databases from synthesis through the clock tree's repair
+(run repeat-1). The misses stand in `signoff/pending` with their figures.
+The RTL is frozen at commit 0faf8e3 (see below).
 
 ## Targets and results
 
@@ -38,33 +40,40 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +34.4 ps (`port_west`), +25.5 ps (`port_south`), both signed off | 279a8a2, signoff-7 |
-| core clock, top | 1.125 GHz | route-6 signed-off database: setup WNS -116.2 ps at SS on 115 endpoints (g_queue[1].u_queue.head_valid into u_bank4.stage3_epoch[7]), no ECO; flat across the levels the same -116.2 ps on 115 (estimates: typical-only SRAM views) | 279a8a2, signoff-7 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met at every level; flat across the levels at SS: receive +440.6 ps or better, transmit +305.7 ps or better | 279a8a2, signoff-7 |
-| ring clock | 100 MHz | met at every level (flat at SS: +5,378.5 ps) | 279a8a2, signoff-7 |
-| hold at FF | met | `port_west` +0.3 ps, `port_south` +3.3 ps (signed off); top -16.3 ps at FF on 174 endpoints, -2.9 ps at SS on 1, no ECO (sign-off and flat timing agree) | 279a8a2, signoff-7 |
-| core insertion delay | at most 600 ps | G0 372.9 to 469.3 ps, GW 381.5 to 400.4 ps, GR 225.2 to 248.2 ps; 0 of 11,234 sinks over 600 ps | 279a8a2, signoff-7 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | routed and extracted: G0 96.3 ps skew (partition sinks included); GW -43.1 ps against -47 ps planned, 18.9 ps skew; GR -199.9 ps against -189 ps, 23.0 ps skew; top core_clk pins 10 of 11,329 over the 60 ps slew limit at TT (70.8 ps) | 279a8a2, signoff-7 |
-| hold buffers | under 8% of standard-cell area per level | 4.81% (`port_west`), 5.29% (`port_south`), 2.07% (top) | 279a8a2, signoff-7 |
-| SLVT share | at most 32% of cells | 2.42% (`port_west`), 2.43% (`port_south`), 3.86% (top) | 279a8a2, signoff-7 |
-| port utilisation | 58% | 62.2% (`port_west`) and 61.2% (`port_south`) routed, with the tree and hold buffers; the own check allows 4 points and fails `port_west` | 279a8a2, signoff-7 |
-| top channels | plain, at most 12 um | 3.98 to 4.03 um | 279a8a2, signoff-7 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass), 0 router markers | 279a8a2, signoff-7 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | 0.139% (`port_west`), 0.145% (`port_south`), 1.06% at the top (7.4 mV); stacked 1.20% | 279a8a2, signoff-7 and its `make ir-split` |
-| power | recorded | 4.98 mW (`port_west`), 4.93 mW (`port_south`), 164.4 mW for the whole design, 132.1 mW of it in the SRAMs (estimate, typical-only SRAM views) | 279a8a2, signoff-7 |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 22c1b60, CI function step |
-| cells | about 202,000 planned | about 181,000: ports 16,259 and 16,198, top 50,991, routed; the plan's estimate was corrected after the first synthesis | 279a8a2, route-6 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +7.8 ps (`port_west`, signed off), -2.8 ps on 9 endpoints (`port_south`, rxw_ready into the 24-entry read multiplexer) | fdb95c3, route-7 and signoff-8 |
+| core clock, top | 1.125 GHz | after the clock tree and its repair: setup WNS -52.0 ps at SS on 272 endpoints, the queues' pop (g_queue[5].u_queue.head_valid into g_queue[8].u_queue.head_data[21]), placement parasitics; not routed. The previous RTL routed at -116.2 ps on the crossbar path, which the select stage removed | 3f93d66, route-7 (top to 4_cts); 279a8a2, signoff-7 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports (signoff-8: slack passes for every clock but `port_south`'s core_clk) | fdb95c3, signoff-8 |
+| ring clock | 100 MHz | met in both ports | fdb95c3, signoff-8 |
+| hold at FF | met | `port_west` +3.2 ps (signed off), `port_south` +3.3 ps; top +0.8 ps at FF and +4.1 ps at SS after the tree's repair (placement parasitics) | fdb95c3, signoff-8; 3f93d66, route-7 |
+| core insertion delay | at most 600 ps | top flops 470.2 to 558.8 ps (mean 501.4 ps) after the tree, placement parasitics; GW mean 448.8 ps, GR 317.2 ps at the tree's build | 3f93d66, route-7 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 88.7 ps of skew after the tree; GW -52.2 ps against -47 ps, GR -183.8 ps against -189 ps at the tree's build (placement parasitics; the own check on routed parasitics was not run) | 3f93d66, route-7 |
+| clock slew | 60 ps at TT (top core_clk) | not measured: the top was not routed | - |
+| hold buffers | under 8% of standard-cell area per level | 5.72% (`port_west`), 5.60% (`port_south`), 3.61% (top after the tree) | fdb95c3 and 3f93d66, route-7 |
+| SLVT share | at most 32% of cells | 2.42% (`port_west`), 2.33% (`port_south`), 6.2% (top after the tree) | fdb95c3 and 3f93d66, route-7 |
+| port utilisation | 58% within 2 points (own check) | 57.6% (`port_west`) and 59.7% (`port_south`) routed, with the tree and hold buffers | fdb95c3, route-7 |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port (signoff-8); top 340.74 um square, 116,104 um2 (floorplan) | fdb95c3, route-7 |
+| top channels | plain, at most 12 um | not measured on route-7 (4 um planned); 3.98 to 4.03 um on route-6 | 279a8a2, signoff-7 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6 (sign-off routing checks pass) | fdb95c3, signoff-8 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | 0.122% (`port_west`), 0.166% (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
+| power | recorded | 5.43 mW (`port_west`), 5.42 mW (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 0faf8e3, signoff --only bench |
+| cells | about 202,000 planned | about 208,000: ports 18,833 and 19,056 routed, top 56,854 after the tree (not routed) | fdb95c3 and 3f93d66, route-7 |
 
 The open items and their figures are listed in `signoff/pending` and in
-`doc/design_review.rst`. The function checks (bench, coverage 99.87% of lines
-and 99.71% of branches, mutants 27 of 30 and 19 of 20) pass in CI at commit
-22c1b60 (`runs/function.rst`).
+`doc/design_review.rst`. The function checks pass on the RTL of commit
+0faf8e3 (`signoff run --only lock,design,bench,coverage,mutants`, 31 of 31
+bench items, lines 99.88% and branches 99.73%, mutants 27 of 30 and 19 of
+20 with the survivors of `runs/function.rst`), and CI passed at commit
+3f93d66 in 980 s.
 
 ## RTL freeze
 
-The RTL is frozen at commit 22c1b60. After it, an RTL change needs a reason
-from a report, a review item or a failing test, written in its commit
-message.
+The RTL is frozen at commit 0faf8e3. It follows the first freeze (commit
+22c1b60) with the receive FIFO depth of 24 (commit 5230f50), the banks'
+select stage (commit 13edceb) and that stage's assertions (commit 0faf8e3),
+each with its reason in its commit message and in `doc/design_review.rst`,
+section 4. After it, an RTL change needs a reason from a report, a review
+item or a failing test, written in its commit message.
 
 ## Building and testing
 
