@@ -804,6 +804,15 @@ state, the first driving the pops and the second the registered grant
 same path class and a long wire left into the head registers' input
 multiplexer.
 
-The top's global route of route-7 ran beyond an hour at 4 threads, through
-more than 90 congestion iterations, and the top was not routed in this
-session.
+The top's global route of route-7 did not converge. After 80 minutes at 4
+threads it had run through more than 90 congestion iterations, restarting
+them each time it took the non-default rule off another partition clock net
+(``core_clk_u_port0_n11534`` and the like, GRT-0273), and it was stopped
+before its repair. A probe on 4_cts.odb with the stage's layer settings and
+10 congestion iterations (``-allow_congestion``) left 461 overflowing edges
+(M6 160, M3 113, M4 71, M2 56), and 73 of its 81 congestion boxes lie within
+40 um of the inner corner at (168.5, 168.5) um, where both spines end and
+the source queues, the new issue registers and the arbiters' pop wiring
+meet. The same build of the scratch copy (exp-b) ran in step with it (equal
+memory and elapsed time) and was stopped with it, so 5_grt was not
+compared.

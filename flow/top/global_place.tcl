@@ -18,8 +18,35 @@ set_flow_dont_use
 
 # The corner region is far larger than the top's logic. A dense target
 # keeps the source queues and crossbar by the inner corner: at 0.60 they
-# spread across the corner region and the worst core path lost 85 ps.
+# spread across the corner region and the worst core path lost 85 ps. Its
+# part west of the SRAMs is blocked while the placer runs: left open, it
+# drew the banks' select and arbiter logic there, and the queues' pop ran
+# from the inner corner to the far banks and back (-152.6 ps placed, run
+# route-7; +27.5 ps with the blockage, run exp-e).
+set west_edge 1e9
+foreach inst [$block getInsts] {
+    if {[string match fake* [[$inst getMaster] getName]]} {
+        set west_edge [expr {min($west_edge, [[$inst getBBox] xMin])}]
+    }
+}
+set west_edge [expr {$west_edge - round(8.64 * $dbu)}]
+set core [$block getCoreArea]
+set notch_y 0
+set points [[$block getDieAreaPolygon] getPoints]
+for {set index 0} {$index < [$points size]} {incr index} {
+    set point [$points get $index]
+    if {[$point getX] > [[$block getDieArea] xMin] && [$point getX] < [[$block getDieArea] xMax]
+        && [$point getY] > [[$block getDieArea] yMin] && [$point getY] < [[$block getDieArea] yMax]} {
+        set notch_y [$point getY]
+    }
+}
+set west_blockage [odb::dbBlockage_create $block [$core xMin] [$core yMin] $west_edge $notch_y]
+puts [format "west blockage to x = %.2f um, y = %.2f um" [expr {$west_edge / double($dbu)}] [expr {$notch_y / double($dbu)}]]
+
 global_placement -timing_driven -routability_driven -density 0.75
+
+# The taps inside it stay, so it goes before legalisation
+odb::dbBlockage_destroy $west_blockage
 
 # ----------------------------------------------------------------------------
 # Scan chains
