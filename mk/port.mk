@@ -54,7 +54,7 @@ PORT_ORFS_RESULTS = $(BUILD)/port_$*/orfs/results/asap7/port_$*/base
 # The stamp leaves the SDC out, because synthesis takes only the clock period
 # from config.mk
 $(BUILD)/port_%/stamps/synth.sha: $(PORT_RTL) flow/port/config.mk flow/common/orfs.mk FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),port_$* $(PORT_DONT_USE))
+	$(call content_stamp,$(filter-out FORCE,$^),port_$* $(PORT_DONT_USE) threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/1_synth.odb: $(BUILD)/port_%/stamps/synth.sha
 	rm -rf $(BUILD)/port_$*/orfs
@@ -77,19 +77,19 @@ $(BUILD)/port_%/1_synth.odb: $(BUILD)/port_%/stamps/synth.sha
 # ----------------------------------------------------------------------------
 
 $(BUILD)/port_%/stamps/floorplan.sha: $(BUILD)/port_%/1_synth.odb flow/port/floorplan.tcl $(PORT_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/2_floorplan.odb: $(BUILD)/port_%/stamps/floorplan.sha
 	$(call port_stage,port_$*,floorplan)
 
 $(BUILD)/port_%/stamps/grid.sha: $(BUILD)/port_%/2_floorplan.odb flow/port/grid.tcl $(PORT_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/2_grid.odb: $(BUILD)/port_%/stamps/grid.sha
 	$(call port_stage,port_$*,grid)
 
 $(BUILD)/port_%/stamps/scan.sha: $(BUILD)/port_%/2_grid.odb flow/port/scan.tcl $(PORT_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/2_scan.odb: $(BUILD)/port_%/stamps/scan.sha
 	$(call port_stage,port_$*,scan)
@@ -99,13 +99,13 @@ $(BUILD)/port_%/2_scan.odb: $(BUILD)/port_%/stamps/scan.sha
 # ----------------------------------------------------------------------------
 
 $(BUILD)/port_%/stamps/global_place.sha: $(BUILD)/port_%/2_scan.odb flow/port/global_place.tcl $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/3_gplace.odb: $(BUILD)/port_%/stamps/global_place.sha
 	$(call port_stage,port_$*,global_place)
 
 $(BUILD)/port_%/stamps/place.sha: $(BUILD)/port_%/3_gplace.odb flow/port/place.tcl $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/3_place.odb: $(BUILD)/port_%/stamps/place.sha
 	$(call port_stage,port_$*,place)
@@ -119,7 +119,7 @@ $(RUNS)/port_%_place.txt: $(BUILD)/port_%/3_place.odb
 # ----------------------------------------------------------------------------
 
 $(BUILD)/port_%/stamps/views.sha: $(BUILD)/port_%/3_place.odb flow/port/views.tcl $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 # The slow session also writes the abstract LEF. The fast one follows it
 # rather than the stamp, because make takes a stamp that it has visited
@@ -146,7 +146,7 @@ $(BUILD)/views/6_final/port_%.lef: $(BUILD)/port_%/6_final.lef
 	cp $< $@
 
 $(BUILD)/port_%/stamps/picture.sha: $(BUILD)/port_%/3_place.odb flow/port/picture.tcl FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(RUNS)/port_%_place.png: $(BUILD)/port_%/stamps/picture.sha
 	$(call port_stage,port_$*,picture)
@@ -197,20 +197,20 @@ port_stage_repair = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 PORT_REPORT_TCL = flow/port/report.tcl
 
 $(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/4_cts.odb: $(BUILD)/port_%/stamps/cts.sha
 	$(call port_stage_repair,port_$*,cts)
 
 $(BUILD)/port_%/stamps/global_route.sha: $(BUILD)/port_%/4_cts.odb flow/port/global_route.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/5_grt.odb: $(BUILD)/port_%/stamps/global_route.sha
 	$(call port_stage_repair,port_$*,global_route)
 
 # The router reads no timing, so one corner serves
 $(BUILD)/port_%/stamps/route.sha: $(BUILD)/port_%/5_grt.odb flow/port/route.tcl flow/common/fill.tcl $(PORT_TCL) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/5_route.odb: $(BUILD)/port_%/stamps/route.sha
 	$(call port_stage,port_$*,route)
@@ -222,7 +222,7 @@ $(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/5_route.odb flow/common/extract.tc
 
 $(BUILD)/port_%/stamps/finish.sha: $(BUILD)/port_%/5_route.odb $(BUILD)/port_%/5_route.spef flow/port/finish.tcl \
                                    flow/common/fill.tcl $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 # Also writes 6_final.def and 6_final.v
 $(BUILD)/port_%/6_final.odb: $(BUILD)/port_%/stamps/finish.sha
@@ -230,7 +230,7 @@ $(BUILD)/port_%/6_final.odb: $(BUILD)/port_%/stamps/finish.sha
 
 $(BUILD)/port_%/stamps/final_report.sha: $(BUILD)/port_%/6_final.odb flow/port/final_report.tcl $(PORT_REPORT_TCL) \
                                          $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS))
+	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 # Also writes the summary that runs/ keeps
 $(BUILD)/port_%/6_final.spef: $(BUILD)/port_%/stamps/final_report.sha
@@ -288,7 +288,7 @@ $(BUILD)/port_%/6_final.gds: $(BUILD)/port_%/stamps/gds.sha
 
 $(BUILD)/port_%/stamps/handoff.sha: $(BUILD)/port_%/6_final.odb $(BUILD)/port_%/6_final.spef flow/port/handoff.tcl \
                                     $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^))
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 # As for the placed views, the slow session also writes the abstract LEF,
 # and the other corners follow it
