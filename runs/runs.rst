@@ -274,6 +274,17 @@ and DRC are given from the stage that measures them on.
      - not routed
      - 49,952
      - 7,979.6
+   * - route-8
+     - 81fc7f1
+     - ``saponite``
+     - clock trees and repair (global route not finished)
+     - +10.5
+     - 0
+     - +0.8 (FF), +10.1 (SS)
+     - not routed
+     - not routed
+     - 53,889
+     - 8,471.7
 
 2. Records
 ==========
@@ -816,3 +827,41 @@ the source queues, the new issue registers and the arbiters' pop wiring
 meet. The same build of the scratch copy (exp-b) ran in step with it (equal
 memory and elapsed time) and was stopped with it, so 5_grt was not
 compared.
+
+2.21 route-8, the top with the west of the corner region blocked
+-----------------------------------------------------------------
+
+The picture of route-7's placement showed the banks' logic spread over the
+empty west part of the corner region, beyond the bank rows. Scratch run
+exp-e blocked that part (from the core's west edge to 8.64 um short of the
+westmost SRAM, up to the notch) while the global placer ran, and removed the
+blockage before legalisation, because the taps in it stay. On the same
+inputs it placed the top at +27.5 ps at SS (ideal clocks, 0 failing
+core_clk endpoints), the worst path being bank 7's read-add-write loop,
+against -152.6 ps on 553 endpoints in route-7. The blockage is in commit
+81fc7f1, and the main build (route-8) ran again from global placement. The
+stage figures are compared in the following table.
+
+==============================  ==============  ==============
+figure                          route-7         route-8
+==============================  ==============  ==============
+core_clk WNS placed, SS         -152.6 ps       +27.5 ps
+failing endpoints placed        553             0
+setup WNS after the tree, SS    -52.0 ps        +10.5 ps
+failing endpoints, SS           272             0
+hold WNS after the tree, FF     +0.8 ps         +0.8 ps
+hold WNS after the tree, SS     +4.1 ps         +10.1 ps
+hold buffers                    4,311 (3.61%)   2,127 (1.83%)
+cells after the tree            56,854          53,889
+core_clk flops, SS              470.2 to 558.8  414.0 to 485.3
+core_clk skew at the flops      88.7 ps         71.3 ps
+==============================  ==============  ==============
+
+After the tree the worst core path is ``g_spine[3]``'s transmit stream, as
+in route-6 (runs/saponite_cts.txt, runs/saponite_cts.png). The second build
+of the same commit (exp-e, another path) gave byte-identical 3_gplace,
+3_place and 4_cts databases. The global route of route-8 again ran its
+congestion iterations slowly and had not finished when this record was
+written; its result and the detailed route are for the next run. The +15 ps
+of setup after the tree that the plan of this work aims at is not yet
+reached (+10.5 ps).

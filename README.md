@@ -23,12 +23,14 @@ clock tree and the delay lines in GW (fdb95c3, 3f93d66). On that state
 signoff-8), and `port_south` gives `SIGNOFF FAIL` on 67 slew pins (343 ps
 against 320 ps) and setup at SS (-2.8 ps on 9 endpoints), both left by its
 finish stage's reroute. The top was built to the clock tree: the select
-stage took the crossbar path out, and the queues' pop (head to arbiter and
-back to the queue) is now the worst core path at -52.0 ps at SS after the
-tree's repair, with the banks' logic spread across the corner region. The
-top was not routed in this state. Two builds of one commit now give
-byte-identical databases from synthesis through the clock tree's repair
-(run repeat-1). The misses stand in `signoff/pending` with their figures.
+stage took the crossbar path out, and with the empty west part of the
+corner region blocked during global placement (commit 81fc7f1, run
+route-8) the top meets setup at SS after the tree's repair with +10.5 ps
+and hold with +0.8 ps at FF. Its global route was still in its congestion
+iterations at the end of this work, so the top was not routed or signed off
+in this state. Two builds of one commit give byte-identical databases from
+synthesis through the clock tree's repair (runs repeat-1 and route-8).
+The misses stand in `signoff/pending` with their figures.
 The RTL is frozen at commit 0faf8e3 (see below).
 
 ## Targets and results
@@ -41,15 +43,15 @@ estimates. The run names are those of `runs/runs.rst`.
 | target | requirement | measured | commit, run |
 |---|---|---|---|
 | core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +7.8 ps (`port_west`, signed off), -2.8 ps on 9 endpoints (`port_south`, rxw_ready into the 24-entry read multiplexer) | fdb95c3, route-7 and signoff-8 |
-| core clock, top | 1.125 GHz | after the clock tree and its repair: setup WNS -52.0 ps at SS on 272 endpoints, the queues' pop (g_queue[5].u_queue.head_valid into g_queue[8].u_queue.head_data[21]), placement parasitics; not routed. The previous RTL routed at -116.2 ps on the crossbar path, which the select stage removed | 3f93d66, route-7 (top to 4_cts); 279a8a2, signoff-7 |
+| core clock, top | 1.125 GHz | after the clock tree and its repair: setup WNS +10.5 ps at SS, no failing endpoint (placement parasitics, typical-only SRAM views, an estimate); not routed. The previous RTL routed at -116.2 ps on the crossbar path, which the select stage removed | 81fc7f1, route-8 (top to 4_cts); 279a8a2, signoff-7 |
 | port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports (signoff-8: slack passes for every clock but `port_south`'s core_clk) | fdb95c3, signoff-8 |
 | ring clock | 100 MHz | met in both ports | fdb95c3, signoff-8 |
-| hold at FF | met | `port_west` +3.2 ps (signed off), `port_south` +3.3 ps; top +0.8 ps at FF and +4.1 ps at SS after the tree's repair (placement parasitics) | fdb95c3, signoff-8; 3f93d66, route-7 |
-| core insertion delay | at most 600 ps | top flops 470.2 to 558.8 ps (mean 501.4 ps) after the tree, placement parasitics; GW mean 448.8 ps, GR 317.2 ps at the tree's build | 3f93d66, route-7 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 88.7 ps of skew after the tree; GW -52.2 ps against -47 ps, GR -183.8 ps against -189 ps at the tree's build (placement parasitics; the own check on routed parasitics was not run) | 3f93d66, route-7 |
+| hold at FF | met | `port_west` +3.2 ps (signed off), `port_south` +3.3 ps; top +0.8 ps at FF and +10.1 ps at SS after the tree's repair (placement parasitics) | fdb95c3, signoff-8; 81fc7f1, route-8 |
+| core insertion delay | at most 600 ps | top flops 414.0 to 485.3 ps (mean 447.2 ps) after the tree, placement parasitics | 81fc7f1, route-8 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 71.3 ps of skew after the tree (placement parasitics); the own check of the groups on routed parasitics was not run | 81fc7f1, route-8 |
 | clock slew | 60 ps at TT (top core_clk) | not measured: the top was not routed | - |
-| hold buffers | under 8% of standard-cell area per level | 5.72% (`port_west`), 5.60% (`port_south`), 3.61% (top after the tree) | fdb95c3 and 3f93d66, route-7 |
-| SLVT share | at most 32% of cells | 2.42% (`port_west`), 2.33% (`port_south`), 6.2% (top after the tree) | fdb95c3 and 3f93d66, route-7 |
+| hold buffers | under 8% of standard-cell area per level | 5.72% (`port_west`), 5.60% (`port_south`), 1.83% (top after the tree) | fdb95c3, route-7; 81fc7f1, route-8 |
+| SLVT share | at most 32% of cells | 2.42% (`port_west`), 2.33% (`port_south`), 5.6% (top after the tree) | fdb95c3, route-7; 81fc7f1, route-8 |
 | port utilisation | 58% within 2 points (own check) | 57.6% (`port_west`) and 59.7% (`port_south`) routed, with the tree and hold buffers | fdb95c3, route-7 |
 | die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port (signoff-8); top 340.74 um square, 116,104 um2 (floorplan) | fdb95c3, route-7 |
 | top channels | plain, at most 12 um | not measured on route-7 (4 um planned); 3.98 to 4.03 um on route-6 | 279a8a2, signoff-7 |
@@ -57,7 +59,7 @@ estimates. The run names are those of `runs/runs.rst`.
 | IR drop | 3% per rail (1.0% port, 2.0% top) | 0.122% (`port_west`), 0.166% (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
 | power | recorded | 5.43 mW (`port_west`), 5.42 mW (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 0faf8e3, signoff --only bench |
-| cells | about 202,000 planned | about 208,000: ports 18,833 and 19,056 routed, top 56,854 after the tree (not routed) | fdb95c3 and 3f93d66, route-7 |
+| cells | about 202,000 planned | about 205,000: ports 18,833 and 19,056 routed, top 53,889 after the tree (not routed) | fdb95c3, route-7; 81fc7f1, route-8 |
 
 The open items and their figures are listed in `signoff/pending` and in
 `doc/design_review.rst`. The function checks pass on the RTL of commit
