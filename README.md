@@ -66,7 +66,7 @@ The open items and their figures are listed in `signoff/pending` and in
 0faf8e3 (`signoff run --only lock,design,bench,coverage,mutants`, 31 of 31
 bench items, lines 99.88% and branches 99.73%, mutants 27 of 30 and 19 of
 20 with the survivors of `runs/function.rst`), and CI passed at commit
-3f93d66 in 980 s.
+f47348a in 1,067 s (7 of 7 steps).
 
 ## RTL freeze
 
