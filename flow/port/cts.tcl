@@ -56,8 +56,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
+# optimize_mirroring is left out, as at placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

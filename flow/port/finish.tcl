@@ -31,9 +31,14 @@ set_max_transition 290 [current_design]
 set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                           -endpoint_path_count 1 -slack_max 0]]
 set slews [sta::max_slew_violation_count]
-puts "on extracted parasitics: $failing hold failures, $slews slew violations"
+# Setup is repaired to 10 ps, the most that the new detailed route moved a
+# path (port_south of route-7: rxw_ready into rxw_data, +8.6 ps placed and
+# -2.8 ps at sign-off), so a path short of that is counted too
+set short_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+                              -endpoint_path_count 1 -slack_max 10]]
+puts "on extracted parasitics: $failing hold failures, $short_setup setup paths under 10 ps, $slews slew violations"
 
-if {$failing + $slews > 0} {
+if {$failing + $short_setup + $slews > 0} {
     remove_fillers
     set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -43,7 +48,9 @@ if {$failing + $slews > 0} {
     # 10 ps of slew and 4 ps of hold in hand, because the detailed route that
     # follows lays every wire again
     global_route -start_incremental
+    set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 4 -verbose
 
     # Only new and resized cells are legalised, so every other net keeps its

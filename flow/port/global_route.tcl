@@ -32,7 +32,8 @@ estimate_parasitics -global_routing
 # ----------------------------------------------------------------------------
 
 # Legalisation moves cells, so each repair ends with an incremental route of
-# the nets it touched
+# the nets it touched; the fanout limit is placement's
+set_max_fanout 32 [current_design]
 repair_design
 
 global_route -start_incremental

@@ -19,6 +19,12 @@ estimate_parasitics -placement
 # A buffer at every switching port, so the top sees one known pin load and
 # drive, then slew, capacitance and fanout repair
 buffer_ports -inputs -outputs
+# A net of more than 32 loads is split into a buffer tree. In run route-7 a
+# buffer drove 116 loads of port_south's read multiplexer over one long tree;
+# the finish stage's new detailed route took their slew from 207 to 343 ps
+# at SS, over the 320 ps limit, with the same wire capacitance. Smaller nets
+# keep the spread of such a reroute small.
+set_max_fanout 32 [current_design]
 repair_design
 global_connect
 
@@ -26,8 +32,9 @@ global_connect
 # Legalisation
 # ----------------------------------------------------------------------------
 
+# optimize_mirroring is left out, as at the top: it set two cells' orientation
+# differently in two builds of one commit (runs repeat-1, exp-b)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -160,7 +160,14 @@ foreach clock {core_clk ring_clk} {
 # Leaves of 30 sinks over 40 um reached 70.8 ps of clock slew at TT in run
 # route-6, against the 60 ps limit; 20 sinks over 30 um load a leaf buffer
 # with about two thirds of that wire and pin capacitance.
+# No net of the tree gets a non-default rule. With the builder's default
+# rules (double spacing on 285 nets), the global route of route-8's tree
+# left 174 overflowing edges at the inner corner after 5 congestion
+# iterations, and then took the rules off one net at a time (GRT-0273),
+# each time running its iterations again, for more than 80 minutes. The same
+# tree without them routed with no overflow in 30 iterations (5.4 minutes).
 clock_tree_synthesis \
+    -apply_ndr                    none \
     -buf_list                     $clock_buffers \
     -root_buf                     BUFx12f_ASAP7_75t_L \
     -sink_clustering_enable \

@@ -100,6 +100,7 @@ if {$eco} {
     # Margins in hand for the wires that the route lays again, which move
     # slack by a few ps
     global_route -start_incremental
+    set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
     repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 3 -verbose

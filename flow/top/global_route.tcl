@@ -43,6 +43,8 @@ set_dont_touch [get_nets [straight_nets]]
 set_dont_touch [get_cells [straight_buffers]]
 set before [slack_table {slow fast} $own_groups]
 
+# The fanout limit is placement's
+set_max_fanout 32 [current_design]
 repair_design
 
 global_route -start_incremental

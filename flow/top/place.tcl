@@ -115,6 +115,12 @@ proc build_test_tree {port levels} {
 build_test_tree scan_en   $test_tree_levels
 build_test_tree test_mode $test_tree_levels
 
+# A net of more than 32 loads is split into a buffer tree. In run route-7 a
+# buffer drove 116 loads of port_south's read multiplexer over one long
+# tree, and the finish stage's new detailed route took their slew from 207
+# to 343 ps at SS, over the 320 ps limit, with the same wire capacitance.
+# The top's tree of route-8 had 330 nets of more than 24 loads, up to 104.
+set_max_fanout 32 [current_design]
 repair_design
 
 # ----------------------------------------------------------------------------
