@@ -47,8 +47,15 @@ set before [slack_table {slow fast} $own_groups]
 set_max_fanout 32 [current_design]
 repair_design
 
+# The router takes some nets from the spines to the corner region round
+# through the 4 um channels between partitions and the die-edge bands, and
+# repair_design lays their repeaters along those routes, up to 70 um from
+# the nearest row. Legalisation may move a cell that far (route-9: 92 of
+# 243 new buffers over partitions or channels, 10 unplaced at the default).
+set legal_reach {-max_displacement {1500 350}}
+
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legal_reach
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -56,7 +63,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
 global_route -start_incremental
-detailed_placement
+detailed_placement {*}$legal_reach
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
 
 check_placement -verbose
