@@ -444,7 +444,8 @@ wire of the block enters it. The ports line the two outer edges, four on each
 arm, each facing its PHY. The accumulator banks, crossbar, playout and delay
 lines sit in the corner region next to the inner corner, where ``core_clk``
 enters. The regions are listed in the following table, with the origin at the
-south-west corner. All figures are planned.
+south-west corner. All figures are planned. As built (run route-10), the
+box is 341.8 um square and the notch starts at 178.7 um.
 
 =================  ============  ============  =====================================================
 region             x (um)        y (um)        contents
@@ -497,31 +498,38 @@ the routed utilisation, with the clock tree and hold buffers in, comes to
 2,548 um2 (``port_south``) from 2,036 um2 synthesised at 16 entries. At 24
 entries 2,355 um2 are synthesised, which gives about 3,000 and 2,950 um2
 routed, and a core of 139.5 x 36.7 um (5,124 um2, 58.6% and 57.5%). The
-outline is 141.7 x 38.9 um, 5,509 um2. The arm holds 4 x 38.9 + 3 x 4 =
-167.5 um of ports and channels. The channels between ports are plain, 4 um
-planned and at most 12 um.
+outline is 141.7 x 38.9 um, 5,509 um2. The arm holds 4 x 38.9 + 3 x 1.08 =
+158.8 um of ports and channels. The channels between ports are plain and
+1.08 um wide (at most 12 um). They hold no row, so a repeater cannot stand
+in them, and every micrometre of channel is taken from the spines. At the
+planned 4 um the top's global router took spine nets round through them
+(run route-9).
 
 6.3 Spines and corner region
 ----------------------------
 
-A 20 um spine of top logic runs in each arm between the ports and the notch
-edge. It holds each port's input skid pair and spine transport register, and
-the tagger of stream N beside port N, so that the convolver stream only
-crosses the spine. The width follows from the wires at the spine's corner
-end, where every received word stream of the arm passes: four ports with 84
-``rxw_`` wires and 8 scan wires each, and 18 ring wires, 386 in all. The
-three routing layers of one direction that the top uses (M3, M5 and M7, or
-M2, M4 and M6) give 64 tracks per um. With a third of them left to through
-wires, a spine needs 386 / 21.4 = 18 um, and 20 um is planned. The west arm
-can also carry words over its ports on M7, which the ports do not use. The
-south arm carries them in its spine on M2, M4 and M6.
+A spine of top logic runs in each arm between the ports and the notch edge.
+It holds each port's input skid pair and spine transport register, and the
+tagger of stream N beside port N, so that the convolver stream only crosses
+the spine. The width follows from the wires at the spine's corner end. The
+first plan counted the received word streams, scan chains and ring (386
+wires) and left them a third of the tracks of one direction (M3, M5 and M7,
+or M2, M4 and M6, 64 tracks per um), which gave 19.2 um. In run route-9's
+placement 854 nets crossed the west corner end and 721 the south one, and
+the router took about a hundred of them round through the channels and the
+die-edge bands. Every partition pin that is not a PHY pin is now counted,
+800 nets for the four ports of an arm. With 1.08 um channels, the die-area
+goal (118,000 um2 of bounding box) leaves each spine 29.5 um, which gives
+those wires 43% of the arm's tracks. The ports block M1 to M6, so the top
+reaches M7 over a port only in the spine's own columns and carries its words
+in the spines.
 
-The corner region is 165 x 165 = 27,225 um2, larger than the top needs,
-because the quarter notch fixes it. The eight banks take 8 x 281 = 2,247 um2
+The corner region is 165 x 165 = 27,225 um2 as planned (178.7 x 178.7 um as
+built), larger than the top needs, because the quarter notch fixes it. The eight banks take 8 x 281 = 2,247 um2
 and the four delay lines 4 x 702 = 2,809 um2. The spare area goes to
 decoupling and wide macro halos. The delay lines sit unrotated in the corner
 region beside the inner corner, because a 42 um macro that cannot be rotated
-does not fit a 20 um spine. The node output registers sit at the corner ends
+does not fit a 30 um spine. The node output registers sit at the corner ends
 of the notch edges, beside their pins.
 
 6.4 Pins
@@ -597,7 +605,7 @@ target                      limit                                 levels
 hold buffers                under 8% of standard-cell area        each level
 SLVT share                  at most 32% of cells, LVT unlimited   each level
 utilisation                 58%, planned                          ports
-channels between ports      plain, at most 12 um (4 um planned)   top
+channels between ports      plain, at most 12 um (1.08 um built)  top
 ==========================  ====================================  ==================
 
 Flops, tie cells and clock buffers are LVT, and the SLVT share is measured at

@@ -865,3 +865,67 @@ congestion iterations slowly and had not finished when this record was
 written; its result and the detailed route are for the next run. The +15 ps
 of setup after the tree that the plan of this work aims at is not yet
 reached (+10.5 ps).
+
+2.22 route-9, the ports with a fanout limit and the top's global route
+-----------------------------------------------------------------------
+
+``port_south`` of route-7 failed sign-off on the 116 loads of one buffer
+(``net1123``, a select of the 24-entry read multiplexer). Its slew at
+``_18257_/A`` was 206.6 ps on the routed parasitics before the finish stage
+and 330.8 ps after it (343.1 ps in sign-off), with the same wire capacitance
+(16.2 and 15.8 fF): the finish stage lays every signal wire again, and the
+new route of so large a net moved its slew by 60%. Placement and every later
+repair now split nets of more than 32 loads (``set_max_fanout 32``, commit
+3d29897). The port finish stage also repairs setup to 10 ps on extracted
+parasitics, and ``optimize_mirroring`` left the port flow as it had left the
+top's. ``make final-ports`` rebuilt both ports from placement in a scratch
+copy of commit 3d29897 at 6 threads each (about 1 h 55 min beside the top's
+runs), and the results were copied into the main build folder.
+
+=============================  ==============  ==============  ==============  ==============
+figure                         west, route-7   west, route-9   south, route-7  south, route-9
+=============================  ==============  ==============  ==============  ==============
+core_clk WNS placed, SS        +8.6 ps         -252.5 ps       +15.5 ps        -106.2 ps
+setup WNS after the tree, SS   +33.7 ps        +12.3 ps        +27.0 ps        +11.6 ps
+setup WNS routed, SS           +7.8 ps         +13.3 ps        -2.8 ps         +19.5 ps
+hold WNS routed, FF            +3.2 ps         +3.1 ps         +3.3 ps         +2.8 ps
+slew pins over 320 ps          0               0               67              0
+finish stage: hold, slew       2, 0            3, 2            3, 0            1, 0
+cells, routed                  18,833          19,187          19,056          19,298
+utilisation, routed            57.6%           58.2%           59.7%           60.0%
+hold buffers                   5.72%           5.68%           5.60%           5.65%
+=============================  ==============  ==============  ==============  ==============
+
+The fanout trees cost placement slack, which the repair after the tree
+restores with its 10 ps margin. On extracted parasitics the finish stage of
+``port_south`` found no setup path under 10 ps, so its new setup repair did
+not act; the -2.8 ps path of route-7 is gone with the fanout trees.
+``port_west`` signed off with 27 checks (signoff-9). ``port_south``'s first
+sign-off on route-9 passed every item but the two pending rows of its
+route-7 misses, which signoff asks to remove, and the rows were removed.
+
+The top of route-9 (commit 62116c7, on route-7's port views in a scratch
+copy) ran from placement with the fanout limit and a clock tree built
+without non-default rules. With the builder's default rules (double
+spacing on 285 clock nets), a probe of the global route on route-8's tree
+left 174 overflowing edges after 5 congestion iterations (M6 107, M4 36),
+all within 30 um of the inner corner, and the stage then took the rules off
+one net at a time (GRT-0273), running its iterations again each time, so
+route-7 and route-8 never finished it. Without the rules the same tree
+routed with no overflow in 30 iterations (5.4 minutes), and route-9's stage
+in 31. After the tree's repair route-9 read +10.5 ps of setup at SS and
++1.5 ps of hold at FF (54,283 cells).
+
+The stage's repair then stopped on DPL-0036: repair_design had laid 243
+buffers, 92 of them over the partitions or in the 4 um channels between
+them, and 30 in the die-edge bands, where legalisation could not reach a
+row. The global router had taken nets from the spines to the corner region
+round through the channels and the die-edge bands. A leaf of the ring clock
+tree, driven from (148, 75) um into six flops at (177 to 189, 164 to 167)
+um, ran down to the south die edge, east to the channel between ``u_port4``
+and ``u_port5``, and up it: its capacitance went from 26 to 57 fF, its slew
+at the flops to 874 ps, and hold at FF into ``ring_out_data[2]`` from
++80.5 ps on placement parasitics to -202.3 ps. With a longer legalisation
+reach (commit 62116c7) the stage repaired setup to +10.2 ps at SS, and its
+hold repair then ran over 880 iterations against that endpoint and was
+stopped. The cause is the width of the spines, which record 2.23 takes up.

@@ -121,7 +121,7 @@ if {$eco} {
     if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 1 -right 1 }
     # As at global route, a repeater laid over a partition or a channel
     # may need to move far to its row
-    detailed_placement -max_displacement {1500 350}
+    detailed_placement -max_displacement {100 100}
     if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 0 -right 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 

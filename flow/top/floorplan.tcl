@@ -58,8 +58,11 @@ proc track_density {layers} {
 # (0.27 um).
 set placement_grid 0.54
 
+# The channels between partitions hold no row and no cell. At 4 um the
+# global router took spine nets round through them (run route-9), and each
+# channel cost the arm length that the spines need.
 set core_margin  1.08
-set channel      4.00
+set channel      1.08
 set row_halo     2.16
 set sram_halo    6.48
 
@@ -72,20 +75,23 @@ set edge_margin  [expr {$core_margin + $port_band + $row_halo}]
 # Spine width
 # ----------------------------------------------------------------------------
 
-# Every received word stream, scan chain and the ring run along an arm to the
-# corner, and a third of the arm's tracks in its direction is left to them.
-set through_wires [expr {2 * 9}]
+# Every partition pin that is not a PHY pin has its net along the arm: 854
+# nets crossed the west end of the spine and 721 the south end in run
+# route-9, where 390 received-word, scan and ring wires had been planned
+# and the router went round through the channels. The width that the
+# die-area goal leaves (118,000 um2 of bounding box) gives these wires 43%
+# of the arm's tracks in its direction.
+set through_wires 0
 foreach n {0 1 2 3} {
     set nets {}
     foreach iterm [[$block findInst u_port$n] getITerms] {
-        set name [[$iterm getMTerm] getName]
-        if {[string match rxw_* $name] || [string match scan_* $name]} {
-            lappend nets [$iterm getNet]
-        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {![string match phy_* [[$iterm getMTerm] getName]]} { lappend nets $net }
     }
     incr through_wires [llength [lsort -unique $nets]]
 }
-set through_share 0.33
+set through_share 0.43
 set spine_west  [expr {$through_wires / ($through_share * [track_density {M3 M5 M7}])}]
 set spine_south [expr {$through_wires / ($through_share * [track_density {M2 M4 M6}])}]
 set spine [snap_up [expr {max($spine_west, $spine_south)}] 1.0]

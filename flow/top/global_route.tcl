@@ -48,11 +48,12 @@ set_max_fanout 32 [current_design]
 repair_design
 
 # The router takes some nets from the spines to the corner region round
-# through the 4 um channels between partitions and the die-edge bands, and
-# repair_design lays their repeaters along those routes, up to 70 um from
-# the nearest row. Legalisation may move a cell that far (route-9: 92 of
-# 243 new buffers over partitions or channels, 10 unplaced at the default).
-set legal_reach {-max_displacement {1500 350}}
+# through the channels between partitions and the die-edge bands, and
+# repair_design lays their repeaters along those routes, far from any row.
+# Legalisation may move a cell up to 100 um (route-9: 92 of 243 new buffers
+# over partitions or channels, 10 unplaced at the default of 27 um, and
+# 61 um the longest move).
+set legal_reach {-max_displacement {100 100}}
 
 global_route -start_incremental
 detailed_placement {*}$legal_reach
