@@ -285,6 +285,50 @@ and DRC are given from the stage that measures them on.
      - not routed
      - 53,889
      - 8,471.7
+   * - route-9
+     - 3d29897
+     - ``port_west``
+     - routed, filled, extracted, finish stage
+     - +13.3
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0
+     - 19,187
+     - 2,965.5
+   * - route-9
+     - 3d29897
+     - ``port_south``
+     - routed, filled, extracted, finish stage
+     - +19.5
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 19,298
+     - 3,033.3
+   * - route-9
+     - 62116c7
+     - ``saponite``
+     - global route and repair (hold repair stopped)
+     - +10.2 (after setup repair)
+     - 0
+     - -218.8 (FF)
+     - 0 (31 iterations)
+     - not routed
+     - 54,526 before repair
+     - not finished
+   * - route-10
+     - 4f65cdf
+     - ``saponite``
+     - global route and repair
+     - -26.1
+     - -137.6
+     - -0.6 (FF), -2.0 (SS)
+     - 0
+     - not routed
+     - 54,473
+     - 8,484.6
 
 2. Records
 ==========
@@ -929,3 +973,50 @@ at the flops to 874 ps, and hold at FF into ``ring_out_data[2]`` from
 reach (commit 62116c7) the stage repaired setup to +10.2 ps at SS, and its
 hold repair then ran over 880 iterations against that endpoint and was
 stopped. The cause is the width of the spines, which record 2.23 takes up.
+
+2.23 route-10, the top with 1.08 um channels and 29.5 um spines
+----------------------------------------------------------------
+
+The spine width had been set from 390 wires at each corner end: the
+received word streams, scan chains and ring. Route-9's placement of commit
+62116c7 put 854 nets across the west corner end of the spine (a line at
+y = 168.5 um, x from 146 to 168.5 um) and 721 across the south one,
+against about 1,000 usable tracks of one direction in a 19.2 um spine.
+Every partition pin that is not a PHY pin has its net along the arm, 800
+per arm. The floorplan now counts them all (commit 4f65cdf). The channels
+between partitions, which hold no row and which the router had used as a
+bypass, shrink from 4 to 1.08 um, and the spines take the width that the
+die-area goal leaves: 29.48 um, with the notch at 178.74 um and an outline
+341.82 um square (116,841 um2 of bounding box, goal 118,000 um2). The
+banks and delay lines keep their places relative to the inner corner.
+
+Route-10 ran from the floorplan in the main build folder on route-9's port
+views, at 4 threads.
+
+==================================  ==================  ==================
+figure                              route-9             route-10
+==================================  ==================  ==================
+spine width                         19.22 um            29.48 um
+channels between partitions         4.00 um             1.08 um
+outline                             340.74 um square    341.82 um square
+core_clk WNS placed, SS             -84.6 ps            -132.5 ps
+setup WNS after the tree, SS        +10.5 ps            +8.1 ps
+hold WNS after the tree, FF         +1.5 ps            -0.9 ps on 2
+global route                        31 iterations,      no overflow,
+                                    10 min              41 s
+repair_design buffers               243 (10 unplaced)   32
+setup WNS at global route, SS       -109.6 ps before    -57.7 ps before
+                                    repair              repair, -26.1 ps
+                                                        on 13 after
+hold WNS at global route, FF        -218.8 ps, not      -0.6 ps on 4
+                                    repaired
+hold buffers after global route     not finished        2,665 (2.29%)
+cells after global route            not finished        54,473
+==================================  ==================  ==================
+
+The setup repair at global route reached -0.2 ps on 5 endpoints (bank 3's
+SRAM write data), and the hold repair that follows it added about 900
+buffers, after which the read-add-write loop of bank 1 (``u_bank1``'s
+``stage4_write``) read -26.1 ps on 13 endpoints. The detailed route was
+started on that state, with the finish stage's repair to come on extracted
+parasitics.
