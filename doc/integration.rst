@@ -138,27 +138,34 @@ standard cells at the activity of the ``workload`` testbench run.
 7. Hand-off views
 =================
 
-The hand-off views are built by make from the checkout into ``build/``, and
-none of them is committed. Each level has the views listed in the following
-table, where LEVEL is ``saponite``, ``port_west`` or ``port_south``.
+The hand-off views are built by ``make handoff`` (part of ``make signoff``)
+from the final routed databases into ``build/handoff``, and none of them is
+committed. Each level has the views listed in the following table, where
+LEVEL is ``saponite``, ``port_west`` or ``port_south``. ``SHA256SUMS`` in the
+same folder lists them all.
 
 ===================  ==========================================================
-view                 path
+view                 path under ``build/handoff/LEVEL``
 ===================  ==========================================================
-GDS                  ``build/LEVEL/final.gds``
-LEF abstract         ``build/LEVEL/LEVEL.lef``
-Liberty              ``build/LEVEL/LEVEL_slow.lib``, ``LEVEL_typical.lib``,
-                     ``LEVEL_fast.lib``
-netlist              ``build/LEVEL/final.v``
-SPEF                 ``build/LEVEL/final.spef``
-SDC, ``func``        ``build/LEVEL/LEVEL_func.sdc``
-SDC, ``shift``       ``build/LEVEL/LEVEL_shift.sdc``
+GDS                  ``LEVEL.gds``
+LEF abstract         ``LEVEL.lef``
+Liberty              ``LEVEL_slow.lib`` (SS), ``LEVEL_typical.lib`` (TT),
+                     ``LEVEL_fast.lib`` (FF)
+netlist              ``LEVEL.v``
+SPEF                 ``LEVEL.spef``
+SDC, ``func``        ``LEVEL_func.sdc``
+SDC, ``shift``       ``LEVEL_shift.sdc``
 ===================  ==========================================================
 
-Each Liberty view is written from the routed database in a session that loads
-only its own corner (SS, TT or FF). The SDC of each mode is written from the
-level's constraints of that mode after the clock tree, so it reads with
-propagated clocks.
+Each Liberty view is written from the routed database and its SPEF in a
+session that loads only its own corner, from constraints without the input
+driving cell, whose delay the timing model would otherwise add to every arc.
+Its arcs count from the clock pins and include each clock tree's insertion
+delay. The SDC of each mode is written by ``write_sdc`` from the level's
+constraints as sign-off reads them (test pins held by the mode), with
+propagated clocks. The SRAMs have typical views only, so the top's Liberty
+views at SS and FF and every top figure that passes through an SRAM are
+estimates.
 
 8. Status
 =========

@@ -90,6 +90,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make place-ports`, `make place-saponite` | synthesis and placement of every level |
 | `make final-ports`, `make final-saponite` | every level from placement to GDS; the ports also write their hand-off views |
 | `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
+| `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff`, from the final routed databases |
 | `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
