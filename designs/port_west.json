@@ -68,7 +68,8 @@
       "+test=window",
       "+test=stall",
       "+test=sync_jitter",
-      "+test=holdback"
+      "+test=holdback",
+      "+test=pauses"
     ]
   },
   "spec": "doc/interface.rst",

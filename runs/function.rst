@@ -30,23 +30,51 @@ takes.
 2. Mutants that survive
 =======================
 
-Three mutants of the draw survive. None of them changes an output in a
-zero-delay simulation, so no test of the bench can catch them, and the
-design is not changed to remove them.
+Four mutants of the draw survived the bench of commit 0faf8e3. The
+testbench run ``pauses`` was added for them: it writes three registers of
+port 3 while one of the port's domain clocks (receive, transmit, core) stops
+for 8 ring cycles around the ring cycle in which the node raises its domain
+request, inside the ring's clock timeout, and expects each write to complete
+without error; it stops port 7's receive clock for 4 cycles in its low phase
+at a later beat of each of 10 packets; and it resets the core three times
+with the aligned links' last words queued at the corner. On a copy of the
+RTL with mutant 94 switched in, the run fails in each of the three domains
+(``ring write to port 3 ... no reply``); on the RTL it passes. ``signoff run
+signoff/saponite.toml --only lock,design,bench,coverage,mutants`` on a
+clone of the work tree with the new run (1,495 s at 2 threads, without the
+lock compared) gave bench 32 of 32, lines 99.88% (835 of 836), branches
+99.73% (367 of 368), mutants 27 of 30 over all modules and 20 of 20 in
+control logic, with mutant 94 caught by ``test=pauses``.
+
+Three mutants still survive, and the run is the strongest test found for
+them. On copies with each switched in, ``pauses``, ``aligned`` and
+``resets_alone`` pass. None of them changes an output in a zero-delay
+simulation, and the design is not changed to remove them.
 
 ======  =========================================  ==============================================
 number  mutant                                     reason
 ======  =========================================  ==============================================
-2       clock pin of a receive FIFO entry's clock  In zero-delay simulation the entry loads the
-        gate inverted                              same data half a cycle early, and nothing
-                                                   reads it in that half cycle.
-8, 17   lost reset of ``transport_valid`` and      The two-flop reset synchroniser gives every
-        ``head_valid`` (one draw each)             reset at least two edges, and the second edge
-                                                   clears both flops through their other terms.
-94      ring request held for one ring cycle only  A 10 ns request pulse is always sampled by a
-        (control draw)                             domain clock faster than 10 ns, and a slower
-                                                   clock counts as stopped.
+2       clock pin of a receive FIFO entry's clock  The entry loads the same data half a cycle
+        gate inverted                              early, or before the rising edge when the clock
+                                                   stops low. Only free entries are written, each
+                                                   committed packet rewrites all its entries, and
+                                                   the core reads committed entries only.
+8, 17   lost reset of ``transport_valid`` and      The reset synchroniser holds the internal reset
+        ``head_valid`` (one draw each)             for at least two edges. At the second edge the
+                                                   skid pair, reset at the first, stops the word
+                                                   take, and a head still valid is granted and
+                                                   popped. Probes show the flops differ on one or
+                                                   two edges inside each reset only. A power-up
+                                                   state that would show it cannot be set from
+                                                   the ports.
 ======  =========================================  ==============================================
+
+The run aims its pauses with the measured delay of 51 ring cycles from the
+start of a frame to port 3's domain request (``PORT3_REQUEST_CYCLES`` in the
+testbench). If the ring node's latency moves by more than about 3 cycles,
+the run still passes on a correct design but no longer catches mutant 94.
+The port benches' own survivors were not addressed, and the port levels'
+sign-off was not run on the new run in that clone.
 
 3. Gate-level simulation and power
 ==================================

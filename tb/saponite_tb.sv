@@ -28,6 +28,12 @@ module saponite_tb;
   localparam int HOLDBACK_CYCLES = 12;
   localparam int HOLDBACKS       = 6;
 
+  // A frame sent to port 3 raises its node's domain request this many ring
+  // cycles after the host starts it. The pause is centred on that edge and
+  // stays well inside the ring's 16-cycle clock timeout.
+  localparam int PORT3_REQUEST_CYCLES = 51;
+  localparam int PAUSE_CYCLES         = 8;
+
   // lanes 0 and 1 of sources 0 to 2 in the round-robin order check
   localparam int ORDER_PROBE [2][3] = '{'{20000, -20000, 20000}, '{-20000, 20000, 20000}};
 
@@ -263,6 +269,8 @@ module saponite_tb;
   bit    tx_fixed;
   bit    clocks_ready = 1'b0;
   bit    rx_clock_run [8];
+  bit    tx_clock_run [8];
+  bit    core_clock_run;
   int    core_stop_cycles;
   int    stopped_phase;
   bit    marker_data;
@@ -350,6 +358,10 @@ module saponite_tb;
         stopped_phase += 1000;
         core_stop_cycles--;
       end
+      while (!core_clock_run) begin
+        #(core_period);
+        stopped_phase += 1000;
+      end
     end
   end
 
@@ -382,6 +394,8 @@ module saponite_tb;
       forever begin
         #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 1;
         #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 0;
+        while (!tx_clock_run[n])
+          #(tx_period[n]);
       end
     end
   end
@@ -1967,6 +1981,62 @@ module saponite_tb;
     finish_run(8'hFF, 8'h42);
   endtask
 
+  task automatic run_domain_clock(int domain, bit run);
+    case (domain)
+      1: rx_clock_run[3] = run;
+      2: tx_clock_run[3] = run;
+      default: core_clock_run = run;
+    endcase
+  endtask
+
+  // A domain clock that stops for less than the ring's timeout leaves the
+  // access in progress, so the write must complete once the clock runs again.
+  task automatic paused_write(int domain, bit [7:0] address, bit [31:0] data);
+    fork
+      ring_write(4, address, data);
+      begin
+        wait (ring_waiting);
+        repeat (PORT3_REQUEST_CYCLES - PAUSE_CYCLES / 2) @(posedge ring_clk);
+        run_domain_clock(domain, 0);
+        repeat (PAUSE_CYCLES) @(posedge ring_clk);
+        run_domain_clock(domain, 1);
+      end
+    join
+  endtask
+
+  task automatic run_pauses();
+    wait_ready();
+
+    // port 3 written with each of its domain clocks paused at the request
+    paused_write(1, 8'h12, 32'h0012_3400);
+    paused_write(2, 8'h20, 32'h0020_5600);
+    paused_write(3, 8'h30, 32'h0030_7800);
+
+    start_ticks();
+    start_traffic(8'hFF, 1, 8'h0F);
+    wait_ticks(12);
+
+    // port 7's receive clock stops in its low phase, one beat later in each packet
+    for (int k = 0; k < 10; k++) begin
+      int seen = peer_packets[7];
+      while (peer_packets[7] == seen)
+        @(posedge phy_rx_clk[7]);
+      repeat (k) @(posedge phy_rx_clk[7]);
+      rx_clock_run[7] = 0;
+      #(4.0 * rx_period[7]);
+      rx_clock_run[7] = 1;
+    end
+    wait_ticks(4);
+
+    // core resets with the last words of the aligned links at the corner
+    for (int k = 0; k < 3; k++) begin
+      quiet_core_reset(4 + 3 * k);
+      start_traffic(8'hFF, 1, 8'h0F);
+      wait_ticks(8);
+    end
+    finish_run(8'h88, 8'hFF);
+  endtask
+
   // ==========================================================================
   // Start
   // ==========================================================================
@@ -1991,11 +2061,12 @@ module saponite_tb;
       tx_period[n] = 1.281 + 0.0015 * real'(3 - n);
       rx_phase[n]  = 0.137 * real'(n);
       tx_phase[n]  = 0.091 * real'(n) + 0.05;
-      if (test_name == "aligned") begin
+      if (test_name == "aligned" || test_name == "pauses") begin
         rx_period[n] = 1.280;
         rx_phase[n]  = 0.0;
       end
       rx_clock_run[n] = 1;
+      tx_clock_run[n] = 1;
       gap_mode[n] = (test_name == "aligned" || test_name == "holdback") ? 2 : 0;
     end
 
@@ -2017,6 +2088,7 @@ module saponite_tb;
     jitter = 0;
     slow_clocks = 0;
     core_stop_cycles = 0;
+    core_clock_run = 1;
     stopped_phase = 0;
     core_slow_period = 5.0;
     marker_data = 0;
@@ -2170,6 +2242,7 @@ module saponite_tb;
       "stall":           run_stall();
       "sync_jitter":     run_sync_jitter();
       "holdback":        run_holdback();
+      "pauses":          run_pauses();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
