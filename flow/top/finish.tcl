@@ -24,8 +24,12 @@ set before [slack_table {slow fast} $::own_groups]
 # ----------------------------------------------------------------------------
 
 # Paths that still fail on extracted parasitics are repaired in place. Only
-# new and resized cells are legalised and only their nets are routed again,
-# so every other wire keeps its shape and its timing.
+# new and resized cells are legalised, so every other cell keeps its place.
+# The limit is taken 30 ps under the library's 320 ps for the repair, and
+# setup and hold keep 30 and 4 ps in hand, because the detailed route that
+# follows lays every signal wire again (as at the ports). In route-10 that
+# route took bank 1's read-add-write loop from +5.2 ps to -21.0 ps.
+set_max_transition 290 [current_design]
 set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
                                 -endpoint_path_count 1 -slack_max 0]]
 set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 \
@@ -43,67 +47,21 @@ foreach report [lsort [glob -nocomplain $reports/5_route_drc.rpt]] {
 set marker_nets [dict keys $marker_nets]
 puts "nets with router markers: [llength $marker_nets] $marker_nets"
 
-# Signal and clock nets of the placed cells whose outlines come within
-# margin_um of a changed cell along its row, or lie in the rows next to it
-proc neighbour_nets {block names margin_um} {
-    set dbu [$block getDbUnitsPerMicron]
-    set margin [expr {round($margin_um * $dbu)}]
-    set bin [expr {2 * $dbu}]
-    set index {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
-        set box [$inst getBBox]
-        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-            dict lappend index "[$box yMin] $x" $inst
-        }
-    }
-    set row_height [[lindex [$block getRows] 0] getSite]
-    set row_height [$row_height getHeight]
-    set nets {}
-    foreach name $names {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} continue
-        set box [$inst getBBox]
-        set x0 [expr {[$box xMin] - $margin}]
-        set x1 [expr {[$box xMax] + $margin}]
-        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
-            for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-                if {![dict exists $index "$y $x"]} continue
-                foreach other [dict get $index "$y $x"] {
-                    set other_box [$other getBBox]
-                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-                    foreach iterm [$other getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                            dict set nets [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-    return [dict values $nets]
-}
-
 set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
 if {$eco} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
 
     set before_masters {}
-    set before_locations {}
-    foreach inst [$block getInsts] {
-        dict set before_masters [$inst getName] [[$inst getMaster] getName]
-        dict set before_locations [$inst getName] [$inst getLocation]
-    }
+    foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }
 
     # Margins in hand for the wires that the route lays again, which move
     # slack by a few ps
     global_route -start_incremental
     set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 3 -verbose
+    repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 4 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -125,41 +83,27 @@ if {$eco} {
     if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 0 -right 0 }
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    # Nets of new, resized or moved cells, and of the cells beside them, are
-    # routed again globally
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before_masters $name]
-            && [dict get $before_masters $name] eq [[$inst getMaster] getName]
-            && [dict get $before_locations $name] eq [$inst getLocation]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach name $marker_nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL"} { dict set touched $name $net }
-    }
-    set neighbour_nets [neighbour_nets $block $changed 0.5]
-    foreach net $neighbour_nets { dict set touched [$net getName] $net }
-    puts "cells changed: [llength $changed], neighbours' nets: [llength $neighbour_nets], nets routed again globally: [dict size $touched]"
-
     source $::env(FLOW_DIR)/common/fill.tcl
     place_fill
 
-    # Only the touched nets lose their wires, and the detailed router keeps
-    # every other wire as it is. Dropping every signal wire, as runs eco-2
-    # and eco-3 did, made the router lay the whole die again.
-    foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    # Every signal wire goes, the guides stay, and only the nets that the
+    # repair touched are routed again globally. Keeping the other wires, the
+    # router of route-10 ripped up kept nets beside the new cells and stopped
+    # on a broken one (DRT-0206, node_data[90]) after 10 minutes. The clock
+    # wires stay as the tree laid them, because the repair never changes the
+    # tree.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
     }
+    puts "cells changed: [llength $changed], signal nets routed again: $rerouted"
 
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-    # A pin that a kept wire blocks stops the router (DRT-1231). Its net
-    # loses its wire too, and the route runs again.
+    # A pin that a kept clock wire blocks stops the router (DRT-1231). Its
+    # net loses its wire too, and the route runs again.
     for {set attempt 1} {1} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {
@@ -194,12 +138,28 @@ puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew vi
 puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
     puts $file "repaired and routed again: [llength $changed] cells new or resized,\
-                [llength $neighbour_nets] neighbours' nets, [dict size $touched] nets routed again globally,\
+                $rerouted signal nets routed again in detail,\
                 $attempt detailed route(s), [detailed_route_num_drvs] violations left"
 } else {
     puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO))"
 }
 close $file
+
+# The PHY port buffers are dont_touch, and global_connect passes over them
+set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+set joined 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[$iterm getNet] ne "NULL" || ![dict exists $supply $type]} continue
+        set dont_touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm connect [dict get $supply $type]
+        $inst setDoNotTouch $dont_touch
+        incr joined
+    }
+}
+puts "supply pins joined: $joined"
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
 if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
