@@ -9,27 +9,23 @@ latency. It is hardened as two port partition variants (`port_west`,
 `port_south`), each placed four times, and the top `saponite` with 12 SRAMs,
 on an L-shaped outline whose notch holds the chip's timebase.
 
-![placed top level](runs/saponite_place.png)
+![routed top level](runs/saponite_final.png)
 
-The design is **not signed off**. The RTL changed twice after the last whole
-`make signoff` (run signoff-7 at commit 279a8a2): the receive FIFOs grew
-from 16 to 24 entries, and each bank registers its grant in a new select
-stage (commits 5230f50 and 13edceb, with their reasons). The port outline
-was derived again from the routed area (141.7 x 38.9 um), and the top's
-flow gained PHY port buffers, smaller clock leaves, scan chains along the
-clock tree and the delay lines in GW (fdb95c3, 3f93d66). On that state
-(run route-7, built level by level in one build folder, not yet by one
-`make signoff`) `port_west` gives `SIGNOFF PASS` with 27 checks (run
-signoff-8), and `port_south` gives `SIGNOFF FAIL` on 67 slew pins (343 ps
-against 320 ps) and setup at SS (-2.8 ps on 9 endpoints), both left by its
-finish stage's reroute. The top was built to the clock tree: the select
-stage took the crossbar path out, and with the empty west part of the
-corner region blocked during global placement (commit 81fc7f1, run
-route-8) the top meets setup at SS after the tree's repair with +10.5 ps
-and hold with +0.8 ps at FF. Its global route was still in its congestion
-iterations at the end of this work, so the top was not routed or signed off
-in this state. Two builds of one commit give byte-identical databases from
-synthesis through the clock tree's repair (runs repeat-1 and route-8).
+The design is **not signed off**. Both ports give `SIGNOFF PASS` with 27
+checks (run signoff-9, on the ports of run route-9, commit 3d29897, where
+nets of more than 32 loads are split into buffer trees). The top was routed
+for the first time on the current RTL (run route-10, commit 4f65cdf): its
+spines were widened to 29.5 um from the 800 wires that cross each corner end
+and the channels between partitions narrowed to 1.08 um, after which the
+global route had no overflow and the detailed route no violation. Its first
+sign-off (signoff-10) gives `SIGNOFF FAIL`: setup at SS -21.0 ps on 6
+endpoints of bank 1's read-add-write loop after the finish stage's reroute,
+clock slew at TT 105.9 ps against 60 ps on 57 clock pins (leaf buffers far
+from their flops), and 2,248 supply pins of the dont_touch PHY port buffers
+left on no net, so IR could not run. DRC, LVS, equivalence, hold, data
+slew, port buffers, bench, gate-level simulation and the die-area goal
+pass. The finish stage was changed for the supply pins and for a larger
+setup margin (commit 6f512ad); the clock-slew fix needs the tree stage.
 The misses stand in `signoff/pending` with their figures.
 The RTL is frozen at commit 0faf8e3 (see below).
 
@@ -42,31 +38,33 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +7.8 ps (`port_west`, signed off), -2.8 ps on 9 endpoints (`port_south`, rxw_ready into the 24-entry read multiplexer) | fdb95c3, route-7 and signoff-8 |
-| core clock, top | 1.125 GHz | after the clock tree and its repair: setup WNS +10.5 ps at SS, no failing endpoint (placement parasitics, typical-only SRAM views, an estimate); not routed. The previous RTL routed at -116.2 ps on the crossbar path, which the select stage removed | 81fc7f1, route-8 (top to 4_cts); 279a8a2, signoff-7 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports (signoff-8: slack passes for every clock but `port_south`'s core_clk) | fdb95c3, signoff-8 |
-| ring clock | 100 MHz | met in both ports | fdb95c3, signoff-8 |
-| hold at FF | met | `port_west` +3.2 ps (signed off), `port_south` +3.3 ps; top +0.8 ps at FF and +10.1 ps at SS after the tree's repair (placement parasitics) | fdb95c3, signoff-8; 81fc7f1, route-8 |
-| core insertion delay | at most 600 ps | top flops 414.0 to 485.3 ps (mean 447.2 ps) after the tree, placement parasitics | 81fc7f1, route-8 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 71.3 ps of skew after the tree (placement parasitics); the own check of the groups on routed parasitics was not run | 81fc7f1, route-8 |
-| clock slew | 60 ps at TT (top core_clk) | not measured: the top was not routed | - |
-| hold buffers | under 8% of standard-cell area per level | 5.72% (`port_west`), 5.60% (`port_south`), 1.83% (top after the tree) | fdb95c3, route-7; 81fc7f1, route-8 |
-| SLVT share | at most 32% of cells | 2.42% (`port_west`), 2.33% (`port_south`), 5.6% (top after the tree) | fdb95c3, route-7; 81fc7f1, route-8 |
-| port utilisation | 58% within 2 points (own check) | 57.6% (`port_west`) and 59.7% (`port_south`) routed, with the tree and hold buffers | fdb95c3, route-7 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port (signoff-8); top 340.74 um square, 116,104 um2 (floorplan) | fdb95c3, route-7 |
-| top channels | plain, at most 12 um | not measured on route-7 (4 um planned); 3.98 to 4.03 um on route-6 | 279a8a2, signoff-7 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6 (sign-off routing checks pass) | fdb95c3, signoff-8 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | 0.122% (`port_west`), 0.166% (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
-| power | recorded | 5.43 mW (`port_west`), 5.42 mW (`port_south`); top not measured on route-7 | fdb95c3, signoff-8 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +13.3 ps (`port_west`) and +19.5 ps (`port_south`) at SS, both signed off | 3d29897, route-9 and signoff-9 |
+| core clock, top | 1.125 GHz | routed: setup WNS -21.0 ps at SS on 6 of 26,633 endpoints (bank 1's read-add-write loop, typical-only SRAM views, an estimate) | 4f65cdf, route-10 and signoff-10 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top (signoff-9, signoff-10) | 3d29897, 4f65cdf |
+| ring clock | 100 MHz | met in both ports and at the top | 3d29897, 4f65cdf |
+| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps (signed off); top passes at every corner (signoff-10) | 3d29897, signoff-9; 4f65cdf, signoff-10 |
+| core insertion delay | at most 600 ps | top flops 390.6 to 477.8 ps at SS after global route (route-10); the own check on routed parasitics was not run | 4f65cdf, route-10 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 87.2 ps of skew at global route (route-10); the own check of the groups on routed parasitics was not run | 4f65cdf, route-10 |
+| clock slew | 60 ps at TT | top: 105.9 ps on 57 of 12,148 clock pins (ring clock and gated entry-clock leaves); ports pass | 4f65cdf, signoff-10 |
+| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 2.29% (top at global route) | 3d29897, route-9; 4f65cdf, route-10 |
+| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.7% (top at global route) | 3d29897, route-9; 4f65cdf, route-10 |
+| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`) and 60.0% (`port_south`) routed, with the tree and hold buffers | 3d29897, route-9 |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,840 um2 (goals pass in signoff-9 and signoff-10) | 3d29897; 4f65cdf |
+| top channels | plain, at most 12 um | 1.08 um planned (the own check was not run on route-10) | 4f65cdf, route-10 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 3d29897, signoff-9; 4f65cdf, signoff-10 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports pass (signoff-9); top not run in signoff-10 (supply pins of the PHY port buffers on no net) | 3d29897; 4f65cdf |
+| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.3 mW with its ports (typical-only SRAM views, an estimate) | signoff-9, signoff-10 |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 0faf8e3, signoff --only bench |
-| cells | about 202,000 planned | about 205,000: ports 18,833 and 19,056 routed, top 53,889 after the tree (not routed) | fdb95c3, route-7; 81fc7f1, route-8 |
+| cells | about 202,000 planned | about 208,000: ports 19,187 and 19,298 routed, top 54,473 at global route | 3d29897, route-9; 4f65cdf, route-10 |
 
 The open items and their figures are listed in `signoff/pending` and in
 `doc/design_review.rst`. The function checks pass on the RTL of commit
-0faf8e3 (`signoff run --only lock,design,bench,coverage,mutants`, 31 of 31
-bench items, lines 99.88% and branches 99.73%, mutants 27 of 30 and 19 of
-20 with the survivors of `runs/function.rst`), and CI passed at commit
-f47348a in 1,067 s (7 of 7 steps).
+0faf8e3 with the testbench of commit b87c668 (`signoff run --only
+design,bench,coverage,mutants` on a clone, 32 of 32 bench items, lines
+99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20, with the
+survivors of `runs/function.rst`). CI passed at commit f47348a in 1,067 s
+(7 of 7 steps); its run on the current commit is recorded in `runs/runs.rst`
+once made.
 
 ## RTL freeze
 
