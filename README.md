@@ -62,9 +62,8 @@ The open items and their figures are listed in `signoff/pending` and in
 0faf8e3 with the testbench of commit b87c668 (`signoff run --only
 design,bench,coverage,mutants` on a clone, 32 of 32 bench items, lines
 99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20, with the
-survivors of `runs/function.rst`). CI passed at commit f47348a in 1,067 s
-(7 of 7 steps); its run on the current commit is recorded in `runs/runs.rst`
-once made.
+survivors of `runs/function.rst`). CI (`.ci/run` in a fresh clone with an empty
+HOME) passed at commit 9b7bfe4, 7 of 7 steps in about 880 s.
 
 ## RTL freeze
 
