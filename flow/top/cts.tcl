@@ -180,6 +180,54 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Leaf buffers beside their flops
+# ----------------------------------------------------------------------------
+
+# The builder leaves a leaf buffer at its H-tree node, which for the ring
+# clock and the gated entry clocks of the queues and spines stood 40 to 88 um
+# from the middle of the flops it drives (clkbuf_4_5__f_ring_clk at (174, 82)
+# for nine flops at (130 to 150, 16 to 30)). Their clock pins reached 108 ps
+# of slew at TT in route-10, against 60 ps. Each leaf buffer, one that drives
+# flops only, moves to the middle of its flops; its input wire from the
+# parent buffer grows by as much, with one pin on it.
+set leaf_offset 15
+set moved {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} {
+            set sinks {}
+            break
+        }
+        lappend sinks $iterm
+    }
+    if {![llength $sinks]} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found sink_x sink_y
+        set x [expr {$x + $sink_x / double($dbu) / [llength $sinks]}]
+        set y [expr {$y + $sink_y / double($dbu) / [llength $sinks]}]
+    }
+    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
+    set distance [expr {abs($x - $driver_x / double($dbu)) + abs($y - $driver_y / double($dbu))}]
+    if {$distance > $leaf_offset} {
+        set master [$inst getMaster]
+        $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+            [expr {round($y * $dbu - [$master getHeight] / 2)}]
+        lappend moved $distance
+    }
+}
+puts [format "leaf buffers moved beside their flops: %d, by up to %.1f um" \
+    [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Trunks
 # ----------------------------------------------------------------------------
 

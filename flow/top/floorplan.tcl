@@ -306,20 +306,43 @@ proc bterm_names {patterns} {
     return $names
 }
 
-# Pins go on every other track, starting at a given distance along a notch
-# edge from the inner corner.
+# Pins go on every other track, starting at the first track at a given
+# distance along a notch edge from the inner corner. The notch corner stands
+# on the placement grid (0.54 um), which is no whole number of M4 or M5
+# tracks (0.048 um): pins placed at a fixed distance from it were off the
+# track grid (1,105 DRT-0422 warnings in route-10), and the detailed router
+# left two of their nets with a pin not reached (DRT-0206, route-10 and
+# route-11 finish stages).
 set notch_pitch 0.096
+
+# First track of layer at or above value (um) along axis (x or y), in um
+proc track_at {layer axis value} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set coords [expr {$axis eq "y" ? [$grid getGridY] : [$grid getGridX]}]
+    set target [expr {round($value * $dbu)}]
+    foreach coord $coords {
+        if {$coord >= $target} { return [expr {double($coord) / $dbu}] }
+    }
+    error "no $layer track at $axis >= $value um"
+}
+
 proc place_notch_pins {names edge start} {
     global notch_x notch_y notch_pitch pin_depth
-    set offset [snap $start 0.048]
+    if {$edge eq "west"} {
+        set offset [expr {[track_at M4 y [expr {$notch_y + $start}]] - $notch_y}]
+    } else {
+        set offset [expr {[track_at M5 x [expr {$notch_x + $start}]] - $notch_x}]
+    }
     foreach name $names {
         if {$edge eq "west"} {
             place_pin -pin_name $name -layer M4 \
-                -location [list [expr {$notch_x - $pin_depth / 2}] [expr {$notch_y + $offset + 0.012}]] \
+                -location [list [expr {$notch_x - $pin_depth / 2}] [expr {$notch_y + $offset}]] \
                 -pin_size [list $pin_depth 0.024]
         } else {
             place_pin -pin_name $name -layer M5 \
-                -location [list [expr {$notch_x + $offset + 0.012}] [expr {$notch_y - $pin_depth / 2}]] \
+                -location [list [expr {$notch_x + $offset}] [expr {$notch_y - $pin_depth / 2}]] \
                 -pin_size [list 0.024 $pin_depth]
         }
         set offset [expr {$offset + $notch_pitch}]
@@ -354,10 +377,32 @@ for {set n 0} {$n < 8} {incr n} {
     }
 }
 
+# Every signal pin has its centre on a track of its layer's preferred
+# direction (M4 horizontal, M5 vertical)
+set tracks {}
+foreach layer {M4 M5} {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    foreach coord [expr {$layer eq "M4" ? [$grid getGridY] : [$grid getGridX]}] {
+        dict set tracks $layer $coord 1
+    }
+}
+set off_track {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
         error "port [$bterm getName] has no place in the pin plan"
     }
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            set centre [expr {$layer eq "M4" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+            if {![dict exists $tracks $layer $centre]} { lappend off_track [$bterm getName] }
+        }
+    }
 }
+if {[llength $off_track]} {
+    error "[llength $off_track] pins off the track grid, e.g. [lrange $off_track 0 4]"
+}
+puts "pins: [llength [$block getBTerms]], all signal pins on tracks"
 
 write_db $::env(STAGE_DIR)/2_floorplan.odb
