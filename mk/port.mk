@@ -177,7 +177,7 @@ final-port_%: $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/6_final.lef $(BUILD)/p
            $(BUILD)/port_%/6_final.lef $(BUILD)/port_%/6_final_slow.lib \
            $(BUILD)/port_%/6_final_typical.lib $(BUILD)/port_%/6_final_fast.lib \
            $(BUILD)/port_%/stamps/cts.sha $(BUILD)/port_%/stamps/global_route.sha \
-           $(BUILD)/port_%/5_route.spef $(BUILD)/port_%/6_final.spef \
+           $(BUILD)/port_%/stamps/extract.sha $(BUILD)/port_%/5_route.spef $(BUILD)/port_%/6_final.spef \
            $(BUILD)/port_%/stamps/route.sha $(BUILD)/port_%/stamps/finish.sha $(BUILD)/port_%/stamps/final_report.sha \
            $(BUILD)/port_%/stamps/gds.sha $(BUILD)/port_%/stamps/handoff.sha \
            $(BUILD)/port_%/stamps/signoff.sha $(BUILD)/signoff/port_%/report.json \
@@ -216,13 +216,17 @@ $(BUILD)/port_%/5_route.odb: $(BUILD)/port_%/stamps/route.sha
 	$(call port_stage,port_$*,route)
 
 # Extraction runs in a session of its own, because it drops the router's
-# patches from the database that it reads
-$(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/5_route.odb flow/common/extract.tcl
+# patches from the database that it reads. The SPEF carries its date, so the
+# finish stage's stamp takes the extraction's inputs in its place.
+$(BUILD)/port_%/stamps/extract.sha: $(BUILD)/port_%/5_route.odb flow/common/extract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(BUILD)/port_%/5_route.spef: $(BUILD)/port_%/stamps/extract.sha
 	$(call port_run,port_$*,flow/common/extract.tcl,extract)
 
-$(BUILD)/port_%/stamps/finish.sha: $(BUILD)/port_%/5_route.odb $(BUILD)/port_%/5_route.spef flow/port/finish.tcl \
+$(BUILD)/port_%/stamps/finish.sha: $(BUILD)/port_%/stamps/extract.sha $(BUILD)/port_%/5_route.spef flow/port/finish.tcl \
                                    flow/common/fill.tcl $(PORT_TCL) $(PORT_SDC) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
+	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 # Also writes 6_final.def and 6_final.v
 $(BUILD)/port_%/6_final.odb: $(BUILD)/port_%/stamps/finish.sha

@@ -281,17 +281,21 @@ runs/saponite_route.txt: $(TOP_DIR)/5_route.odb
 .PHONY: final-saponite signoff-saponite
 final-saponite: $(TOP_DIR)/6_final.gds runs/saponite_final.txt ;
 
-.PRECIOUS: $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds \
+.PRECIOUS: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds \
            $(TOP_DIR)/stamps/finish.sha $(TOP_DIR)/stamps/final_report.sha $(TOP_DIR)/stamps/gds.sha
 
 # Extraction runs in a session of its own, because it drops the router's
-# patches from the database that it reads
-$(TOP_DIR)/5_route.spef: $(TOP_DIR)/5_route.odb flow/common/extract.tcl
+# patches from the database that it reads. The SPEF carries its date, so the
+# finish stage's stamp takes the extraction's inputs in its place.
+$(TOP_DIR)/stamps/extract.sha: $(TOP_DIR)/5_route.odb flow/common/extract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(TOP_DIR)/5_route.spef: $(TOP_DIR)/stamps/extract.sha
 	$(call top_run,flow/common/extract.tcl,extract)
 
-$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
                               $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
-	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
+	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
 # Also writes 6_final.def and 6_final.v
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/finish.sha
