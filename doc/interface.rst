@@ -544,10 +544,13 @@ activity flag every 16 of its own cycles, and the ring declares the clock
 stopped after 16 ring cycles without a change of that flag.
 
 An access to a domain that is not ready completes at once with done and error
-set and no side effect. So does an access to an unmapped address or a write
-to a read-only register. An access to a ready domain is a four-phase
+set and no side effect. So does a write to ``NODE_ID`` or ``READY``, which the
+ring node holds itself. An access to a ready domain is a four-phase
 request/acknowledge handshake with address, data and command held in ring
-registers.
+registers. The domain refuses a write to a read-only register (``STATUS``)
+and an access to an address that it does not map, so these complete with
+done and error set and no side effect after the handshake, in the time of a
+read of that domain.
 
 If the domain's clock stops during an access, the timeout ends the access with
 error set. The ring then holds the domain side's handshake flops cleared, by
@@ -604,6 +607,11 @@ address    name               access  reset  contents
 
 A register write in the core domain takes effect in the cycle after the
 handshake delivers it. A ``LATENCY`` write changes T from the next tick.
+
+The testbench run ``registers`` (``make bench-registers``) reads every
+register of every node after reset, writes every writable register through
+the ring and reads it back, and writes every read-only register, against
+the tables of this section.
 
 7. Ordering where requests meet
 ===============================

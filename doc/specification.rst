@@ -677,9 +677,21 @@ The session holds only if every reset spans two edges of the other domain's
 clock. The model fails with resets of one edge, and the design's minimum reset
 lengths meet the rule on both FIFO crossings. The ring crossings carry no
 count. Their session is the subject of a third model (models/ring.m), which
-needs every core, receive or transmit reset to span four ``ring_clk`` edges;
-the minimum lengths are set by that bound (interface specification, section
+needs every core, receive or transmit reset to span four ``ring_clk`` edges.
+The minimum lengths are set by that bound (interface specification, section
 2.3).
+
+The ring model holds one ring node's crossing into one domain, one access at a
+time and up to three events (domain resets, ring resets and pauses of the
+domain clock). The next frame may start two ring edges after the last one
+ends, one edge for sending and one for receiving, whereas in the design a
+frame passes every node before the next is sent. The model first counted 17
+idle edges between frames, and its passing run then took close to ten minutes.
+Because a frame can also start at any later edge, the smaller model still
+contains every trace of the longer gap. Against that gap it leaves out only
+the count of idle edges, and it adds frames that are closer together than the
+design sends them. Its passing run and the failing run with resets of three
+ring edges are recorded in runs/runs.rst (record 2.25).
 
 A second model (models/bank.m) covers the bank pipeline cycle by cycle with
 its select stage, forward path, arbitration and playout clears, in one bank

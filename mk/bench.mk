@@ -16,7 +16,7 @@ BENCH_FLAGS  = --binary --timing --timescale 1ns/1ps -O1 --x-initial unique --x-
                -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-MODDUP \
                -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module saponite_tb
 
-.PHONY: bench-fifo16
+.PHONY: bench-fifo16 bench-registers
 
 # ----------------------------------------------------------------------------
 # Receive FIFO at 16 entries
@@ -52,5 +52,32 @@ bench-fifo16: $(BENCH_FIFO16)/obj/bench
 	else \
 	  echo "bench fifo16: FAIL, port 0 dropped no packet at 16 entries"; \
 	  grep 'BENCH' $(BENCH_FIFO16)/holdback.log | head -n 20; \
+	  exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Register map
+# ----------------------------------------------------------------------------
+
+# The registers run is left out of the sign-off bench, which holds twelve
+# runs at most
+BENCH_FULL = $(BENCH_DIR)/full
+
+$(BENCH_FULL)/obj/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_CELLS) $(BENCH_MODELS)
+	@command -v $(VERILATOR) >/dev/null || { echo "bench: $(VERILATOR) not found"; exit 1; }
+	mkdir -p $(BENCH_FULL)
+	$(VERILATOR) $(BENCH_FLAGS) -j $(BENCH_THREADS) -Mdir $(@D) -o bench \
+	    $(BENCH_CELLS) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) \
+	    > $(BENCH_FULL)/build.log 2>&1 || { tail -n 20 $(BENCH_FULL)/build.log; exit 1; }
+
+bench-registers: $(BENCH_FULL)/obj/bench
+	@echo "bench registers: log $(BENCH_FULL)/registers.log"
+	@status=0; \
+	timeout $(BENCH_TIMEOUT) $< +test=registers +period_ns=0.8889 > $(BENCH_FULL)/registers.log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(BENCH_FULL)/registers.log; then \
+	  echo "bench registers: pass"; \
+	else \
+	  echo "bench registers: FAIL (exit status $$status)"; \
+	  grep 'BENCH' $(BENCH_FULL)/registers.log | head -n 20; \
 	  exit 1; \
 	fi

@@ -11,7 +11,7 @@ SIGNOFF_ALL_DIR = $(BUILD)/signoff_all
 # level, so it comes after the top's sign-off.
 SIGNOFF_GROUPS = final-ports \
                  signoff-ports+final-saponite \
-                 signoff-saponite+checks-beside+dft+handoff \
+                 signoff-saponite+checks-beside+dft+handoff+bench-registers \
                  ir-split
 SIGNOFF_STEPS  = $(subst +, ,$(SIGNOFF_GROUPS))
 

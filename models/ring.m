@@ -27,10 +27,10 @@
 --                   without activity, must fall after TIMEOUT_EDGES, and
 --                   rises once the domain has run for ACTIVE_EDGES
 --   frames          RECEIVE and SEND are one IDLE state of at least
---                   FRAME_GAP ring edges (far more in the design, where a
---                   frame passes every node before the next is sent); the
---                   frame register holds the access from EXECUTE until the
---                   first SEND edge
+--                   FRAME_GAP ring edges, one for each (far more in the
+--                   design, where a frame passes every node before the next
+--                   is sent); the frame register holds the access from
+--                   EXECUTE until the first SEND edge
 --   registers       reg_error is tied low, and the read result stands for
 --                   the access that loaded it
 --   events          up to EVENTS domain resets, ring resets and pauses, from
@@ -51,6 +51,11 @@
 -- (make model-ring-short builds that variant and expects it to fail); at 3
 -- without pauses, and at 4 with or without them, the model passes.
 --
+-- FRAME_GAP is 2 to keep the run within minutes. A frame may still start at
+-- any later edge, so every trace of the design's longer gap is also a trace
+-- here, and the short gap only adds frames that the design sends further
+-- apart.
+--
 -- The variables under "checks" exist for the checks only.
 
 -- -----------------------------------------------------------------------------
@@ -65,7 +70,7 @@ const
   ACTIVE_EDGES  : 2;
   SILENT_EDGES  : 2;
   TIMEOUT_EDGES : 16;
-  FRAME_GAP     : 17;
+  FRAME_GAP     : 2;
   ROUNDS        : 16;
   ACCESS_ROUNDS : 12;
 

@@ -1439,6 +1439,10 @@ module saponite_tb;
     quiet_clocks(1);
     check_registers(ports, registers);
     model.final_checks();
+    report_run();
+  endtask
+
+  task automatic report_run();
     $display("node outputs checked %0d, transmit packets checked %0d, ring frames %0d",
              model.outputs_seen, tx_total(), ring_frames);
     $display("FIGURE cycles %0d", cycle);
@@ -1447,6 +1451,133 @@ module saponite_tb;
     else
       $display("BENCH FAIL %0d errors", model.errors);
     $finish;
+  endtask
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  bit [7:0] top_map  [16] = '{8'h00, 8'h01, 8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35,
+                              8'h36, 8'h37, 8'h38, 8'h39, 8'h3A, 8'h3B, 8'h3C, 8'h3D};
+  bit [7:0] port_map [9]  = '{8'h00, 8'h01, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h20, 8'h30};
+
+  // value that each register of each node must read
+  bit [31:0] map_value [9][16];
+
+  function automatic int map_size(int node);
+    return (node == 0) ? 16 : 9;
+  endfunction
+
+  function automatic bit [7:0] map_address(int node, int index);
+    return (node == 0) ? top_map[index] : port_map[index];
+  endfunction
+
+  function automatic string register_name(int node, bit [7:0] address);
+    case (address)
+      8'h00: return "NODE_ID";
+      8'h01: return "READY";
+      default: ;
+    endcase
+    if (node == 0)
+      case (address)
+        8'h30:   return "LATENCY";
+        8'h39:   return "LATE_DROPS";
+        8'h3A:   return "EARLY_DROPS";
+        8'h3B:   return "PLAYED";
+        8'h3C:   return "SKIPPED";
+        8'h3D:   return "STATUS";
+        default: return $sformatf("NODE_DELAY%0d", address - 8'h31);
+      endcase
+    case (address)
+      8'h10:   return "RX_PACKETS";
+      8'h11:   return "CRC_ERRORS";
+      8'h12:   return "SEQ_ERRORS";
+      8'h13:   return "SEQ_GAPS";
+      8'h14:   return "DROPPED";
+      8'h20:   return "TX_PACKETS";
+      default: return "TX_DISCARDS";
+    endcase
+  endfunction
+
+  // reset value and writable bits of one register
+  function automatic void map_field(int node, bit [7:0] address, output bit [31:0] reset_value,
+                                    output bit [31:0] writable);
+    reset_value = 32'd0;
+    writable    = 32'hFFFF_FFFF;
+    if (address == 8'h00)
+      reset_value = (node == 0) ? 32'h534C_0000 : 32'h534C_0001;
+    if (address <= 8'h01 || (node == 0 && address == 8'h3D))
+      writable = 32'd0;
+    if (node == 0 && address >= 8'h30 && address <= 8'h38)
+      writable = 32'h0000_00FF;
+    if (node == 0 && address == 8'h30)
+      reset_value = 32'd8;
+  endfunction
+
+  task automatic map_check(int node, int index, output int cycles);
+    bit got, done, error;
+    bit [31:0] value;
+    bit [7:0]  address = map_address(node, index);
+    string     name = $sformatf("%s %s (%h)", node_name(node), register_name(node, address), address);
+    ring_access(node, 0, address, 32'h0BAD_F00D, got, done, error, value, cycles);
+    if (model.trace)
+      $display("ring read %s -> %h in %0d cycles at %0.1f ns", name, value, cycles, $realtime);
+    if (!got)
+      model.fail($sformatf("ring read of %s: no reply", name));
+    else if (error)
+      model.fail($sformatf("ring read of %s: error set", name));
+    else if (value != map_value[node][index])
+      model.fail($sformatf("%s reads %h, expected %h", name, value, map_value[node][index]));
+  endtask
+
+  task automatic map_check_all();
+    int cycles;
+    for (int node = 0; node < 9; node++)
+      for (int index = 0; index < map_size(node); index++)
+        map_check(node, index, cycles);
+  endtask
+
+  // Each writable register gets all ones but for a tag of its node and
+  // index in bits 7:0, so a write that lands in another register shows.
+  task automatic map_write_all(bit restore);
+    for (int node = 0; node < 9; node++)
+      for (int index = 0; index < map_size(node); index++) begin
+        bit [7:0]  address = map_address(node, index);
+        bit [31:0] reset_value, writable, data;
+        map_field(node, address, reset_value, writable);
+        if (writable == 32'd0)
+          continue;
+        data = restore ? reset_value : ~{24'd0, 4'(node), 4'(index)};
+        ring_write(node, address, data);
+        map_value[node][index] = data & writable;
+      end
+  endtask
+
+  // writes to read-only registers end with error set, no later than a read
+  // of the same domain
+  task automatic map_write_read_only(int local_cycles, int core_cycles);
+    for (int node = 0; node < 9; node++)
+      for (int index = 0; index < map_size(node); index++) begin
+        bit got, done, error;
+        bit [31:0] value;
+        int        cycles;
+        bit [7:0]  address = map_address(node, index);
+        bit [31:0] reset_value, writable;
+        int        limit = (address[7:4] == 4'd0) ? local_cycles : core_cycles;
+        string     name = $sformatf("%s %s (%h)", node_name(node), register_name(node, address), address);
+        map_field(node, address, reset_value, writable);
+        if (writable != 32'd0)
+          continue;
+        ring_access(node, 1, address, 32'hFFFF_FFFF, got, done, error, value, cycles);
+        if (model.trace)
+          $display("ring write %s refused in %0d cycles", name, cycles);
+        if (!got)
+          model.fail($sformatf("write to %s: no reply", name));
+        else if (!error)
+          model.fail($sformatf("write to %s: reply without error", name));
+        else if (cycles > limit)
+          model.fail($sformatf("write to %s: error reply took %0d ring cycles, a read takes %0d", name, cycles, limit));
+      end
   endtask
 
   // ==========================================================================
@@ -2037,6 +2168,63 @@ module saponite_tb;
     finish_run(8'h88, 8'hFF);
   endtask
 
+  // every register of every node read after reset, written, read back and restored
+  task automatic run_registers();
+    int local_cycles;
+    int core_cycles;
+
+    for (int node = 0; node < 9; node++)
+      for (int index = 0; index < map_size(node); index++) begin
+        bit [31:0] writable;
+        map_field(node, map_address(node, index), map_value[node][index], writable);
+      end
+
+    // READY while every domain but the ring is held in reset
+    core_reset_request = 1_000_000;
+    for (int n = 0; n < 8; n++) begin
+      rx_reset_request[n] = 1_000_000;
+      tx_reset_request[n] = 1_000_000;
+    end
+    quiet_clocks(1);
+    while (!ring_rst_n || ring_reset_left > 0 || ring_reset_request > 0)
+      @(posedge ring_clk);
+    repeat (24) @(posedge ring_clk);
+    for (int node = 0; node < 9; node++)
+      map_check(node, 1, local_cycles);
+
+    core_reset_left = 1;
+    for (int n = 0; n < 8; n++) begin
+      rx_reset_left[n] = 1;
+      tx_reset_left[n] = 1;
+    end
+    wait_ready();
+
+    // READY and STATUS reset to zero, but by now every session is up and the
+    // sweep has ended
+    map_value[0][1] = 32'h0000_0008;
+    for (int node = 1; node < 9; node++)
+      map_value[node][1] = 32'h0000_000E;
+    map_value[0][15] = 32'h0000_0001;
+
+    // after reset
+    map_check(0, 0, local_cycles);
+    map_check(0, 2, core_cycles);
+    $display("ring cycles of a read: %0d in the ring domain, %0d in the top's core domain", local_cycles, core_cycles);
+    map_check_all();
+
+    // tagged ones, then writes to the read-only registers
+    map_write_all(0);
+    map_write_read_only(local_cycles, core_cycles);
+    map_check_all();
+
+    // reset values restored
+    map_write_all(1);
+    map_check_all();
+
+    model.final_checks();
+    report_run();
+  endtask
+
   // ==========================================================================
   // Start
   // ==========================================================================
@@ -2243,6 +2431,7 @@ module saponite_tb;
       "sync_jitter":     run_sync_jitter();
       "holdback":        run_holdback();
       "pauses":          run_pauses();
+      "registers":       run_registers();
       default: begin
         model.fail($sformatf("unknown test %s", test_name));
         $display("BENCH FAIL");
@@ -2278,9 +2467,13 @@ module saponite_tb;
   // Watchdog
   // ==========================================================================
 
+  // The register run makes 432 ring accesses of about 1.1 us each
   initial begin
-    #200000;
-    model.fail($sformatf("watchdog: run %s did not finish in 200 us", test_name));
+    int limit_us;
+    wait (clocks_ready);
+    limit_us = (test_name == "registers") ? 800 : 200;
+    #(limit_us * 1000);
+    model.fail($sformatf("watchdog: run %s did not finish in %0d us", test_name, limit_us));
     $display("BENCH FAIL watchdog");
     $finish;
   end

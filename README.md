@@ -92,6 +92,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI), the ring model with resets one ring edge shorter than the minimum (review item I4) and the bank model with the window pointer one cycle early, both of which must fail |
+| `make bench-registers` | the testbench run `registers`, which reads every register of the ring map after reset, writes and reads back every writable one and writes every read-only one, at the top (part of `make signoff`; left out of the sign-off bench, which holds twelve runs) |
 | `make bench-fifo16` | the `holdback` run on a copy of the RTL with 16-entry receive FIFOs, which must drop packets |
 
 `build/` holds every generated file and is not committed.
