@@ -186,7 +186,7 @@ cts-saponite: $(TOP_DIR)/4_cts.odb runs/saponite_cts.png runs/saponite_cts.txt ;
 
 .PRECIOUS: $(TOP_DIR)/4_tree.odb $(TOP_DIR)/4_cts.odb $(TOP_DIR)/5_grt.odb $(TOP_DIR)/5_route.odb \
            $(TOP_DIR)/stamps/cts.sha $(TOP_DIR)/stamps/cts_repair.sha \
-           $(TOP_DIR)/stamps/global_route.sha $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/stamps/cts_picture.sha
+           $(TOP_DIR)/stamps/global_route.sha $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/stamps/cts_picture.sha $(TOP_DIR)/stamps/final_picture.sha
 
 $(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) $(TOP_TCL) $(TOP_SDC) \
                            $(TOP_PORT_LIBS_SLOW) FORCE
@@ -222,6 +222,14 @@ TOP_CLOCK_COLOURS = e07000:clkbuf_*core_clk*,delaybuf_*core_clk*,clock_delay_*,c
 runs/saponite_cts.png: $(TOP_DIR)/stamps/cts_picture.sha
 	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
 	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/4_cts.def $@ $(TOP_CLOCK_COLOURS)
+
+# The routed top, for the README
+$(TOP_DIR)/stamps/final_picture.sha: $(TOP_DIR)/6_final.odb flow/top/image.py FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+runs/saponite_final.png: $(TOP_DIR)/stamps/final_picture.sha
+	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS)" \
+	  $(PYTHON_EXE) flow/top/image.py $(TOP_DIR)/6_final.def $@ $(TOP_CLOCK_COLOURS)
 
 # ----------------------------------------------------------------------------
 # Latency groups
@@ -279,9 +287,10 @@ runs/saponite_route.txt: $(TOP_DIR)/5_route.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: final-saponite signoff-saponite
-final-saponite: $(TOP_DIR)/6_final.gds runs/saponite_final.txt ;
+final-saponite: $(TOP_DIR)/6_final.gds runs/saponite_final.txt runs/saponite_final.png ;
 
-.PRECIOUS: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds \
+.PRECIOUS: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef $(TOP_DIR)/6_finish.odb $(TOP_DIR)/6_finish.spef \
+           $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/stamps/eco.sha $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_DIR)/6_final.gds \
            $(TOP_DIR)/stamps/finish.sha $(TOP_DIR)/stamps/final_report.sha $(TOP_DIR)/stamps/gds.sha
 
 # Extraction runs in a session of its own, because it drops the router's
@@ -293,13 +302,28 @@ $(TOP_DIR)/stamps/extract.sha: $(TOP_DIR)/5_route.odb flow/common/extract.tcl FO
 $(TOP_DIR)/5_route.spef: $(TOP_DIR)/stamps/extract.sha
 	$(call top_run,flow/common/extract.tcl,extract)
 
-$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl $(TOP_REPORT_TCL) \
-                              $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/supply.tcl \
+                              $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
+	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
+
+$(TOP_DIR)/6_finish.odb: $(TOP_DIR)/stamps/finish.sha
+	$(call top_run,flow/top/finish.tcl,finish,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS))
+
+# The eco stage fixes what the finish stage's new route left, on that
+# route's own extraction, and routes only the nets that it changed
+$(TOP_DIR)/stamps/extract_finish.sha: $(TOP_DIR)/6_finish.odb flow/common/extract.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),)
+
+$(TOP_DIR)/6_finish.spef: $(TOP_DIR)/stamps/extract_finish.sha
+	export EXTRACT_NAME=6_finish; $(call top_run,flow/common/extract.tcl,extract_finish)
+
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl \
+                           $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
 # Also writes 6_final.def and 6_final.v
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/finish.sha
-	$(call top_run,flow/top/finish.tcl,finish,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS))
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/eco.sha
+	$(call top_run,flow/top/eco.tcl,eco,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS))
 
 $(TOP_DIR)/stamps/final_report.sha: $(TOP_DIR)/6_final.odb flow/top/final_report.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE

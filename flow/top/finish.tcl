@@ -1,14 +1,15 @@
 # ============================================================================
-# finish.tcl : timing ECO on extracted parasitics and the final database
+# finish.tcl : timing repair on extracted parasitics and a new route
 # ============================================================================
 
 source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/supply.tcl
 
 read_db $::env(STAGE_DIR)/5_route.odb
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports
-file delete $reports/6_eco_drc.rpt
+file delete $reports/6_finish_drc.rpt
 
 # The routed parasitics come from a session of their own, because extraction
 # drops the router's patches from the database that it reads
@@ -100,7 +101,7 @@ if {$eco} {
     }
     puts "cells changed: [llength $changed], signal nets routed again: $rerouted"
 
-    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file $reports/6_finish_congestion.rpt
 
     # A pin that a kept clock wire blocks stops the router (DRT-1231). Its
     # net loses its wire too, and the route runs again.
@@ -108,7 +109,7 @@ if {$eco} {
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
-                -output_drc           $reports/6_eco_drc.rpt \
+                -output_drc           $reports/6_finish_drc.rpt \
                 -drc_report_iter_step 10 \
                 -droute_end_iter      64 \
                 -verbose              1
@@ -128,7 +129,7 @@ if {$eco} {
 
 }
 
-set file [open $reports/6_eco_summary.txt w]
+set file [open $reports/6_finish_summary.txt w]
 puts $file "saponite timing ECO on extracted parasitics (flow/top/finish.tcl)"
 puts $file ""
 puts $file "Slack before the ECO, extracted parasitics of the detailed route"
@@ -145,27 +146,10 @@ if {$eco} {
 }
 close $file
 
-# The PHY port buffers are dont_touch, and global_connect passes over them
-set supply [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
-set joined 0
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        set type [[$iterm getMTerm] getSigType]
-        if {[$iterm getNet] ne "NULL" || ![dict exists $supply $type]} continue
-        set dont_touch [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $iterm connect [dict get $supply $type]
-        $inst setDoNotTouch $dont_touch
-        incr joined
-    }
-}
-puts "supply pins joined: $joined"
+join_supply_pins
 
 set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
 if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
 
-# ----------------------------------------------------------------------------
-# Database, DEF and netlist
-# ----------------------------------------------------------------------------
-
-write_final_database $stage_dir
+# The eco stage takes the database with its own extraction
+write_db $stage_dir/6_finish.odb

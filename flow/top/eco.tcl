@@ -1,0 +1,194 @@
+# ============================================================================
+# eco.tcl : last timing fixes on the routed top
+# ============================================================================
+
+source $::env(FLOW_DIR)/top/setup.tcl
+source $::env(FLOW_DIR)/top/supply.tcl
+
+read_db $::env(STAGE_DIR)/6_finish.odb
+set block [ord::get_db_block]
+set stage_dir $::env(STAGE_DIR)
+set reports $stage_dir/reports
+
+# The markers of the last route, which the eco route replaces when it runs
+file delete $reports/6_eco_drc.rpt
+if {[file exists $reports/6_finish_drc.rpt]} { file copy $reports/6_finish_drc.rpt $reports/6_eco_drc.rpt }
+
+read_routed_timing $stage_dir/6_finish.spef
+set_flow_parasitics
+set_flow_dont_use
+
+source $::env(FLOW_DIR)/top/report.tcl
+set before [slack_table {slow fast} $::own_groups]
+
+# ----------------------------------------------------------------------------
+# Failures left by the finish stage
+# ----------------------------------------------------------------------------
+
+# The finish stage lays every signal wire again after its repair, which
+# moves slack by some ps (route-12: one hold path from +4 to -7.4 ps at FF).
+# What fails after it is repaired here with the fewest changes, and only the
+# nets of the changed cells are routed again.
+set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
+                                -endpoint_path_count 1 -slack_max 0]]
+set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 \
+                                -endpoint_path_count 1 -slack_max 0]]
+set slews [sta::max_slew_violation_count]
+puts "on extracted parasitics: $failing_setup setup and $failing_hold hold failures, $slews slew violations"
+
+# Signal and clock nets of the placed cells whose outlines come within
+# margin_um of a changed cell along its row, or lie in the rows next to it
+proc neighbour_nets {block names margin_um} {
+    set dbu [$block getDbUnitsPerMicron]
+    set margin [expr {round($margin_um * $dbu)}]
+    set bin [expr {2 * $dbu}]
+    set index {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [[$inst getMaster] isFiller]} continue
+        set box [$inst getBBox]
+        for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+            dict lappend index "[$box yMin] $x" $inst
+        }
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set nets {}
+    foreach name $names {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [$box yMax]] {
+            for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
+                if {![dict exists $index "$y $x"]} continue
+                foreach other [dict get $index "$y $x"] {
+                    set other_box [$other getBBox]
+                    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+                    foreach iterm [$other getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return [dict values $nets]
+}
+
+set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews > 0}]
+set changed {}
+set touched {}
+set attempt 0
+if {$eco} {
+    remove_fillers
+    set_routing_layers -signal M2-M7 -clock M4-M7
+
+    set before_masters {}
+    set before_locations {}
+    foreach inst [$block getInsts] {
+        dict set before_masters [$inst getName] [[$inst getMaster] getName]
+        dict set before_locations [$inst getName] [$inst getLocation]
+    }
+
+    # Repair
+    global_route -start_incremental
+    if {$slews > 0} {
+        set_max_fanout 32 [current_design]
+        repair_design -slew_margin 10 -verbose
+    }
+    if {$failing_setup > 0} { repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose }
+    repair_timing -hold -hold_margin 4 -verbose
+
+    # New cells stay one site clear of their neighbours, because an abutting
+    # cell can block a neighbour's pin access (DRT-1231)
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before_masters $name] || [dict get $before_masters $name] ne [[$inst getMaster] getName]} {
+            lappend changed $name
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 1 -right 1 }
+    detailed_placement -max_displacement {20 20}
+    if {[llength $changed] > 0} { set_placement_padding -instances [get_cells $changed] -left 0 -right 0 }
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Nets routed again
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_masters $name]
+            && [dict get $before_masters $name] eq [[$inst getMaster] getName]
+            && [dict get $before_locations $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
+    }
+    set neighbour_nets [neighbour_nets $block $changed 0.5]
+    foreach net $neighbour_nets { dict set touched [$net getName] $net }
+    puts "cells changed: [llength $changed], nets routed again: [dict size $touched]"
+
+    source $::env(FLOW_DIR)/common/fill.tcl
+    place_fill
+
+    foreach net [dict values $touched] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
+
+    # A pin that a kept wire blocks stops the router (DRT-1231). Its net
+    # loses its wire too, and the route runs again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc           $reports/6_eco_drc.rpt \
+                -drc_report_iter_step 10 \
+                -droute_end_iter      64 \
+                -verbose              1
+        } message]
+        set log [utl::teeStringEnd]
+        if {!$failed} break
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+        if {[llength $pins] == 0 || $attempt == 3} { error $message }
+        foreach {line pin} $pins {
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
+        }
+    }
+    if {[detailed_route_num_drvs] > 0} { error "[detailed_route_num_drvs] violations left by the eco route" }
+
+    join_supply_pins
+}
+
+# ----------------------------------------------------------------------------
+# Summary and final database
+# ----------------------------------------------------------------------------
+
+set file [open $reports/6_eco_summary.txt w]
+puts $file "saponite last timing fixes on the routed top (flow/top/eco.tcl)"
+puts $file ""
+puts $file "Slack before, extracted parasitics of the finish stage's route"
+foreach line $before { puts $file $line }
+puts $file ""
+puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
+if {$eco} {
+    puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again,\
+                $attempt detailed route(s), no violation left"
+} else {
+    puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO) or nothing fails)"
+}
+close $file
+
+set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
+if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
+
+write_final_database $stage_dir
