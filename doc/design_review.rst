@@ -69,8 +69,8 @@ and a covering test or run that does not exist yet is marked open.
        5.6).
      - Gate-level simulation of the testbench from all ones and from random
        states, ``resets_alone`` (core reset in mid-traffic), ``latency``. The
-       two runs pass on the RTL. Gate-level simulation has not been run and
-       is open.
+       two runs pass on the RTL. Gate-level simulation of the routed top
+       passes (signoff-12, 24 of 24 items).
    * - R4
      - A ring access into an unclocked or reset domain stalled the ring. With
        ``phy5_rx_clk`` stopped, a read of port 5's CRC error counter waits
@@ -122,7 +122,8 @@ and a covering test or run that does not exist yet is marked open.
        (design specification, section 6.3).
      - Top placement, floorplan check of macro region and orientation, spine
        congestion at global routing, placed timing of ``node_``. Placement
-       and the floorplan check pass (run place-1). Global routing is open.
+       and the floorplan check pass (run place-1). Global routing has no
+       overflow and the detailed route no violation (route-12).
    * - R8
      - The read-add-write budget left out OCV and the unshared clock branches.
        888.9 - 26.7 - 240 - 55 + 90 = 657 ps holds only without the 5% derate.
@@ -133,7 +134,8 @@ and a covering test or run that does not exist yet is marked open.
        bank's ``rclk`` and ``wclk`` branches (design specification, sections
        4.1 and 4.5).
      - Timing at SS with derates of ``rdata_out`` to ``wdata_in`` after the
-       clock tree. Open.
+       clock tree. Setup at SS passes after the tree and on the routed top
+       (route-12, signoff-12, typical-only SRAM views, an estimate).
    * - R9
      - A GW offset of -60 ps left no hold margin at FF. Offsets made of cells
        shrink to about 55% at FF, so -60 ps becomes about -33 ps, and a G0
@@ -145,7 +147,9 @@ and a covering test or run that does not exist yet is marked open.
        apart), derived against FF hold and SS setup together. Write masks tied
        high (design specification, sections 4.2 and 4.3).
      - Hold at FF of the top after the clock tree, hold-buffer share,
-       latency-group report after the clock tree. Open.
+       latency-group report after the clock tree. After the tree of route-12
+       hold at FF is +0.6 ps with 1,716 hold buffers (1.49% of the cell
+       area), and the routed top's groups pass (route-12, make checks).
    * - R10
      - Clock gates counted in G0 broke its 100 ps skew. A gate over one
        82-flop FIFO entry needs a buffer below it, so its flops arrive about
@@ -155,7 +159,8 @@ and a covering test or run that does not exist yet is marked open.
        ahead of their flops, and their earlier edge is budgeted on the enable
        paths (design specification, section 4.5).
      - Latency-group report after the clock tree, with clock-gate pins listed
-       apart from their flops. Open.
+       apart from their flops. The report of the routed top (route-12, make
+       checks) lists 74 gate pins apart, and G0 has 79.5 ps of skew.
 
 The following items were low and were checked without a change of the plan.
 The west arm came out 1 um short (4 x 38 + 3 x 4 = 164 um against 165 um),
@@ -291,7 +296,9 @@ are listed in the following table.
        resets of three ring edges the same trace needs a pause of the domain
        clock just after the reset. The testbench applies the new lengths.
      - ``make model-ring``: no error with resets of four ring edges and
-       pauses of the domain clock (7,372,993 states, 585 s at 2 threads).
+       pauses of the domain clock (7,372,993 states, 585 s at 2 threads, and
+       1,501,707 states, 118 s, with the frame gap of two ring edges of
+       runs/runs.rst, record 2.25).
        ``make model-ring-short`` (resets of three ring edges, pauses) fails
        on the invariant that a domain is up only while the ring's handshake
        is complete or flushing (2,620,620 states, 220 s), and the old
