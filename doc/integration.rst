@@ -10,9 +10,10 @@ Saponite-LX integration notes
 =======================
 
 Saponite-LX is delivered as the hardened top ``saponite``, an L-shaped block
-in a 330 um square bounding box. The notch of 165 by 165 um at the north-east
-is left to the chip's timebase and clock generator, and the block has no
-cell, pin or wire in it. The top contains eight hardened port
+in a 341.82 um square bounding box (116,841 um2). The notch of 163.08 by
+163.08 um at the north-east, from (178.74, 178.74) um to the far corner, is
+left to the chip's timebase and clock generator, and the block has no cell,
+pin or wire in it. The top contains eight hardened port
 partitions of two variants, which are placed inside it and are not placed by
 the chip.
 

@@ -77,13 +77,52 @@ proc neighbour_nets {block names margin_um} {
     return [dict values $nets]
 }
 
-set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews > 0}]
+# Nets that the last route left with a marker are routed again
+set marker_nets {}
+if {[file exists $reports/6_finish_drc.rpt]} {
+    set file [open $reports/6_finish_drc.rpt]
+    foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] { dict set marker_nets $name 1 }
+    close $file
+}
+set marker_nets [dict keys $marker_nets]
+puts "nets with router markers: [llength $marker_nets] $marker_nets"
+
+set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
 set changed {}
 set touched {}
 set attempt 0
 if {$eco} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
+
+    # The last M3 track before a notch edge (x = 178.713 um against the edge
+    # at 178.74 um) lands its M2 via 13 nm from the notch. Route-13's
+    # detailed route and finish stage left net _10645_ there with two spacing
+    # markers against the notch after 64 iterations. M2 and M3 keep out of a
+    # 54 nm band along both notch edges.
+    set points [[$block getDieAreaPolygon] getPoints]
+    set die_x 0
+    set die_y 0
+    set inner {}
+    for {set i 0} {$i < [$points size]} {incr i} {
+        set point [$points get $i]
+        set die_x [expr {max($die_x, [$point getX])}]
+        set die_y [expr {max($die_y, [$point getY])}]
+    }
+    for {set i 0} {$i < [$points size]} {incr i} {
+        set point [$points get $i]
+        if {[$point getX] > 0 && [$point getX] < $die_x && [$point getY] > 0 && [$point getY] < $die_y} {
+            set inner [list [$point getX] [$point getY]]
+        }
+    }
+    if {[llength $inner] != 2} { error "no inner corner in the die outline" }
+    lassign $inner notch_x notch_y
+    set band [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
+    foreach name {M2 M3} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbObstruction_create $block $layer [expr {$notch_x - $band}] $notch_y $notch_x $die_y
+        odb::dbObstruction_create $block $layer $notch_x [expr {$notch_y - $band}] $die_x $notch_y
+    }
 
     set before_masters {}
     set before_locations {}
@@ -129,6 +168,10 @@ if {$eco} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
+    foreach name $marker_nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} { dict set touched $name $net }
+    }
     set neighbour_nets [neighbour_nets $block $changed 0.5]
     foreach net $neighbour_nets { dict set touched [$net getName] $net }
     puts "cells changed: [llength $changed], nets routed again: [dict size $touched]"
@@ -166,6 +209,9 @@ if {$eco} {
     }
     if {[detailed_route_num_drvs] > 0} { error "[detailed_route_num_drvs] violations left by the eco route" }
 
+    # The router writes no marker file for a clean route
+    close [open $reports/6_eco_drc.rpt w]
+
     join_supply_pins
 }
 
@@ -180,6 +226,7 @@ puts $file "Slack before, extracted parasitics of the finish stage's route"
 foreach line $before { puts $file $line }
 puts $file ""
 puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
+puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
     puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again,\
                 $attempt detailed route(s), no violation left"
