@@ -1,6 +1,8 @@
 # ============================================================================
-# handoff.mk : hand-off views of every level
+# views.mk : hand-off views of every level
 # ============================================================================
+
+# Read after top.mk, whose variables the rules below expand as they are read
 
 HANDOFF_DIR    = $(BUILD)/handoff
 HANDOFF_LEVELS = port_west port_south saponite
@@ -33,7 +35,7 @@ $(TOP_DIR)/6_final_slow.lib: $(TOP_DIR)/stamps/handoff.sha
 $(TOP_DIR)/6_final.lef: $(TOP_DIR)/6_final_slow.lib ;
 
 $(TOP_DIR)/6_final_typical.lib: $(TOP_DIR)/6_final_slow.lib
-	SAPONITE_MACRO_LIBS_TYPICAL="$(TOP_PORT_LIBS_TYPICAL) $(TOP_SRAM_LIBS)" \
+	export SAPONITE_MACRO_LIBS_TYPICAL="$(TOP_PORT_LIBS_TYPICAL) $(TOP_SRAM_LIBS)"; \
 	$(call top_run,flow/top/handoff.tcl,handoff_typical,typical)
 
 $(TOP_DIR)/6_final_fast.lib: $(TOP_DIR)/6_final_typical.lib
