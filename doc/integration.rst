@@ -72,20 +72,32 @@ own core clock tree. Inside it the SRAM clocks run early, in three latency
 groups, so that the accumulator loop meets timing and the SRAM inputs meet
 hold with few or no buffers.
 
-The latency-group plan as handed over is listed in the following table.
-Offsets are at SS, against the G0 arrival. The measured offsets will be added
-from the routed databases.
+The latency groups of the routed top are listed in the following table, from
+``make latency-groups-check`` on the final database of run route-13 with its
+extracted parasitics, at SS without derates. Offsets are against the mean G0
+arrival. The planned offsets are those derived from the placed slack
+intervals of the SRAM clock pins (runs/saponite_offsets.rst), and the SRAM
+views are typical only, so the SRAM pins' figures are estimates.
 
-=====  ===========================================  ===============  ==============
-group  sinks                                        offset, planned  offset, routed
-=====  ===========================================  ===============  ==============
-G0     every core flop of the top and of the ports  0 (about 350 ps  not yet
-                                                    of insertion)    measured
-GW     accumulator ``wclk``, delay-line ``clk``     -110 ps          not yet
-                                                                     measured
-GR     accumulator ``rclk``                         -200 ps          not yet
-                                                                     measured
-=====  ===========================================  ===============  ==============
+=====  ====================================  =====  ===========  ==========  =======  =======
+group  sinks                                 count  arrival, ps  mean, ps    skew,    offset,
+                                                    (min, max)               ps       ps
+=====  ====================================  =====  ===========  ==========  =======  =======
+G0     top flops and G0 SRAM pins            12035  377.8,       430.3       97.8     0.0
+                                                    475.6
+GW     accumulator ``wclk``, delay-line      10     334.9,       360.6       51.8     -69.7
+       ``clk``                                      386.7                             (-47.0)
+GR     accumulator ``rclk``                  8      216.1,       221.5       13.3     -208.8
+                                                    229.3                             (-189.0)
+gates  clock gates, in no group              74     283.3,       326.7
+                                                    343.6
+=====  ====================================  =====  ===========  ==========  =======  =======
+
+The partitions' flops are timed through their routed views. Their trees add
+154.0 to 182.9 ps (``port_west``) and 150.9 to 185.2 ps (``port_south``)
+behind each partition's ``core_clk`` pin, and the top delays each partition
+pin so that the partition's flops land in G0. No sink of the top or of a
+partition is over 600 ps.
 
 The block's insertion delay from the ``core_clk`` pin is at most 600 ps at SS
 at any flop or SRAM clock pin. Each group is within 100 ps of skew and within
@@ -136,6 +148,22 @@ the chip's own drop to that mesh comes on top of it. For IR the SRAMs are
 taken at 3 mW per accumulator bank and 1.5 mW per delay line, and the
 standard cells at the activity of the ``workload`` testbench run.
 
+The power and static IR drop of each level are listed in the following
+table, from the sign-off runs of the final databases (signoff-9 for the
+ports, signoff-13 for the top). The top's figures include its eight ports,
+and every figure that includes an SRAM is an estimate on typical-only views.
+
+==============  ==========  ============  ==========================
+level           power, mW   IR drop       run
+==============  ==========  ============  ==========================
+``port_west``   5.50        0.16%         signoff-9 (route-9)
+``port_south``  5.47        0.15%         signoff-9 (route-9)
+``saponite``    172.5       0.94%         signoff-13 (route-13)
+==============  ==========  ============  ==========================
+
+Of the top's 172.5 mW, 136.4 mW is the SRAMs' at the estimate above. A
+port's drop and the top's add to at most 1.11%, under the 3% limit.
+
 7. Hand-off views
 =================
 
@@ -171,8 +199,10 @@ estimates.
 8. Status
 =========
 
-Sign-off has not been run yet at any level, and no routed database exists.
-The measured offsets of section 3, the chain lengths of section 5 and every
-figure of the hand-off views are therefore still open. The table of targets
-against measured results in the README carries the figures as they are
-measured.
+Every level gives ``SIGNOFF PASS``: ``port_west`` and ``port_south`` in run
+signoff-9 on the databases of run route-9, and ``saponite`` in run
+signoff-13 on the database of run route-13 (commit 7dbaddf). The hand-off
+views of section 7 were written by ``make handoff`` from those databases.
+The routed utilisation of ``port_south`` (60.0%) is just over the project's
+58% within 2 points and is listed as open. The levels have not yet been
+signed off together in one ``make signoff`` from a clean checkout.

@@ -34,19 +34,19 @@ port_west,synth_cells,16282
 port_west,timed_endpoints,17124
 port_west,wire_length_um,97019.8
 saponite,bench_accumulations_per_epoch,36
-saponite,bench_cycles,14741
-saponite,bench_steady_from_ns,749
-saponite,bench_steady_to_ns,2375
-saponite,cell_area_um2,7989.17
-saponite,core_area_um2,103234
-saponite,die_area_um2,104626
+saponite,bench_cycles,14777
+saponite,bench_steady_from_ns,781
+saponite,bench_steady_to_ns,2407
+saponite,cell_area_um2,8619.33
+saponite,core_area_um2,115369
+saponite,die_area_um2,116841
 saponite,excepted_endpoints,1252
 saponite,exceptions,26
-saponite,hold_slack_ns,-0.016342
+saponite,hold_slack_ns,0.00215
 saponite,max_delays_ns,16.1689
 saponite,period_ns,0.8889
-saponite,power_mw,164.383
-saponite,setup_slack_ns,-0.116157
-saponite,synth_cells,44845
-saponite,timed_endpoints,51708
-saponite,wire_length_um,539242
+saponite,power_mw,172.518
+saponite,setup_slack_ns,0.002371
+saponite,synth_cells,46572
+saponite,timed_endpoints,54984
+saponite,wire_length_um,529698

@@ -11,22 +11,18 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![routed top level](runs/saponite_final.png)
 
-The design is **not signed off**. Both ports give `SIGNOFF PASS` with 27
-checks (run signoff-9, on the ports of run route-9, commit 3d29897, where
-nets of more than 32 loads are split into buffer trees). The top was routed
-for the first time on the current RTL (run route-10, commit 4f65cdf): its
-spines were widened to 29.5 um from the 800 wires that cross each corner end
-and the channels between partitions narrowed to 1.08 um, after which the
-global route had no overflow and the detailed route no violation. Its first
-sign-off (signoff-10) gives `SIGNOFF FAIL`: setup at SS -21.0 ps on 6
-endpoints of bank 1's read-add-write loop after the finish stage's reroute,
-clock slew at TT 105.9 ps against 60 ps on 57 clock pins (leaf buffers far
-from their flops), and 2,248 supply pins of the dont_touch PHY port buffers
-left on no net, so IR could not run. DRC, LVS, equivalence, hold, data
-slew, port buffers, bench, gate-level simulation and the die-area goal
-pass. The finish stage was changed for the supply pins and for a larger
-setup margin (commit 6f512ad); the clock-slew fix needs the tree stage.
-The misses stand in `signoff/pending` with their figures.
+All three levels give `SIGNOFF PASS`: `port_west` and `port_south` with 27
+checks (run signoff-9, ports of run route-9, commit 3d29897) and the top
+`saponite` with 29 checks (run signoff-13, top of run route-13, commit
+7dbaddf, 3,461 s). The top's route-13 places the notch pins on tracks, puts
+every clock leaf buffer by its flops and gives far flops a buffer of their
+own, and ends with an eco stage that repairs what the finish stage's reroute
+left and routes only the changed nets. The own checks on the same databases
+pass (flat timing of every level in both modes, latency groups, hold-buffer
+and SLVT shares, channels, port buffers, IR split), except the routed
+utilisation of `port_south`, 60.0% against 58% within 2 points, which stands
+in `signoff/pending`. The levels were signed off in separate runs (signoff-9
+and signoff-13) and not yet in one `make signoff` from a clean checkout.
 The RTL is frozen at commit 0faf8e3 (see below).
 
 ## Targets and results
@@ -39,31 +35,33 @@ estimates. The run names are those of `runs/runs.rst`.
 | target | requirement | measured | commit, run |
 |---|---|---|---|
 | core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +13.3 ps (`port_west`) and +19.5 ps (`port_south`) at SS, both signed off | 3d29897, route-9 and signoff-9 |
-| core clock, top | 1.125 GHz | routed: setup WNS -21.0 ps at SS on 6 of 26,633 endpoints (bank 1's read-add-write loop, typical-only SRAM views, an estimate) | 4f65cdf, route-10 and signoff-10 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top (signoff-9, signoff-10) | 3d29897, 4f65cdf |
-| ring clock | 100 MHz | met in both ports and at the top | 3d29897, 4f65cdf |
-| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps (signed off); top passes at every corner (signoff-10) | 3d29897, signoff-9; 4f65cdf, signoff-10 |
-| core insertion delay | at most 600 ps | top flops 390.6 to 477.8 ps at SS after global route (route-10); the own check on routed parasitics was not run | 4f65cdf, route-10 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | top flops 87.2 ps of skew at global route (route-10); the own check of the groups on routed parasitics was not run | 4f65cdf, route-10 |
-| clock slew | 60 ps at TT | top: 105.9 ps on 57 of 12,148 clock pins (ring clock and gated entry-clock leaves); ports pass | 4f65cdf, signoff-10 |
-| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 2.29% (top at global route) | 3d29897, route-9; 4f65cdf, route-10 |
-| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.7% (top at global route) | 3d29897, route-9; 4f65cdf, route-10 |
-| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`) and 60.0% (`port_south`) routed, with the tree and hold buffers | 3d29897, route-9 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,840 um2 (goals pass in signoff-9 and signoff-10) | 3d29897; 4f65cdf |
-| top channels | plain, at most 12 um | 1.08 um planned (the own check was not run on route-10) | 4f65cdf, route-10 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 3d29897, signoff-9; 4f65cdf, signoff-10 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports pass (signoff-9); top not run in signoff-10 (supply pins of the PHY port buffers on no net) | 3d29897; 4f65cdf |
-| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.3 mW with its ports (typical-only SRAM views, an estimate) | signoff-9, signoff-10 |
+| core clock, top | 1.125 GHz | setup WNS +2.4 ps at SS, signed off (typical-only SRAM views, an estimate) | 7dbaddf, route-13 and signoff-13 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top (signoff-9, signoff-13) | 3d29897, 7dbaddf |
+| ring clock | 100 MHz | met in both ports and at the top | 3d29897, 7dbaddf |
+| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +2.1 ps, all signed off | 3d29897, signoff-9; 7dbaddf, signoff-13 |
+| core insertion delay | at most 600 ps | top flops and SRAM pins 216.1 to 475.6 ps at SS on routed parasitics, partitions 150.9 to 185.2 ps behind their pins (own check passes) | 7dbaddf, route-13 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 97.8 ps, GW 51.8 ps (offset -69.7 against -47.0 ps), GR 13.3 ps (-208.8 against -189.0 ps), own check passes | 7dbaddf, route-13 |
+| clock slew | 60 ps at TT | top worst 33.7 ps (signed off); ports pass | 7dbaddf, signoff-13; signoff-9 |
+| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 3.89% (top), from the final databases | 3d29897, route-9; 7dbaddf, route-13 |
+| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.6% (top) | 3d29897, route-9; 7dbaddf, route-13 |
+| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`, passes) and 60.0% (`port_south`, fails, in `signoff/pending`) routed, with the tree and hold buffers | 3d29897, route-9 |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass in signoff-9 and signoff-13) | 3d29897; 7dbaddf |
+| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 7dbaddf, route-13 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 3d29897, signoff-9; 7dbaddf, signoff-13 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.94% (6.6 mV); stacked 1.11% at most (own IR split passes) | signoff-9; 7dbaddf, signoff-13 |
+| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.5 mW with its ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate) | signoff-9, signoff-13 |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 0faf8e3, signoff --only bench |
-| cells | about 202,000 planned | about 208,000: ports 19,187 and 19,298 routed, top 54,473 at global route | 3d29897, route-9; 4f65cdf, route-10 |
+| cells | about 202,000 planned | about 210,000: ports 19,187 and 19,298 routed, top 56,374 routed | 3d29897, route-9; 7dbaddf, route-13 |
 
 The open items and their figures are listed in `signoff/pending` and in
 `doc/design_review.rst`. The function checks pass on the RTL of commit
-0faf8e3 with the testbench of commit b87c668 (`signoff run --only
-design,bench,coverage,mutants` on a clone, 32 of 32 bench items, lines
-99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20, with the
-survivors of `runs/function.rst`). CI (`.ci/run` in a fresh clone with an empty
-HOME) passed at commit 9b7bfe4, 7 of 7 steps in about 880 s.
+0faf8e3 with the testbench of commit b87c668, in signoff-13 too (32 of 32
+bench items, lines 99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20,
+with the survivors of `runs/function.rst`). The testbench run `registers`
+(`make bench-registers`, commit 6b83469) checks the ring register map at the
+top and passes. CI (`.ci/run` in a fresh clone with an empty HOME) passed at
+commit 8d274b0, 7 of 7 steps in 17 minutes; the later commits change records,
+documents and `signoff/pending` only.
 
 ## RTL freeze
 
