@@ -57,7 +57,7 @@ $(FLAT_DIR)/%.status: FORCE
 	FLOW_HOME=$(FLOW_HOME) FLAT_BUILD=$(BUILD) FLAT_LEVEL=$$level FLAT_MODE=$$2 FLAT_CORNER=$$3 \
 	FLAT_NETLIST=$(or $(FLAT_NETLIST),$(BUILD)/$$level/6_final.v) \
 	FLAT_SPEF=$(or $(FLAT_SPEF),$(BUILD)/$$level/6_final.spef) \
-	FLAT_PARTITIONS="$$partitions" FLAT_ENDPOINTS=$(@D)/$*.endpoints \
+	FLAT_PARTITIONS="$$partitions" FLAT_ENDPOINTS=$(@D)/$*.endpoints $(if $(FLAT_BUDGETS),FLAT_BUDGETS=$(FLAT_BUDGETS)) \
 	$(STA) -no_init -no_splash -exit tools/flat_timing.tcl > $(@D)/$*.log 2>&1 || status=$$?; \
 	echo $$status > $@; \
 	echo "flat timing $*: exit status $$status"
@@ -83,6 +83,22 @@ flat-timing-%: $(addprefix $(FLAT_DIR)/%.,$(addsuffix .status,$(FLAT_SESSIONS)))
 	  echo; echo "flat timing $*: $$failed of $(words $(FLAT_SESSIONS)) sessions failed"; \
 	} > $$report; \
 	cat $$report; test $$failed -eq 0
+
+# make port-budgets writes what the routed top leaves of each partition
+# pin's budget, from a flat session of the top at SS. It is a report, and
+# fails only when a pin has no constrained path or the session crashed.
+PORT_BUDGETS = $(CHECKS_REPORTS)/port_budgets
+
+.PHONY: port-budgets
+port-budgets: port-budgets-func port-budgets-shift
+
+port-budgets-%:
+	@rm -f $(PORT_BUDGETS)_$*.txt
+	@$(MAKE) --no-print-directory $(CHECKS_DIR)/budgets/saponite.$*.slow.status \
+	    FLAT_DIR=$(CHECKS_DIR)/budgets FLAT_BUDGETS=$(abspath $(PORT_BUDGETS))_$*.txt
+	@grep -q '^flat_timing .*failed$$' $(CHECKS_DIR)/budgets/saponite.$*.slow.log
+	@cat $(PORT_BUDGETS)_$*.txt
+	@grep -q '^0 partition pins without a constrained path$$' $(PORT_BUDGETS)_$*.txt
 
 # A port's SPEF without its core_clk net must fail on annotation
 flat-timing-case:

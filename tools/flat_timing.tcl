@@ -413,5 +413,10 @@ dict for {owner values} $arrivals {
 if {[llength $partitions]} {
     puts "NOTE the SRAM views are typical only, so every path through an SRAM is an estimate"
 }
+# Partition budgets, on request only
+if {[info exists ::env(FLAT_BUDGETS)] && [llength $copies]} {
+    source [file dirname [info script]]/port_budgets.tcl
+}
+
 puts "flat_timing $level $mode $corner_tag: $failures failed"
 exit [expr {$failures ? 1 : 0}]
