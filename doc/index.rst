@@ -15,5 +15,6 @@ following.
 
    interface
    specification
+   constraints
    design_review
    integration

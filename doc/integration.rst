@@ -62,6 +62,47 @@ on every output. The block expects receive data at most 560 ps after the
 receive clock at its pin, and leaves 520 ps before the next transmit clock
 edge for the wire to the PHY and its setup, so PHY N sits at port N's pins.
 
+The partitions' boundary budgets, against what the routed top leaves of
+them, are listed in the following table. The figures come from ``make
+port-budgets`` on the final databases of runs route-13 (top) and route-9
+(ports) at SS with extracted parasitics (runs/saponite_budgets_func.txt and
+runs/saponite_budgets_shift.txt). For an input the top uses the time from
+the mean arrival of the clock at the copy's flops to the data's arrival at
+the copy's first loads. For an output it uses the cycle, less the
+partition's setup uncertainty, from the required time at the copy's driver
+back to that mean arrival. Each figure is the worst over the four copies
+of the variant, and a negative margin means that the top needs more than the
+partition's constraints assume.
+
+==================================  =======  =========  ==========  ==========  ==============
+partition pins                      mode     budget,    used,       used,       least margin,
+                                             ps         west, ps    south, ps   ps
+==================================  =======  =========  ==========  ==========  ==============
+``rxw_`` outputs                    func     450        268.1       154.4       181.9
+``rxw_ready``                       func     450        202.0       216.4       233.6
+``txw_`` inputs                     func     450        245.5       240.3       204.5
+``txw_ready``                       func     450        397.1       404.8       45.2
+``ring_in_``                        func     4000       192.7       320.8       3679.2
+``ring_out_``                       func     4000       247.1       197.2       3752.9
+``scan_in``                         shift    1600       1753.1      1735.8      -153.1
+``scan_out``                        shift    1600       1764.9      1746.3      -164.9
+==================================  =======  =========  ==========  ==========  ==============
+
+The core and ring budgets hold with at least 45 ps to spare, the least on
+``txw_ready`` of ``u_port4``.
+The scan budgets do not hold. Each partition chain runs straight to the
+top's own ``scan_in`` and ``scan_out`` pins, whose budget is also 40% of the
+shift period, so the top's pin buffers and wires (85 to 165 ps, the
+difference between the chain clock's mean arrival at the top and in the
+copy included) come on top of the partition's 1600 ps. The paths still meet
+in flat timing in both modes (``make flat-timing-saponite``), because the
+partitions use far less than their own share of each chain end. The
+partitions' scan budget should be 40% of the period plus 200 ps, which is
+not yet in ``constraints/port_func.sdc`` and ``constraints/port_shift.sdc``,
+since it needs both partitions and the top built again. In ``func`` the
+same pins exceed their budget by 95 to 161 ps, and they carry no data in
+that mode (``scan_en`` is held at 0).
+
 3. Clocks and latency groups
 ============================
 
@@ -110,10 +151,23 @@ convolver, the timebase and the node outputs' receivers to that arrival.
 =========
 
 Each clock domain has its own active-low reset, asserted asynchronously and
-released through a synchroniser in the domain. The resets, what each clears
-and their minimum lengths are listed in the Saponite-LX interface
-specification, section 2.2. The minimum length counts cycles of the domain's
-own clock, which must be running while the reset is held.
+released through a synchroniser in the domain. What each reset clears is
+listed in the Saponite-LX interface specification, section 2.2, and the
+minimum lengths in the following table. The minimum length counts cycles of
+the domain's own clock, which must be running while the reset is held.
+
+=====================  ===================  =================
+reset                  minimum length       at the func clock
+=====================  ===================  =================
+``core_rst_n``         46 ``core_clk``      40.9 ns
+``phyN_rx_rst_n``      32 ``phyN_rx_clk``   41.0 ns
+``phyN_tx_rst_n``      32 ``phyN_tx_clk``   41.0 ns
+``ring_rst_n``         4 ``ring_clk``       40.0 ns
+=====================  ===================  =================
+
+The resets need no order among themselves. At power-up they can be held
+together until every clock runs and released in any order, and each side
+of a crossing waits for the other's acknowledge before it opens.
 
 A reset of one domain alone is allowed at any time. The crossings that the
 domain shares are flushed on both sides, and the session comes up again
@@ -131,7 +185,8 @@ interface specification, section 2.4.
 
 To shift, hold ``scan_en`` and ``test_mode`` at 1, hold every reset inactive,
 and run every clock at 250 MHz. Drive ``scan_in`` and strobe ``scan_out`` at
-40% of the shift period (1.6 ns) from each chain's clock pin. Every stage of a
+40% of the shift period (1.6 ns) after the mean arrival of each chain's
+clock at the block's registers, as the constraints count it. Every stage of a
 chain inverts, so a pattern leaves a chain inverted when the chain has an odd
 number of flops. The chain lengths are reported from the stitched databases.
 The reset synchronisers and the ring node's asynchronously cleared handshake

@@ -11,6 +11,7 @@ if {$::env(STAGE_LEVEL) eq "saponite"} {
 read_db $::env(STAGE_DIR)/6_final.odb
 
 # Sign-off's reading: test pins held by the mode, propagated clocks
+unset -nocomplain ::env(SDC_TEST_PINS)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
