@@ -69,12 +69,118 @@ number  mutant                                     reason
                                                    the ports.
 ======  =========================================  ==============================================
 
-The run aims its pauses with the measured delay of 51 ring cycles from the
-start of a frame to port 3's domain request (``PORT3_REQUEST_CYCLES`` in the
-testbench). If the ring node's latency moves by more than about 3 cycles,
-the run still passes on a correct design but no longer catches mutant 94.
-The port benches' own survivors were not addressed, and the port levels'
-sign-off was not run on the new run in that clone.
+The run aims its pauses with the measured delay from the start of a frame
+to a node's domain request, 11 ring cycles plus 10 for each hop (51 at port
+3, ``REQUEST_CYCLES`` and ``NODE_CYCLES`` in the testbench). If the ring
+node's latency moves by more than about 3 cycles, the run still passes on a
+correct design but no longer catches mutant 94. The port benches' own
+survivors were not addressed in that clone. Section 2.1 covers them.
+
+2.1 Survivors of the port benches
+---------------------------------
+
+The mutant draws of ``signoff/port_west.toml`` and ``signoff/port_south.toml``
+switch each mutant into ``dut.u_port0`` or ``dut.u_port4`` of the top
+testbench. Six mutants survived on both ports. The mutants are made in the
+synthesised netlist, after the multiplexer that a reset branch becomes. So
+mutant 91 forces bit 0 of the transmit agent's ``activity_count`` on every
+edge, not only in reset, and its activity flag toggles every 8 cycles instead
+of 16. Mutant 99 likewise inverts the core activity synchroniser's output on
+every edge and sets it during the clear.
+
+The runs ``pauses``, ``link_down`` and ``resets_alone`` were strengthened.
+``pauses`` now writes ports 0, 3 and 4, each with its receive, transmit and
+core clock paused for 8 ring cycles around the domain request, and checks
+the counters of ports 0, 3, 4 and 7 at the end. ``link_down`` runs the
+transmit clocks of ports 0 and 4 at 19 ns beside ``core_clk`` and requires
+each port's transmit bit of ``READY`` to read 0 at least once in six reads.
+It then stops each of those transmit clocks four times, 264 cycles apart
+(8 cycles past a whole number of 32-cycle activity periods, so the stops fall
+a quarter period apart), and requires ``READY`` bit 2 clear and an error at
+once on ``TX_PACKETS`` at every stop. ``resets_alone`` resets the receive
+side of ports 0 and 4 at 0 to 11 cycles after a CRC beat, with the link
+quiet from that beat until 82 ns after the reset ends, so the first packet
+afterwards lies outside every uncertainty window of the model and must reach
+the banks whole. The outcome for each survivor is listed in the following
+table.
+
+======  ========================================  ============  ==================================================
+number  mutant                                    now           run and failing check
+======  ========================================  ============  ==================================================
+3       receive domain request cleared while      caught        ``pauses``: ``ring write to port 0 address 12: no
+        ready, so it lasts one ring cycle                       reply`` (port 4 in the south bench)
+91      transmit activity flag every 8 cycles     caught        ``link_down``: ``port 0 kept its transmit side
+                                                                ready in six READY reads with its transmit clock
+                                                                at 19 ns``
+99      core activity synchroniser inverted       not caught    equivalent at the ports, see below
+100     transmit ``activity_last`` stuck at 0     caught        ``link_down``: ``port 0 READY reads 0000000e with
+                                                                its transmit clock stopped, expected bit 2 clear``
+                                                                (two of the four stops)
+101     ring frame takes the domain result        not caught    equivalent, see below
+        outside ``REQUEST``
+107     ``word_index`` kept when the receive      caught        ``resets_alone``: ``node_data epoch 760 node pair
+        session drops                                           0: words from sources 000000001 are missing``
+======  ========================================  ============  ==================================================
+
+Mutant 3 turns the domain request into a pulse of one ring cycle. With the
+receive clock paused across that cycle the agent never sees it, no
+acknowledge comes, and the ring stalls. The run now ends after the writes
+of the first port that fails, because every later access would wait out its
+timeout.
+
+Mutant 99 changes only the first cycles after a ring reset. The ring then
+takes the clock as running at once, where the design waits for the flag to
+change or finds it already high. That can raise ``READY`` a few ring cycles
+earlier, but only after the session handshake has completed, which needs the
+domain clock, and it cannot hold ``READY`` high on a stopped clock. The same
+early ``READY`` occurs in the design whenever the flag reads 1 at the end of
+the ring reset, and the flag's phase cannot be seen or set at the ports, so
+no check written from the specification can tell the two apart.
+
+Mutant 101 lets the frame take the domain's error and read data whenever
+the acknowledge of the frame's domain is seen and no earlier branch applies.
+Apart from ``REQUEST`` that happens only in ``RELEASE``, where the agent
+still holds the same result, so the frame is rewritten with equal values.
+In ``RECEIVE`` and ``EXECUTE`` the acknowledge copy is always low, because
+``SEND`` shifts the held frame to domain 0, a ring reset or clock timeout
+clears the copy, and the agent clears a left-over acknowledge at its first
+edge before the session can release the copy.
+
+The mutants were applied by hand to the RTL of a copy of the work tree,
+each behind a plusarg for the chosen port instance (``+mutant=N
++mutant_port=u_port0``). The copy was built with the flags of
+``mk/bench.mk`` at 2 threads (``verilator --binary --timing ... -j 2
+--top-module saponite_tb``) and each run was started as the sign-off bench
+starts it.
+
+.. code-block:: sh
+
+   bench +verilator+seed+1 +verilator+rand+reset+1 +test=link_down \
+         +period_ns=0.8889 +mutant=100 +mutant_port=u_port4
+
+With the previous testbench every caught mutant passed its run on both
+ports, as in the sign-off draw. With the new testbench each fails it on both
+ports, also with ``+seed=2`` and ``+seed=3``. Mutants 99 and 101 pass all 12
+runs on both ports. On the unchanged RTL all 12 runs and ``registers`` pass,
+and the three changed runs also pass with ``+seed=2`` to ``+seed=5``. The
+simulated time and the CPU time of the changed runs, on the unchanged RTL and
+for the slowest mutant run, are listed in the following table.
+
+================  ==================  ==================  =================
+run               before              after               mutant, worst
+================  ==================  ==================  =================
+``pauses``        32 us, 2.1 s        56 us, 4.3 s        28 us, 5.0 s
+``link_down``     66 us, 5.7 s        109 us, 6.5 s       109 us, 7.8 s
+``resets_alone``  43 us, 5.1 s        49 us, 6.9 s        49 us, 6.2 s
+================  ==================  ==================  =================
+
+``signoff run`` was not repeated on the port configurations, and the runs
+were made on the RTL, not on the mutated netlists of the sign-off draw.
+The ``link_down`` check of mutant 91 relies on the design dropping ``READY``
+for a clock at 19 ns, whose flag gap of 304 ns is about twice the timeout.
+The ``resets_alone`` sweep hit the word reads in 5 of 12 resets on each
+port, so a change of the receive latency by several cycles can move the
+hits but not remove them all.
 
 3. Gate-level simulation and power
 ==================================

@@ -28,11 +28,17 @@ module saponite_tb;
   localparam int HOLDBACK_CYCLES = 12;
   localparam int HOLDBACKS       = 6;
 
-  // A frame sent to port 3 raises its node's domain request this many ring
-  // cycles after the host starts it. The pause is centred on that edge and
-  // stays well inside the ring's 16-cycle clock timeout.
-  localparam int PORT3_REQUEST_CYCLES = 51;
-  localparam int PAUSE_CYCLES         = 8;
+  // A frame raises the domain request of the node at hop h 11 + 10h ring
+  // cycles after the host starts it (51 at port 3), because each node on the
+  // way stores and forwards it in 10 cycles. The pause is centred on that edge
+  // and stays well inside the ring's 16-cycle clock timeout.
+  localparam int REQUEST_CYCLES = 11;
+  localparam int NODE_CYCLES    = 10;
+  localparam int PAUSE_CYCLES   = 8;
+
+  // A transmit clock runs 8 cycles more than a whole number of its 32-cycle
+  // activity periods between stops, so four stops fall a quarter period apart.
+  localparam int TX_RUN_CYCLES = 8 * 32 + 8;
 
   // lanes 0 and 1 of sources 0 to 2 in the round-robin order check
   localparam int ORDER_PROBE [2][3] = '{'{20000, -20000, 20000}, '{-20000, 20000, 20000}};
@@ -264,6 +270,7 @@ module saponite_tb;
   bit    jitter;
   bit    slow_clocks;
   real   core_slow_period;
+  real   tx_slow_period [8];
   bit    core_fixed;
   bit    rx_fixed;
   bit    tx_fixed;
@@ -392,8 +399,8 @@ module saponite_tb;
       wait (clocks_ready);
       #(tx_phase[n]);
       forever begin
-        #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 1;
-        #(half_period(tx_period[n], 6.02 + 0.05 * n, tx_fixed)) phy_tx_clk[n] = 0;
+        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 1;
+        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 0;
         while (!tx_clock_run[n])
           #(tx_period[n]);
       end
@@ -1750,6 +1757,13 @@ module saponite_tb;
     join
     wait_ticks(6);
 
+    // receive reset of ports 0 and 4 in each cycle after a CRC beat, through the word reads
+    fork
+      quiet_receive_resets(0);
+      quiet_receive_resets(4);
+    join
+    wait_ticks(6);
+
     // core reset in each cycle after a commit of port 0, through the word reads
     for (int k = 0; k < 8; k++) begin
       int seen = peer_crc_count[0];
@@ -1765,6 +1779,24 @@ module saponite_tb;
     start_traffic(8'hFF, 1, 8'hFF);
     wait_ticks(20);
     finish_run(8'h13, 8'hFF);
+  endtask
+
+  // The link stays quiet from the CRC beat until 82 ns after the reset ends,
+  // past the 60 ns in which the model leaves its words uncertain, so the first
+  // packet after each reset must reach the banks whole. The next reset waits
+  // 410 ns, because its window opens 150 ns early and the model gives a word
+  // 150 ns to reach the banks.
+  task automatic quiet_receive_resets(int n);
+    for (int k = 0; k < 12; k++) begin
+      int seen = peer_crc_count[n];
+      wait (peer_crc_count[n] != seen);
+      peer_enable[n] = 0;
+      repeat (k) @(posedge phy_rx_clk[n]);
+      rx_reset(n, RX_RESET_LENGTH);
+      repeat (64) @(posedge phy_rx_clk[n]);
+      peer_enable[n] = 1;
+      repeat (320) @(posedge phy_rx_clk[n]);
+    end
   endtask
 
   task automatic ring_reset_with_access();
@@ -1918,7 +1950,9 @@ module saponite_tb;
     repeat (40) @(posedge ring_clk);
     ring_check(1, 8'h01);
     ring_check(6, 8'h01);
-    slow_core_activity();
+    slow_clock_activity();
+    stopped_transmit_clock(0, plain_cycles);
+    stopped_transmit_clock(4, plain_cycles);
     quiet_clocks(0);
     model.close_window(rx_window[0], now_ps() + 100_000);
     release_ticks();
@@ -1927,35 +1961,84 @@ module saponite_tb;
     finish_run(8'h25, 8'hFF);
   endtask
 
-  // At 19 ns, core_clk changes its activity flag only every 304 ns, so the
-  // ring must find it stopped for at least 124 ns of every such period. Reads
-  // of READY at spread times must see the core not ready at least once, in
-  // the top and in port 0.
-  task automatic slow_core_activity();
+  // At 19 ns, a clock changes its activity flag only every 304 ns, so the
+  // ring must find it stopped for at least 124 ns of every such period. With
+  // core_clk and the transmit clocks of ports 0 and 4 at 19 ns, reads of READY
+  // at spread times must see the core not ready at least once in the top and
+  // in port 0, and the transmit side not ready at least once in ports 0 and 4.
+  task automatic slow_clock_activity();
     bit got, done, error;
     bit [31:0] value;
     int cycles;
-    bit stopped_seen [2] = '{0, 0};
+    int nodes [3] = '{0, 1, 5};
+    bit core_stopped_seen [3] = '{0, 0, 1};
+    bit tx_stopped_seen [3] = '{1, 0, 0};
     core_slow_period = 19.0;
+    tx_slow_period[0] = 19.0;
+    tx_slow_period[4] = 19.0;
     repeat (40) @(posedge ring_clk);
-    for (int k = 0; k < 12; k++) begin
+    for (int k = 0; k < 18; k++) begin
+      int node = nodes[k % 3];
       repeat ($urandom_range(1, 31)) @(posedge ring_clk);
-      ring_access(k % 2, 0, 8'h01, 32'd0, got, done, error, value, cycles);
+      ring_access(node, 0, 8'h01, 32'd0, got, done, error, value, cycles);
       if (model.trace)
-        $display("READY of %s reads %h at %0.1f ns", node_name(k % 2), value, $realtime);
+        $display("READY of %s reads %h at %0.1f ns", node_name(node), value, $realtime);
       if (!got || error)
-        model.fail("READY read failed with core_clk at 19 ns");
-      else if (!value[3])
-        stopped_seen[k % 2] = 1;
+        model.fail($sformatf("READY read of %s failed with slow clocks", node_name(node)));
+      else begin
+        if (!value[3])
+          core_stopped_seen[k % 3] = 1;
+        if (!value[2])
+          tx_stopped_seen[k % 3] = 1;
+      end
     end
-    for (int node = 0; node < 2; node++)
-      if (!stopped_seen[node])
+    for (int k = 0; k < 3; k++) begin
+      if (!core_stopped_seen[k])
         model.fail($sformatf("%s kept its core ready in six READY reads with core_clk at 19 ns, whose activity flag changes every 304 ns",
-                             node_name(node)));
+                             node_name(nodes[k])));
+      if (!tx_stopped_seen[k])
+        model.fail($sformatf("%s kept its transmit side ready in six READY reads with its transmit clock at 19 ns, whose activity flag changes every 304 ns",
+                             node_name(nodes[k])));
+    end
     core_slow_period = 5.0;
+    tx_slow_period[0] = 6.02;
+    tx_slow_period[4] = 6.22;
     repeat (60) @(posedge ring_clk);
-    ring_check(0, 8'h01);
-    ring_check(1, 8'h01);
+    foreach (nodes[k])
+      ring_check(nodes[k], 8'h01);
+  endtask
+
+  // The transmit clock of a port stops four times, a quarter of its activity
+  // period apart, each time with the session up. Every stop must clear the
+  // transmit bit of READY and end a transmit access at once with error set.
+  task automatic stopped_transmit_clock(int port, int plain_cycles);
+    bit got, done, error;
+    bit [31:0] value;
+    int cycles;
+    for (int k = 0; k < 4; k++) begin
+      fork
+        begin
+          repeat (TX_RUN_CYCLES) @(posedge phy_tx_clk[port]);
+          tx_clock_run[port] = 0;
+        end
+        begin
+          repeat (60) @(posedge ring_clk);
+          ring_check(port + 1, 8'h01);
+        end
+      join
+      repeat (24) @(posedge ring_clk);
+      ring_access(port + 1, 0, 8'h01, 32'd0, got, done, error, value, cycles);
+      if (!got || error)
+        model.fail($sformatf("port %0d READY read failed with its transmit clock stopped", port));
+      else if (value[2])
+        model.fail($sformatf("port %0d READY reads %h with its transmit clock stopped, expected bit 2 clear", port, value));
+      else
+        ring_expect_error(port + 1, 0, 8'h20, plain_cycles + 12,
+                          $sformatf("read of port %0d transmit domain with its clock stopped", port));
+      tx_clock_run[port] = 1;
+    end
+    repeat (60) @(posedge ring_clk);
+    ring_check(port + 1, 8'h01);
   endtask
 
   task automatic run_window();
@@ -2112,36 +2195,45 @@ module saponite_tb;
     finish_run(8'hFF, 8'h42);
   endtask
 
-  task automatic run_domain_clock(int domain, bit run);
+  task automatic run_domain_clock(int port, int domain, bit run);
     case (domain)
-      1: rx_clock_run[3] = run;
-      2: tx_clock_run[3] = run;
+      1: rx_clock_run[port] = run;
+      2: tx_clock_run[port] = run;
       default: core_clock_run = run;
     endcase
   endtask
 
   // A domain clock that stops for less than the ring's timeout leaves the
   // access in progress, so the write must complete once the clock runs again.
-  task automatic paused_write(int domain, bit [7:0] address, bit [31:0] data);
+  task automatic paused_write(int port, int domain, bit [7:0] address, bit [31:0] data);
     fork
-      ring_write(4, address, data);
+      ring_write(port + 1, address, data);
       begin
         wait (ring_waiting);
-        repeat (PORT3_REQUEST_CYCLES - PAUSE_CYCLES / 2) @(posedge ring_clk);
-        run_domain_clock(domain, 0);
+        repeat (REQUEST_CYCLES + NODE_CYCLES * (port + 1) - PAUSE_CYCLES / 2) @(posedge ring_clk);
+        run_domain_clock(port, domain, 0);
         repeat (PAUSE_CYCLES) @(posedge ring_clk);
-        run_domain_clock(domain, 1);
+        run_domain_clock(port, domain, 1);
       end
     join
   endtask
 
   task automatic run_pauses();
+    int pause_ports [3] = '{0, 3, 4};
     wait_ready();
 
-    // port 3 written with each of its domain clocks paused at the request
-    paused_write(1, 8'h12, 32'h0012_3400);
-    paused_write(2, 8'h20, 32'h0020_5600);
-    paused_write(3, 8'h30, 32'h0030_7800);
+    // ports 0, 3 and 4 written with each of their domain clocks paused at the request
+    foreach (pause_ports[k]) begin
+      int port = pause_ports[k];
+      paused_write(port, 1, 8'h12, 32'h0012_3400 | 32'(port));
+      paused_write(port, 2, 8'h20, 32'h0020_5600 | 32'(port));
+      paused_write(port, 3, 8'h30, 32'h0030_7800 | 32'(port));
+
+      // A write that never completed leaves the ring stalled, and every later
+      // access would wait out its timeout.
+      if (model.errors > 0)
+        report_run();
+    end
 
     start_ticks();
     start_traffic(8'hFF, 1, 8'h0F);
@@ -2165,7 +2257,7 @@ module saponite_tb;
       start_traffic(8'hFF, 1, 8'h0F);
       wait_ticks(8);
     end
-    finish_run(8'h88, 8'hFF);
+    finish_run(8'h99, 8'hFF);
   endtask
 
   // every register of every node read after reset, written, read back and restored
@@ -2255,6 +2347,7 @@ module saponite_tb;
       end
       rx_clock_run[n] = 1;
       tx_clock_run[n] = 1;
+      tx_slow_period[n] = 6.02 + 0.05 * real'(n);
       gap_mode[n] = (test_name == "aligned" || test_name == "holdback") ? 2 : 0;
     end
 
