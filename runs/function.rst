@@ -174,8 +174,12 @@ run               before              after               mutant, worst
 ``resets_alone``  43 us, 5.1 s        49 us, 6.9 s        49 us, 6.2 s
 ================  ==================  ==================  =================
 
-``signoff run`` was not repeated on the port configurations, and the runs
-were made on the RTL, not on the mutated netlists of the sign-off draw.
+``signoff run signoff/port_west.toml --only design,bench,coverage,mutants
+-j 4`` on a clone of commit db926ba then ran the sign-off draw on the
+mutated netlists: bench 18 of 18 items, mutants 30 of 30 over all modules
+and 18 of 20 in control logic, with 99 and 101 the only survivors. The
+release run's draw on the previous testbench (commit c5067b1) had caught 15
+of 20 in control logic. The draw of ``port_south`` was not repeated.
 The ``link_down`` check of mutant 91 relies on the design dropping ``READY``
 for a clock at 19 ns, whose flag gap of 304 ns is about twice the timeout.
 The ``resets_alone`` sweep hit the word reads in 5 of 12 resets on each
