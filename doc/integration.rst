@@ -65,7 +65,7 @@ edge for the wire to the PHY and its setup, so PHY N sits at port N's pins.
 The partitions' boundary budgets, against what the routed top leaves of
 them, are listed in the following table. The figures come from ``make
 port-budgets`` on the final databases of runs route-13 (top) and route-9
-(ports) at SS with extracted parasitics (runs/saponite_budgets_func.txt and
+(ports), whose netlists and DEFs release-1 repeated exactly, at SS with extracted parasitics (runs/saponite_budgets_func.txt and
 runs/saponite_budgets_shift.txt). For an input the top uses the time from
 the mean arrival of the clock at the copy's flops to the data's arrival at
 the copy's first loads. For an output it uses the cycle, less the
@@ -114,7 +114,7 @@ groups, so that the accumulator loop meets timing and the SRAM inputs meet
 hold with few or no buffers.
 
 The latency groups of the routed top are listed in the following table, from
-``make latency-groups-check`` on the final database of run route-13 with its
+``make latency-groups-check`` on the final database of run release-1 with its
 extracted parasitics, at SS without derates. Offsets are against the mean G0
 arrival. The planned offsets are those derived from the placed slack
 intervals of the SRAM clock pins (runs/saponite_offsets.rst), and the SRAM
@@ -204,16 +204,16 @@ taken at 3 mW per accumulator bank and 1.5 mW per delay line, and the
 standard cells at the activity of the ``workload`` testbench run.
 
 The power and static IR drop of each level are listed in the following
-table, from the sign-off runs of the final databases (signoff-9 for the
-ports, signoff-13 for the top). The top's figures include its eight ports,
-and every figure that includes an SRAM is an estimate on typical-only views.
+table, from the sign-off of the final databases in run release-1. The top's
+figures include its eight ports, and every figure that includes an SRAM is
+an estimate on typical-only views.
 
 ==============  ==========  ============  ==========================
 level           power, mW   IR drop       run
 ==============  ==========  ============  ==========================
-``port_west``   5.50        0.16%         signoff-9 (route-9)
-``port_south``  5.47        0.15%         signoff-9 (route-9)
-``saponite``    172.5       0.94%         signoff-13 (route-13)
+``port_west``   5.50        0.16%         release-1
+``port_south``  5.47        0.15%         release-1
+``saponite``    172.5       0.94%         release-1
 ==============  ==========  ============  ==========================
 
 Of the top's 172.5 mW, 136.4 mW is the SRAMs' at the estimate above. A
@@ -254,10 +254,9 @@ estimates.
 8. Status
 =========
 
-Every level gives ``SIGNOFF PASS``: ``port_west`` and ``port_south`` in run
-signoff-9 on the databases of run route-9, and ``saponite`` in run
-signoff-13 on the database of run route-13 (commit 7dbaddf). The hand-off
-views of section 7 were written by ``make handoff`` from those databases.
-The routed utilisation of ``port_south`` (60.0%) is just over the project's
-58% within 2 points and is listed as open. The levels have not yet been
-signed off together in one ``make signoff`` from a clean checkout.
+Release 1.0 is commit c5067b1. One ``make signoff`` from a clean checkout of
+it (run release-1) gave ``SIGNOFF PASS`` at ``port_west``, ``port_south``
+and ``saponite``, and ``make handoff`` in the same run wrote the views of
+section 7. The project's own checks passed except the routed utilisation of
+``port_south`` (60.0%, just over the project's 58% within 2 points), which
+is listed as open.

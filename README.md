@@ -11,19 +11,19 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![routed top level](runs/saponite_final.png)
 
-All three levels give `SIGNOFF PASS`: `port_west` and `port_south` with 27
-checks (run signoff-9, ports of run route-9, commit 3d29897) and the top
-`saponite` with 29 checks (run signoff-13, top of run route-13, commit
-7dbaddf, 3,461 s). The top's route-13 places the notch pins on tracks, puts
-every clock leaf buffer by its flops and gives far flops a buffer of their
-own, and ends with an eco stage that repairs what the finish stage's reroute
-left and routes only the changed nets. The own checks on the same databases
-pass (flat timing of every level in both modes, latency groups, hold-buffer
-and SLVT shares, channels, port buffers, IR split), except the routed
-utilisation of `port_south`, 60.0% against 58% within 2 points, which stands
-in `signoff/pending`. The levels were signed off in separate runs (signoff-9
-and signoff-13) and not yet in one `make signoff` from a clean checkout.
-The RTL is frozen at commit 0faf8e3 (see below).
+Release 1.0 is commit c5067b1. One `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of that commit, with an empty build folder (run
+release-1), gave `SIGNOFF PASS` at `port_west` and `port_south` (27 checks
+each) and at the top `saponite` (29 checks), in both modes. It rebuilt every
+level from the RTL, and each level's final netlist and DEF came out identical
+to those of the earlier runs route-9 (ports) and route-13 (top). The own
+checks pass (flat timing of every level in both modes, latency groups,
+hold-buffer and SLVT shares, channels, port buffers, IR split, scan shift,
+four-state reset), except the routed utilisation of `port_south`, 60.0%
+against 58% within 2 points, which stands in `signoff/pending`, so the
+design is not fully signed off against the project's own targets. A wider
+`port_south` core reached 56.8% in scratch run exp-s, but no top has been
+built on it. The RTL is frozen at commit 0faf8e3 (see below).
 
 ## Targets and results
 
@@ -34,34 +34,37 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +13.3 ps (`port_west`) and +19.5 ps (`port_south`) at SS, both signed off | 3d29897, route-9 and signoff-9 |
-| core clock, top | 1.125 GHz | setup WNS +2.4 ps at SS, signed off (typical-only SRAM views, an estimate) | 7dbaddf, route-13 and signoff-13 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top (signoff-9, signoff-13) | 3d29897, 7dbaddf |
-| ring clock | 100 MHz | met in both ports and at the top | 3d29897, 7dbaddf |
-| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +2.1 ps, all signed off | 3d29897, signoff-9; 7dbaddf, signoff-13 |
-| core insertion delay | at most 600 ps | top flops and SRAM pins 216.1 to 475.6 ps at SS on routed parasitics, partitions 150.9 to 185.2 ps behind their pins (own check passes) | 7dbaddf, route-13 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 97.8 ps, GW 51.8 ps (offset -69.7 against -47.0 ps), GR 13.3 ps (-208.8 against -189.0 ps), own check passes | 7dbaddf, route-13 |
-| clock slew | 60 ps at TT | top worst 33.7 ps (signed off); ports pass | 7dbaddf, signoff-13; signoff-9 |
-| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 3.89% (top), from the final databases | 3d29897, route-9; 7dbaddf, route-13 |
-| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.6% (top) | 3d29897, route-9; 7dbaddf, route-13 |
-| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`, passes) and 60.0% (`port_south`, fails, in `signoff/pending`) routed, with the tree and hold buffers | 3d29897, route-9 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass in signoff-9 and signoff-13) | 3d29897; 7dbaddf |
-| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 7dbaddf, route-13 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 3d29897, signoff-9; 7dbaddf, signoff-13 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.94% (6.6 mV); stacked 1.11% at most (own IR split passes) | signoff-9; 7dbaddf, signoff-13 |
-| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.5 mW with its ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate) | signoff-9, signoff-13 |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 0faf8e3, signoff --only bench |
-| cells | about 202,000 planned | about 210,000: ports 19,187 and 19,298 routed, top 56,374 routed | 3d29897, route-9; 7dbaddf, route-13 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +13.3 ps (`port_west`) and +19.5 ps (`port_south`) at SS, signed off | c5067b1, release-1 |
+| core clock, top | 1.125 GHz | setup WNS +2.4 ps at SS, signed off (typical-only SRAM views, an estimate) | c5067b1, release-1 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | c5067b1, release-1 |
+| ring clock | 100 MHz | met in both ports and at the top, signed off | c5067b1, release-1 |
+| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +2.1 ps, signed off | c5067b1, release-1 |
+| core insertion delay | at most 600 ps | top flops and SRAM pins 216.1 to 475.6 ps at SS on routed parasitics, partitions 150.9 to 185.2 ps behind their pins (own check passes) | c5067b1, release-1 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 97.8 ps, GW 51.8 ps (offset -69.7 against -47.0 ps), GR 13.3 ps (-208.8 against -189.0 ps), own check passes | c5067b1, release-1 |
+| clock slew | 60 ps at TT | top worst 33.7 ps; ports pass (signed off) | c5067b1, release-1 |
+| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 3.89% (top), from the final databases | c5067b1, release-1 |
+| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.6% (top) | c5067b1, release-1 |
+| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`, passes) and 60.0% (`port_south`, fails, in `signoff/pending`) routed, with the tree and hold buffers; 56.8% for `port_south` with a wider core in scratch run exp-s, not in a top | c5067b1, release-1; exp-s |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | c5067b1, release-1 |
+| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | c5067b1, release-1 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | c5067b1, release-1 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.94%; stacked 1.11% at most (own IR split passes) | c5067b1, release-1 |
+| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.5 mW with its ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate) | c5067b1, release-1 |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period | core and ring budgets hold with 45.2 ps left at least; scan pins need 85 to 165 ps more than the partitions assume (flat timing passes) | bd50ab6, `make port-budgets` on route-13 and route-9 |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | c5067b1, release-1 |
+| cells | about 202,000 planned | about 210,000: ports 19,187 and 19,298 routed, top 56,374 routed | c5067b1, release-1 |
 
 The open items and their figures are listed in `signoff/pending` and in
-`doc/design_review.rst`. The function checks pass on the RTL of commit
-0faf8e3 with the testbench of commit b87c668, in signoff-13 too (32 of 32
-bench items, lines 99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20,
-with the survivors of `runs/function.rst`). The testbench run `registers`
-(`make bench-registers`, commit 6b83469) checks the ring register map at the
-top and passes. CI (`.ci/run` in a fresh clone with an empty HOME) passed at
-commit 8d274b0, 7 of 7 steps in 17 minutes; the later commits change records,
-documents and `signoff/pending` only.
+`doc/design_review.rst`. In release-1 the function checks passed on the RTL
+of commit 0faf8e3 (32 of 32 bench items at the top, lines 99.88% and
+branches 99.73%, mutants 27 of 30 and 20 of 20 at the top, with the
+survivors of `runs/function.rst`), and `make bench-registers` checked the
+ring register map at the top. After the release, commit db926ba
+strengthened three testbench runs for the ports' surviving mutants (control
+mutants of `port_west` 18 of 20, against 15 of 20 in release-1), and later
+commits add documents, records and `make port-budgets`. CI (`.ci/run` in a
+fresh clone with an empty HOME) passed at commit db926ba, 7 of 7 steps at 4
+threads; the later commits change records and documents only.
 
 ## RTL freeze
 
@@ -86,6 +89,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make final-ports`, `make final-saponite` | every level from placement to GDS; the ports also write their hand-off views |
 | `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff`, from the final routed databases |
+| `make port-budgets` | what the routed top uses of each partition pin's budget, from a flat session of the top at SS in each mode (a report) |
 | `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
@@ -100,5 +104,6 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 - `doc/interface.rst`: ports, packet format, registers and behaviour at the boundary
 - `doc/specification.rst`: the plan with its sizes, budgets, floorplan and clocking
 - `doc/design_review.rst`: the review findings and the tests that cover them
+- `doc/constraints.rst`: the constraints of both modes by clock and interface, with every exception's reason
 - `doc/integration.rst`: notes for chip integration
 - `runs/runs.rst`: the table of runs and a record of each run that decided something
