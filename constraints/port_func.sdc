@@ -28,6 +28,13 @@ if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
         set_input_delay 0 -clock $clock -add_delay [get_ports {scan_en test_mode}]
     }
     set_max_delay 2400 -from [get_ports {scan_en test_mode}]
+
+    # The pins are static while the clocks run, and the flow needs only
+    # their setup bound. Their input delay counts from the clock's source
+    # edge, so once the tree is built every scan enable and gate enable
+    # would read a hold miss of the whole clock insertion, and hold repair
+    # would delay the pins by it. saponite_func.sdc cuts the same check.
+    set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
     # Scan muxes select functional data and clock gates follow their enables
     set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -76,11 +83,14 @@ set_output_delay {*}$outside 4000 [get_ports ring_out_*]
 # Scan ports
 # ----------------------------------------------------------------------------
 # The chains do not shift in this mode, and 40% of each clock's period keeps
-# their ends timed. Chains 0 to 3 are core, receive, transmit and ring.
+# their ends timed, with 200 ps more for the top's wires and buffers between
+# the partition pin and the top scan pin, as in port_shift.sdc (the routed
+# top of release-1 used up to 161 ps over 40%, runs/saponite_budgets_func.txt).
+# Chains 0 to 3 are core, receive, transmit and ring.
 set chain 0
 foreach clock {core_clk phy_rx_clk phy_tx_clk ring_clk} {
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period] + 200}]
     set_input_delay  {*}$outside $budget [get_ports "scan_in\[$chain\]"]
     set_output_delay {*}$outside $budget [get_ports "scan_out\[$chain\]"]
     incr chain

@@ -36,7 +36,7 @@ if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
     # The pins are static while the clocks run, and the flow needs only
     # their setup bound. Their input delay counts from the clock's source
     # edge, so once the tree is built every scan enable and gate enable
-    # would read a hold miss of the whole insertion (175 ps at FF).
+    # would read a hold miss of the whole clock insertion.
     set_false_path -hold -from [get_ports {scan_en test_mode}]
 } else {
     # Scan muxes select functional data and clock gates follow their enables
@@ -139,7 +139,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # The top's ring node and its core domain exchange session flags and held
 # request data through two-flop synchronisers. Each direction is bounded by
 # the faster clock's period: held data then settles before its synchronised
-# qualifier can pass it, and a Gray count never shows two steps in flight.
+# qualifier can pass it, and each flag is one bit of a handshake
+# (rtl/lib/crossing_session.sv, ring_node.sv and ring_agent.sv), so no
+# value of several bits crosses through the synchronisers.
 set_max_delay -ignore_clock_latency 888.9 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 

@@ -176,17 +176,23 @@ at its mean arrival. A port has chains 0 to 3 on ``core_clk``,
 ``core_clk`` and chain 1 on ``ring_clk``, then chains 2 + 4N to 5 + 4N for
 port N in the port's order. In ``func`` the chains do not shift, and 40% of
 each chain clock's period keeps their ends timed. In ``shift`` the tester
-drives and strobes every pin at 40% of the shift period. The resulting
-delays are listed in the following table.
+drives and strobes every pin at 40% of the shift period. Each chain of a
+port runs from its partition pin straight to a top scan pin, so a port's
+budget is the top's 40% and 200 ps for the top's wires and buffers between
+the two pins: the routed top of release-1 used up to 165 ps over 40%
+(runs/saponite_budgets_shift.txt and runs/saponite_budgets_func.txt). The
+resulting delays are listed in the following table.
 
-==================  ======  ======
-chain clock         func    shift
-==================  ======  ======
-``core_clk``        355.56  1600
-PHY receive         512     1600
-PHY transmit        512     1600
-``ring_clk``        4000    1600
-==================  ======  ======
+==================  ======  ======  ======  ======
+chain clock         top             port
+------------------  --------------  --------------
+\                   func    shift   func    shift
+==================  ======  ======  ======  ======
+``core_clk``        355.56  1600    555.56  1800
+PHY receive         512     1600    712     1800
+PHY transmit        512     1600    712     1800
+``ring_clk``        4000    1600    4200    1800
+==================  ======  ======  ======  ======
 
 3.5 Test pins and resets
 ------------------------
@@ -220,7 +226,8 @@ reason  as written in the SDC
 4       The test pins are static while the clocks run, and the flow needs only
         their setup bound. Their input delay counts from the clock's source
         edge, so once the tree is built every scan enable and gate enable would
-        read a hold miss of the whole insertion (175 ps at FF).
+        read a hold miss of the whole clock insertion, and hold repair would
+        delay the pins by it.
 5       Each reset is asserted asynchronously and reaches only reset
         synchronisers. One period of its own clock bounds the spread of the
         release over the domain, so the minimum reset length still counts in
@@ -249,15 +256,13 @@ file                    command                                      value  reas
 ======================  ===========================================  =====  ======
 ``port_func.sdc``       ``set_case_analysis``, held                  0      1
 ``port_func.sdc``       ``set_max_delay``, flow only                 2400   3
+``port_func.sdc``       ``set_false_path -hold``, flow only                 4
 ``port_shift.sdc``      ``set_case_analysis``                        1      2
 ``saponite_func.sdc``   ``set_case_analysis``, held                  0      1
 ``saponite_func.sdc``   ``set_max_delay``, flow only                 2400   3
 ``saponite_func.sdc``   ``set_false_path -hold``, flow only                 4
 ``saponite_shift.sdc``  ``set_case_analysis``                        1      2
 ======================  ===========================================  =====  ======
-
-Note that ``port_func.sdc`` keeps the hold check on the free test pins in the
-flow, while ``saponite_func.sdc`` removes it.
 
 4.3 Resets
 ----------
@@ -375,16 +380,13 @@ and the shift frequency of 250 MHz are targets of the design specification
 (section 2) and the interface specification (section 2.1), and the files
 give them without a further reason. The following points are open:
 
-* ``port_func.sdc`` keeps the hold check on ``scan_en`` and ``test_mode``
-  when the flow frees them, and ``saponite_func.sdc`` cuts it for reason 4.
-  No reason is written for the difference.
-* The comment on the top's ring crossing in ``saponite_func.sdc`` speaks of
-  a Gray count, and only session flags and held data cross there.
-* The 175 ps of insertion at FF in the comment on the top's test pins is
-  not traced to a run record.
-* The partitions' scan budgets are smaller than what the top uses of them
-  (doc/integration.rst, section 2).
+* None at present. The four points listed here at release 1.0 were closed
+  for release 1.1: ``port_func.sdc`` now cuts the hold check on ``scan_en``
+  and ``test_mode`` when the flow frees them, as ``saponite_func.sdc`` does
+  (reason 4); the comment on the top's ring crossing no longer speaks of a
+  Gray count, since only one-bit handshake flags and held data cross there;
+  the untraced figure of 175 ps was taken out of the comment on the top's
+  test pins; and the partitions' scan budgets carry 200 ps for the top's
+  wires (section 3.4).
 
-A change to any of the files rebuilds every level that reads it, so these
-wait for the next such change. Every exception in the four files has its
-reason written in a comment.
+Every exception in the four files has its reason written in a comment.

@@ -7,7 +7,7 @@
 # each copy and pin group to FLAT_BUDGETS.
 
 # Budgets at the partition in each mode, from the port constraints: a delay
-# in ps, or "scan" for 40% of the chain clock's period
+# in ps, or "scan" for 40% of the chain clock's period and 200 ps
 set budget_groups {
     rxw_out   output core_clk  {func 450  shift 1600} {rxw_valid rxw_data* rxw_epoch* rxw_pair*}
     rxw_ready input  core_clk  {func 450  shift 1600} {rxw_ready}
@@ -107,7 +107,7 @@ dict for {instance master} $copies {
             }
             set top_clock [string map [list phy_ phy${copy_index}_] $partition_clock]
             set period [get_property [get_clocks $top_clock] period]
-            if {$budget eq "scan"} { set pin_budget [expr {0.4 * $period}] }
+            if {$budget eq "scan"} { set pin_budget [expr {0.4 * $period + 200}] }
             dict lappend rows [list $top_clock $pin_budget] $port
         }
         dict for {key group_ports} $rows {

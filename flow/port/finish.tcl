@@ -28,15 +28,19 @@ set_flow_dont_use
 # new detailed route moves long nets by more than the resizer's margin, and
 # the fast corner's slews on them came out 6 ps over the limit.
 set_max_transition 290 [current_design]
+# Hold is repaired to 4 ps and counted against the same figure: exp-s skipped
+# this stage with no path under 0 ps here and read +0.1 ps at sign-off
+# (runs/runs.rst 2.28), against +2.8 to +3.1 ps where the stage ran
+set hold_margin 4
 set failing [llength [find_timing_paths -path_delay min -group_path_count 100000 \
-                          -endpoint_path_count 1 -slack_max 0]]
+                          -endpoint_path_count 1 -slack_max $hold_margin]]
 set slews [sta::max_slew_violation_count]
 # Setup is repaired to 10 ps, the most that the new detailed route moved a
 # path (port_south of route-7: rxw_ready into rxw_data, +8.6 ps placed and
 # -2.8 ps at sign-off), so a path short of that is counted too
 set short_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
                               -endpoint_path_count 1 -slack_max 10]]
-puts "on extracted parasitics: $failing hold failures, $short_setup setup paths under 10 ps, $slews slew violations"
+puts "on extracted parasitics: $failing hold paths under $hold_margin ps, $short_setup setup paths under 10 ps, $slews slew violations"
 
 if {$failing + $short_setup + $slews > 0} {
     remove_fillers
@@ -51,7 +55,7 @@ if {$failing + $short_setup + $slews > 0} {
     set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
     repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 4 -verbose
+    repair_timing -hold -hold_margin $hold_margin -verbose
 
     # Only new and resized cells are legalised, so every other net keeps its
     # guide and its timing. They stay one site clear of their neighbours,

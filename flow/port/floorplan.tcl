@@ -51,9 +51,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized cell area %.1f um2, %.1f um2 in the outline's derivation" $cell_area $synthesized_area]
 
+# port_south routed at 60.0% of its core in run route-9 against 58.2% for
+# port_west on the same outline. Its core stands 0.54 um from the die on the
+# long edges, which adds 1.08 um to every row and keeps the die, its pins and
+# the top's floorplan as they are (5,274.5 um2 of core, 58.2% expected).
+set side_margin [expr {$level eq "port_south" ? 0.540 : $core_margin}]
+
 initialize_floorplan \
     -die_area  [list 0 0 $width $height] \
-    -core_area [list $core_margin $core_margin [expr {$width - $core_margin}] [expr {$height - $core_margin}]] \
+    -core_area [list $side_margin $core_margin [expr {$width - $side_margin}] [expr {$height - $core_margin}]] \
     -site      asap7sc7p5t
 
 source $platform/openRoad/make_tracks.tcl

@@ -95,35 +95,6 @@ if {$eco} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
 
-    # The last M3 track before a notch edge (x = 178.713 um against the edge
-    # at 178.74 um) lands its M2 via 13 nm from the notch. Route-13's
-    # detailed route and finish stage left net _10645_ there with two spacing
-    # markers against the notch after 64 iterations. M2 and M3 keep out of a
-    # 54 nm band along both notch edges.
-    set points [[$block getDieAreaPolygon] getPoints]
-    set die_x 0
-    set die_y 0
-    set inner {}
-    for {set i 0} {$i < [$points size]} {incr i} {
-        set point [$points get $i]
-        set die_x [expr {max($die_x, [$point getX])}]
-        set die_y [expr {max($die_y, [$point getY])}]
-    }
-    for {set i 0} {$i < [$points size]} {incr i} {
-        set point [$points get $i]
-        if {[$point getX] > 0 && [$point getX] < $die_x && [$point getY] > 0 && [$point getY] < $die_y} {
-            set inner [list [$point getX] [$point getY]]
-        }
-    }
-    if {[llength $inner] != 2} { error "no inner corner in the die outline" }
-    lassign $inner notch_x notch_y
-    set band [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
-    foreach name {M2 M3} {
-        set layer [[ord::get_db_tech] findLayer $name]
-        odb::dbObstruction_create $block $layer [expr {$notch_x - $band}] $notch_y $notch_x $die_y
-        odb::dbObstruction_create $block $layer $notch_x [expr {$notch_y - $band}] $die_x $notch_y
-    }
-
     set before_masters {}
     set before_locations {}
     foreach inst [$block getInsts] {

@@ -164,6 +164,22 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         [expr {round($side * $dbu)}] [expr {round($side * $dbu)}]
 }
 
+# The last M3 track before a notch edge (x = 178.713 um against the edge at
+# 178.74 um in route-13) lands its M2 via 13 nm from the notch, and the
+# detailed route left a net there with two spacing markers against the notch
+# after 64 iterations. M2 and M3 keep out of a 54 nm band along both notch
+# edges from the start, so that no route uses those tracks.
+set band 0.054
+foreach name {M2 M3} {
+    set layer [[$block getTech] findLayer $name]
+    odb::dbObstruction_create $block $layer \
+        [expr {round(($notch_x - $band) * $dbu)}] [expr {round($notch_y * $dbu)}] \
+        [expr {round($notch_x * $dbu)}] [expr {round($side * $dbu)}]
+    odb::dbObstruction_create $block $layer \
+        [expr {round($notch_x * $dbu)}] [expr {round(($notch_y - $band) * $dbu)}] \
+        [expr {round($side * $dbu)}] [expr {round($notch_y * $dbu)}]
+}
+
 # ----------------------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------------------
