@@ -83,16 +83,19 @@ set_output_delay {*}$outside 4000 [get_ports ring_out_*]
 # Scan ports
 # ----------------------------------------------------------------------------
 # The chains do not shift in this mode, and 40% of each clock's period keeps
-# their ends timed, with 200 ps more for the top's wires and buffers between
-# the partition pin and the top scan pin, as in port_shift.sdc (the routed
-# top of release-1 used up to 161 ps over 40%, runs/saponite_budgets_func.txt).
+# their ends timed. As in port_shift.sdc, the setup budget has 200 ps more
+# for the top's wires and buffers between the partition pin and the top scan
+# pin (the routed top of release-1 used up to 161 ps over 40%,
+# runs/saponite_budgets_func.txt), and the hold budget stays at 40%.
 # Chains 0 to 3 are core, receive, transmit and ring.
 set chain 0
 foreach clock {core_clk phy_rx_clk phy_tx_clk ring_clk} {
     set outside [at_mean_arrival $clock]
-    set budget [expr {0.4 * [get_property [get_clocks $clock] period] + 200}]
-    set_input_delay  {*}$outside $budget [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$outside $budget [get_ports "scan_out\[$chain\]"]
+    set budget [expr {0.4 * [get_property [get_clocks $clock] period]}]
+    set_input_delay  {*}$outside -max [expr {$budget + 200}] [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$outside -min $budget [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max [expr {$budget + 200}] [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min $budget [get_ports "scan_out\[$chain\]"]
     incr chain
 }
 

@@ -39,17 +39,20 @@ set_timing_derate -late  1.05 -net_delay
 # ----------------------------------------------------------------------------
 # The tester drives and strobes every top pin at 40% of the shift period,
 # and each chain runs from a partition pin straight to a top scan pin. The
-# partition's budget is that 40% and 200 ps for the top's wires and buffers:
-# the routed top of release-1 used 1,600 to 1,765 ps of a 1,600 ps budget
-# (runs/saponite_budgets_shift.txt). Chains 0 to 3 are core, receive,
-# transmit and ring.
+# partition's setup budget is that 40% and 200 ps for the top's wires and
+# buffers: the routed top of release-1 used 1,600 to 1,765 ps of a 1,600 ps
+# budget (runs/saponite_budgets_shift.txt). The hold budget stays at 40%,
+# since the top's wires may be shorter on another chain. Chains 0 to 3 are
+# core, receive, transmit and ring.
 source /opt/signoff/sdc.tcl
 
 set chain 0
 foreach clock {core_clk phy_rx_clk phy_tx_clk ring_clk} {
     dict set outside_of $clock [at_mean_arrival $clock]
-    set_input_delay  {*}[dict get $outside_of $clock] 1800 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}[dict get $outside_of $clock] 1800 [get_ports "scan_out\[$chain\]"]
+    set_input_delay  {*}[dict get $outside_of $clock] -max 1800 [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}[dict get $outside_of $clock] -min 1600 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}[dict get $outside_of $clock] -max 1800 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}[dict get $outside_of $clock] -min 1600 [get_ports "scan_out\[$chain\]"]
     incr chain
 }
 
