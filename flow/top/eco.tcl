@@ -157,28 +157,59 @@ if {$eco} {
 
     # A pin that a kept wire blocks stops the router (DRT-1231). Its net
     # loses its wire too, and the route runs again.
+    # The router also takes every kept wire as fixed: release-2's eco route
+    # (1,355 nets routed again) stood at 71 markers from its 3rd to its 64th
+    # iteration, each between a new wire and a kept one or a supply shape.
+    # The signal nets named in the markers that are left then lose their
+    # wires as well, and the route runs again on their guides. The router
+    # stops after 24 iterations; release-1's eco route was clean after 6.
     for {set attempt 1} {1} {incr attempt} {
+        file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]
         utl::teeStringBegin
         set failed [catch {
             detailed_route \
                 -output_drc           $reports/6_eco_drc.rpt \
-                -drc_report_iter_step 10 \
-                -droute_end_iter      64 \
+                -drc_report_iter_step 8 \
+                -droute_end_iter      24 \
                 -verbose              1
         } message]
         set log [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {[llength $pins] == 0 || $attempt == 3} { error $message }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
+        if {!$failed && [detailed_route_num_drvs] == 0} break
+        if {$attempt == 4} {
+            if {$failed} { error $message }
+            error "[detailed_route_num_drvs] violations left by the eco route after $attempt attempts"
         }
+        if {$failed} {
+            set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
+            if {[llength $pins] == 0} { error $message }
+            foreach {line pin} $pins {
+                set slash [string last / $pin]
+                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+                puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
+            }
+            continue
+        }
+        # The router leaves the markers of a route that ends with violations
+        # in its last step report only
+        set steps [lsort -dictionary [glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]]
+        if {[llength $steps] == 0} { error "[detailed_route_num_drvs] violations left by the eco route and no marker report" }
+        set file [open [lindex $steps end]]
+        set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+        close $file
+        set ripped 0
+        foreach name $names {
+            # The reports keep the netlist's escapes, as the database does
+            set net [$block findNet [string range $name 4 end]]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} [string range $name 4 end]]] }
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr ripped
+        }
+        puts "[detailed_route_num_drvs] violations left: route again without the wires of $ripped nets named in them"
+        if {$ripped == 0} { error "[detailed_route_num_drvs] violations left by the eco route, none on a signal net" }
     }
-    if {[detailed_route_num_drvs] > 0} { error "[detailed_route_num_drvs] violations left by the eco route" }
 
     # The router writes no marker file for a clean route
     close [open $reports/6_eco_drc.rpt w]
