@@ -96,12 +96,15 @@ shift period, so the top's pin buffers and wires (85 to 165 ps, the
 difference between the chain clock's mean arrival at the top and in the
 copy included) come on top of the partition's 1600 ps. The paths still meet
 in flat timing in both modes (``make flat-timing-saponite``), because the
-partitions use far less than their own share of each chain end. The
-partitions' scan budget should be 40% of the period plus 200 ps, which is
-not yet in ``constraints/port_func.sdc`` and ``constraints/port_shift.sdc``,
-since it needs both partitions and the top built again. In ``func`` the
-same pins exceed their budget by 95 to 161 ps, and they carry no data in
-that mode (``scan_en`` is held at 0).
+partitions use far less than their own share of each chain end. In
+``func`` the same pins exceed their budget by 9 to 161 ps, and they carry
+no data in that mode (``scan_en`` is held at 0). From commit 1ce0db8 the
+partitions' scan budget is 40% of the period plus 200 ps for setup (the
+maximum delay in ``constraints/port_func.sdc`` and
+``constraints/port_shift.sdc``) and 40% for hold (the minimum, as sign-off
+requires), so a top within 200 ps of wire and buffer at each chain end
+holds it. The table above is from the ports and top of release-1; no top
+built on the new budgets has been measured yet.
 
 3. Clocks and latency groups
 ============================

@@ -25,6 +25,15 @@ design is not fully signed off against the project's own targets. A wider
 `port_south` core reached 56.8% in scratch run exp-s, but no top has been
 built on it. The RTL is frozen at commit 0faf8e3 (see below).
 
+Release 1.1 is not yet signed off. Run release-2, the same `make signoff`
+from a clean checkout of commit 1ce0db8 (the wider `port_south` core, the
+ports' hold trigger and scan budgets, the notch band at the top's
+floorplan), gave `SIGNOFF PASS` at both ports, with `port_south` at 57.0%
+utilisation, but the top's eco stage stopped with 71 router markers, so the
+top was not signed off on the new ports (`runs/runs.rst`, record 2.30).
+Commit a2b8399 makes the eco route rip the signal nets that its markers
+name and route again. The figures below name the run of each.
+
 ## Targets and results
 
 The targets are listed against the measured results below. Timing is at SS,
@@ -34,25 +43,25 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +13.3 ps (`port_west`) and +19.5 ps (`port_south`) at SS, signed off | c5067b1, release-1 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +28.3 ps (`port_west`) and +21.7 ps (`port_south`) at SS, signed off (release-1: +13.3 and +19.5 ps) | 1ce0db8, release-2 |
 | core clock, top | 1.125 GHz | setup WNS +2.4 ps at SS, signed off (typical-only SRAM views, an estimate) | c5067b1, release-1 |
 | port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | c5067b1, release-1 |
 | ring clock | 100 MHz | met in both ports and at the top, signed off | c5067b1, release-1 |
-| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +2.1 ps, signed off | c5067b1, release-1 |
+| hold at FF | met | `port_west` +2.6 ps, `port_south` +3.5 ps, signed off (release-2); top +2.1 ps on release-1's ports, signed off (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
 | core insertion delay | at most 600 ps | top flops and SRAM pins 216.1 to 475.6 ps at SS on routed parasitics, partitions 150.9 to 185.2 ps behind their pins (own check passes) | c5067b1, release-1 |
 | core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 97.8 ps, GW 51.8 ps (offset -69.7 against -47.0 ps), GR 13.3 ps (-208.8 against -189.0 ps), own check passes | c5067b1, release-1 |
-| clock slew | 60 ps at TT | top worst 33.7 ps; ports pass (signed off) | c5067b1, release-1 |
-| hold buffers | under 8% of standard-cell area per level | 5.68% (`port_west`), 5.65% (`port_south`), 3.89% (top), from the final databases | c5067b1, release-1 |
-| SLVT share | at most 32% of cells | 2.4% (`port_west`), 2.5% (`port_south`), 5.6% (top) | c5067b1, release-1 |
-| port utilisation | 58% within 2 points (own check) | 58.2% (`port_west`, passes) and 60.0% (`port_south`, fails, in `signoff/pending`) routed, with the tree and hold buffers; 56.8% for `port_south` with a wider core in scratch run exp-s, not in a top | c5067b1, release-1; exp-s |
+| clock slew | 60 ps at TT | ports 52.5 ps and 35.3 ps, signed off (release-2); top worst 33.7 ps (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
+| hold buffers | under 8% of standard-cell area per level | 5.83% (`port_west`), 5.74% (`port_south`) (release-2); 3.89% (top, release-1); from the final databases | 1ce0db8, release-2; c5067b1, release-1 |
+| SLVT share | at most 32% of cells | 2.6% (`port_west`), 2.4% (`port_south`) (release-2); 5.6% (top, release-1) | 1ce0db8, release-2; c5067b1, release-1 |
+| port utilisation | 58% within 2 points (own check) | 58.3% (`port_west`) and 57.0% (`port_south`, with the wider core of record 2.28) routed, with the tree and hold buffers, both pass; no top on these ports is signed off yet, so the row stays in `signoff/pending` (release-1: 58.2% and 60.0%) | 1ce0db8, release-2 |
 | die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | c5067b1, release-1 |
 | top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | c5067b1, release-1 |
 | routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | c5067b1, release-1 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.94%; stacked 1.11% at most (own IR split passes) | c5067b1, release-1 |
-| power | recorded | 5.50 mW (`port_west`), 5.47 mW (`port_south`); top 172.5 mW with its ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate) | c5067b1, release-1 |
-| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period | core and ring budgets hold with 45.2 ps left at least; scan pins need 85 to 165 ps more than the partitions assume (flat timing passes) | bd50ab6, `make port-budgets` on route-13 and route-9 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.13% and 0.14% (release-2); top 0.94%, stacked 1.11% at most on release-1's ports (own IR split passes, release-1) | 1ce0db8, release-2; c5067b1, release-1 |
+| power | recorded | 5.50 mW (`port_west`), 5.46 mW (`port_south`) (release-2); top 172.5 mW with release-1's ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate; release-1) | 1ce0db8, release-2; c5067b1, release-1 |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | core and ring budgets hold with 45.2 ps left at least; the top's scan pins used up to 165 ps more than the partitions' 40% (flat timing passes), so from commit 1ce0db8 the partitions' scan maximum is 40% + 200 ps (minimum 40%), not yet measured on a top built on it | bd50ab6, `make port-budgets` on route-13 and route-9 |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | c5067b1, release-1 |
-| cells | about 202,000 planned | about 210,000: ports 19,187 and 19,298 routed, top 56,374 routed | c5067b1, release-1 |
+| cells | about 202,000 planned | about 210,000: ports 19,240 and 19,184 routed (release-2), top 56,374 routed (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
 
 The open items and their figures are listed in `signoff/pending` and in
 `doc/design_review.rst`. In release-1 the function checks passed on the RTL
@@ -61,10 +70,11 @@ branches 99.73%, mutants 27 of 30 and 20 of 20 at the top, with the
 survivors of `runs/function.rst`), and `make bench-registers` checked the
 ring register map at the top. After the release, commit db926ba
 strengthened three testbench runs for the ports' surviving mutants (control
-mutants of `port_west` 18 of 20, against 15 of 20 in release-1), and later
-commits add documents, records and `make port-budgets`. CI (`.ci/run` in a
-fresh clone with an empty HOME) passed at commit db926ba, 7 of 7 steps at 4
-threads; the later commits change records and documents only.
+mutants of `port_west` 18 of 20, against 15 of 20 in release-1; 18 of 20
+at both ports in release-2), and later commits add documents, records and
+`make port-budgets`. CI (`.ci/run` in a fresh clone with an empty HOME)
+passed at commit 1ce0db8, 7 of 7 steps at 3 threads, and earlier at
+commit db926ba, 7 of 7 steps at 4 threads.
 
 ## RTL freeze
 
