@@ -32,7 +32,8 @@ floorplan), gave `SIGNOFF PASS` at both ports, with `port_south` at 57.0%
 utilisation, but the top's eco stage stopped with 71 router markers, so the
 top was not signed off on the new ports (`runs/runs.rst`, record 2.30).
 Commit a2b8399 makes the eco route rip the signal nets that its markers
-name and route again. The figures below name the run of each.
+name and route again; on the same database that left the same 71 markers,
+so their cause is still open. The figures below name the run of each.
 
 ## Targets and results
 
