@@ -302,7 +302,7 @@ $(TOP_DIR)/stamps/extract.sha: $(TOP_DIR)/5_route.odb flow/common/extract.tcl FO
 $(TOP_DIR)/5_route.spef: $(TOP_DIR)/stamps/extract.sha
 	$(call top_run,flow/common/extract.tcl,extract)
 
-$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/supply.tcl \
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/supply.tcl flow/top/droute.tcl \
                               $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
@@ -317,7 +317,7 @@ $(TOP_DIR)/stamps/extract_finish.sha: $(TOP_DIR)/6_finish.odb flow/common/extrac
 $(TOP_DIR)/6_finish.spef: $(TOP_DIR)/stamps/extract_finish.sha
 	export EXTRACT_NAME=6_finish; $(call top_run,flow/common/extract.tcl,extract_finish)
 
-$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl \
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl flow/top/droute.tcl \
                            $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 

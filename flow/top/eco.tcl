@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/supply.tcl
+source $::env(FLOW_DIR)/top/droute.tcl
 
 read_db $::env(STAGE_DIR)/6_finish.odb
 set block [ord::get_db_block]
@@ -102,14 +103,15 @@ if {$eco} {
         dict set before_locations [$inst getName] [$inst getLocation]
     }
 
-    # Repair
+    # Repair. Setup, hold and slew keep 10 ps in hand on every path, not
+    # only on the failing ones, because the route below may lay every signal
+    # wire again, which moves slack by some ps (up to 7.7 ps at FF in
+    # release-2's finish stage; 7 ps in the sign-off help's notes on ECOs).
     global_route -start_incremental
-    if {$slews > 0} {
-        set_max_fanout 32 [current_design]
-        repair_design -slew_margin 10 -verbose
-    }
-    if {$failing_setup > 0} { repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose }
-    repair_timing -hold -hold_margin 4 -verbose
+    set_max_fanout 32 [current_design]
+    repair_design -slew_margin 10 -verbose
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -155,60 +157,28 @@ if {$eco} {
     }
     global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-    # A pin that a kept wire blocks stops the router (DRT-1231). Its net
-    # loses its wire too, and the route runs again.
-    # The router also takes every kept wire as fixed: release-2's eco route
-    # (1,355 nets routed again) stood at 71 markers from its 3rd to its 64th
-    # iteration, each between a new wire and a kept one or a supply shape.
-    # The signal nets named in the markers that are left then lose their
-    # wires as well, and the route runs again on their guides. The router
-    # stops after 24 iterations; release-1's eco route was clean after 6.
-    for {set attempt 1} {1} {incr attempt} {
+    # First the nets routed again alone, around the kept wires. Release-2's
+    # eco route (71 new cells, 1,355 nets) stood at 71 markers from its 4th
+    # to its 64th iteration, and its iterations from the 5th on took no CPU
+    # time: the router left the markers as they were. Ripping the wires of
+    # the 43 signal nets named in them brought it back to 71 markers twice
+    # (eco rerun of a2b8399). A route that ends with markers is therefore
+    # followed by the finish stage's own route: every signal wire goes, the
+    # guides stay, and the router lays them all again (55,213 nets clean in
+    # one route in release-2's finish stage).
+    file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]
+    set attempt [route_in_detail $reports/6_eco_drc.rpt 8 24 3]
+    set route "the changed nets alone"
+    if {[detailed_route_num_drvs] > 0} {
+        puts "[detailed_route_num_drvs] violations left by the route of the changed nets:\
+              every signal wire is laid again"
         file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc           $reports/6_eco_drc.rpt \
-                -drc_report_iter_step 8 \
-                -droute_end_iter      24 \
-                -verbose              1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed && [detailed_route_num_drvs] == 0} break
-        if {$attempt == 4} {
-            if {$failed} { error $message }
-            error "[detailed_route_num_drvs] violations left by the eco route after $attempt attempts"
+        set destroyed [destroy_signal_wires]
+        incr attempt [route_in_detail $reports/6_eco_drc.rpt 10 64 3]
+        set route "the changed nets alone, then all $destroyed signal nets"
+        if {[detailed_route_num_drvs] > 0} {
+            error "[detailed_route_num_drvs] violations left by the eco route after every signal wire was laid again"
         }
-        if {$failed} {
-            set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-            if {[llength $pins] == 0} { error $message }
-            foreach {line pin} $pins {
-                set slash [string last / $pin]
-                set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-                set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-                if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-                puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
-            }
-            continue
-        }
-        # The router leaves the markers of a route that ends with violations
-        # in its last step report only
-        set steps [lsort -dictionary [glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]]
-        if {[llength $steps] == 0} { error "[detailed_route_num_drvs] violations left by the eco route and no marker report" }
-        set file [open [lindex $steps end]]
-        set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-        close $file
-        set ripped 0
-        foreach name $names {
-            # The reports keep the netlist's escapes, as the database does
-            set net [$block findNet [string range $name 4 end]]
-            if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} [string range $name 4 end]]] }
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr ripped
-        }
-        puts "[detailed_route_num_drvs] violations left: route again without the wires of $ripped nets named in them"
-        if {$ripped == 0} { error "[detailed_route_num_drvs] violations left by the eco route, none on a signal net" }
     }
 
     # The router writes no marker file for a clean route
@@ -230,8 +200,8 @@ puts $file ""
 puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
 puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
-    puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again,\
-                $attempt detailed route(s), no violation left"
+    puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again globally;\
+                detailed route of $route, $attempt detailed route(s), no violation left"
 } else {
     puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO) or nothing fails)"
 }

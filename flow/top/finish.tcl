@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/supply.tcl
+source $::env(FLOW_DIR)/top/droute.tcl
 
 read_db $::env(STAGE_DIR)/5_route.odb
 set block [ord::get_db_block]
@@ -27,9 +28,12 @@ set before [slack_table {slow fast} $::own_groups]
 # Paths that still fail on extracted parasitics are repaired in place. Only
 # new and resized cells are legalised, so every other cell keeps its place.
 # The limit is taken 30 ps under the library's 320 ps for the repair, and
-# setup and hold keep 30 and 4 ps in hand, because the detailed route that
+# setup and hold keep 30 and 10 ps in hand, because the detailed route that
 # follows lays every signal wire again (as at the ports). In route-10 that
-# route took bank 1's read-add-write loop from +5.2 ps to -21.0 ps.
+# route took bank 1's read-add-write loop from +5.2 ps to -21.0 ps. In
+# release-2 it left 3 hold paths at FF under zero (worst -3.7 ps) from a
+# 4 ps margin, a move of up to 7.7 ps, which the eco stage then had to
+# repair and route.
 set_max_transition 290 [current_design]
 set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
                                 -endpoint_path_count 1 -slack_max 0]]
@@ -62,7 +66,7 @@ if {$eco} {
     set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
     repair_timing -setup -setup_margin 30 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 4 -verbose
+    repair_timing -hold -hold_margin 10 -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -90,43 +94,12 @@ if {$eco} {
     # Every signal wire goes, the guides stay, and only the nets that the
     # repair touched are routed again globally. Keeping the other wires, the
     # router of route-10 ripped up kept nets beside the new cells and stopped
-    # on a broken one (DRT-0206, node_data[90]) after 10 minutes. The clock
-    # wires stay as the tree laid them, because the repair never changes the
-    # tree.
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
+    # on a broken one (DRT-0206, node_data[90]) after 10 minutes.
+    set rerouted [destroy_signal_wires]
     puts "cells changed: [llength $changed], signal nets routed again: $rerouted"
 
     global_route -end_incremental -congestion_report_file $reports/6_finish_congestion.rpt
-
-    # A pin that a kept clock wire blocks stops the router (DRT-1231). Its
-    # net loses its wire too, and the route runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc           $reports/6_finish_drc.rpt \
-                -drc_report_iter_step 10 \
-                -droute_end_iter      64 \
-                -verbose              1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} break
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {[llength $pins] == 0 || $attempt == 3} { error $message }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
-        }
-    }
-
+    set attempt [route_in_detail $reports/6_finish_drc.rpt 10 64 3]
 }
 
 set file [open $reports/6_finish_summary.txt w]
