@@ -64,8 +64,9 @@ edge for the wire to the PHY and its setup, so PHY N sits at port N's pins.
 
 The partitions' boundary budgets, against what the routed top leaves of
 them, are listed in the following table. The figures come from ``make
-port-budgets`` on the final databases of runs route-13 (top) and route-9
-(ports), whose netlists and DEFs release-1 repeated exactly, at SS with extracted parasitics (runs/saponite_budgets_func.txt and
+port-budgets`` on run eco-4 (commit 7c1a4ae: the top's final database built
+on the ports of release-2, commit 1ce0db8, with the scan budgets below), at
+SS with extracted parasitics (runs/saponite_budgets_func.txt and
 runs/saponite_budgets_shift.txt). For an input the top uses the time from
 the mean arrival of the clock at the copy's flops to the data's arrival at
 the copy's first loads. For an output it uses the cycle, less the
@@ -78,33 +79,29 @@ partition's constraints assume.
 partition pins                      mode     budget,    used,       used,       least margin,
                                              ps         west, ps    south, ps   ps
 ==================================  =======  =========  ==========  ==========  ==============
-``rxw_`` outputs                    func     450        268.1       154.4       181.9
-``rxw_ready``                       func     450        202.0       216.4       233.6
-``txw_`` inputs                     func     450        245.5       240.3       204.5
-``txw_ready``                       func     450        397.1       404.8       45.2
-``ring_in_``                        func     4000       192.7       320.8       3679.2
-``ring_out_``                       func     4000       247.1       197.2       3752.9
-``scan_in``                         shift    1600       1753.1      1735.8      -153.1
-``scan_out``                        shift    1600       1764.9      1746.3      -164.9
+``rxw_`` outputs                    func     450        240.8       168.8       209.2
+``rxw_ready``                       func     450        204.9       206.6       243.4
+``txw_`` inputs                     func     450        297.1       213.9       152.9
+``txw_ready``                       func     450        403.8       400.4       46.2
+``ring_in_``                        func     4000       193.7       336.2       3663.8
+``ring_out_``                       func     4000       250.4       190.4       3749.6
+``scan_in``                         shift    1800       1798.0      1735.4      2.0
+``scan_out``                        shift    1800       1780.1      1748.1      19.9
 ==================================  =======  =========  ==========  ==========  ==============
 
-The core and ring budgets hold with at least 45 ps to spare, the least on
-``txw_ready`` of ``u_port4``.
-The scan budgets do not hold. Each partition chain runs straight to the
-top's own ``scan_in`` and ``scan_out`` pins, whose budget is also 40% of the
-shift period, so the top's pin buffers and wires (85 to 165 ps, the
-difference between the chain clock's mean arrival at the top and in the
-copy included) come on top of the partition's 1600 ps. The paths still meet
-in flat timing in both modes (``make flat-timing-saponite``), because the
-partitions use far less than their own share of each chain end. In
-``func`` the same pins exceed their budget by 9 to 161 ps, and they carry
-no data in that mode (``scan_en`` is held at 0). From commit 1ce0db8 the
-partitions' scan budget is 40% of the period plus 200 ps for setup (the
-maximum delay in ``constraints/port_func.sdc`` and
-``constraints/port_shift.sdc``) and 40% for hold (the minimum, as sign-off
-requires), so a top within 200 ps of wire and buffer at each chain end
-holds it. The table above is from the ports and top of release-1; no top
-built on the new budgets has been measured yet.
+The core and ring budgets hold with at least 46 ps to spare, the least on
+``txw_ready`` of ``u_port1``. Each partition chain runs straight to the
+top's own ``scan_in`` and ``scan_out`` pins, whose budget is 40% of the
+shift period, so the top's pin buffers and wires come on top of the
+partition's share. From commit 1ce0db8 the partitions' scan budget is 40%
+of the period plus 200 ps for setup (the maximum delay in
+``constraints/port_func.sdc`` and ``constraints/port_shift.sdc``) and 40%
+for hold (the minimum, as sign-off requires). On eco-4 every scan pin holds
+it, the least by 2.0 ps (shift) and 1.9 ps (func, of 555.6 ps) at
+``scan_in[0]`` of ``u_port3`` on ``core_clk``; the ports and top of
+release-1, with the earlier 1600 ps, used up to 165 ps over it. The margin
+at ``u_port3`` is thin: a top that lays that chain end longer needs a
+larger share, or a pin buffer nearer the partition.
 
 3. Clocks and latency groups
 ============================
