@@ -60,7 +60,7 @@ estimates. The run names are those of `runs/runs.rst`.
 | routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | c5067b1, release-1 |
 | IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.13% and 0.14% (release-2); top 0.94%, stacked 1.11% at most on release-1's ports (own IR split passes, release-1) | 1ce0db8, release-2; c5067b1, release-1 |
 | power | recorded | 5.50 mW (`port_west`), 5.46 mW (`port_south`) (release-2); top 172.5 mW with release-1's ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate; release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | core and ring budgets hold with 45.2 ps left at least; the top's scan pins used up to 165 ps more than the partitions' 40% (flat timing passes), so from commit 1ce0db8 the partitions' scan maximum is 40% + 200 ps (minimum 40%), not yet measured on a top built on it | bd50ab6, `make port-budgets` on route-13 and route-9 |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 46.2 ps left at least, scan (partition maximum 40% + 200 ps from commit 1ce0db8) with 2.0 ps left at least (`scan_in[0]` of `u_port3`); release-1's top used up to 165 ps over the earlier 40% | 7c1a4ae, `make port-budgets` on eco-4 (release-2's ports) |
 | accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | c5067b1, release-1 |
 | cells | about 202,000 planned | about 210,000: ports 19,240 and 19,184 routed (release-2), top 56,374 routed (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
 
