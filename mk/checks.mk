@@ -202,9 +202,10 @@ latency-groups-check-case:
 # Port buffers across the partitions
 # ----------------------------------------------------------------------------
 
-# Stands in for sign-off's electrical port_buffers at the top, which takes a
-# partition pin for logic: each top port that meets no top buffer must reach
-# only the partition's port buffers (see the README's pending rows)
+# Stood in for sign-off's electrical port_buffers at the top, which takes a
+# partition pin for logic, until the top buffered every PHY pin (runs/runs.rst
+# 2.23): each top port that meets no top buffer must reach only the
+# partition's port buffers
 STRAIGHT_PARTITION_NETLISTS ?= port_west=$(BUILD)/port_west/6_final.v port_south=$(BUILD)/port_south/6_final.v
 
 straight_ports = $(PYTHON3) tools/straight_ports.py --top $(1) \

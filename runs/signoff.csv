@@ -37,16 +37,16 @@ saponite,bench_accumulations_per_epoch,36
 saponite,bench_cycles,14777
 saponite,bench_steady_from_ns,781
 saponite,bench_steady_to_ns,2407
-saponite,cell_area_um2,8619.33
+saponite,cell_area_um2,8624.86
 saponite,core_area_um2,115369
 saponite,die_area_um2,116841
 saponite,excepted_endpoints,1252
 saponite,exceptions,26
-saponite,hold_slack_ns,0.00215
+saponite,hold_slack_ns,0.008226
 saponite,max_delays_ns,16.1689
 saponite,period_ns,0.8889
-saponite,power_mw,172.518
-saponite,setup_slack_ns,0.002371
+saponite,power_mw,172.373
+saponite,setup_slack_ns,0.000758
 saponite,synth_cells,46572
 saponite,timed_endpoints,54984
-saponite,wire_length_um,529698
+saponite,wire_length_um,530086

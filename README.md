@@ -11,29 +11,24 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![routed top level](runs/saponite_final.png)
 
-Release 1.0 is commit c5067b1. One `make signoff SIGNOFF_FLAGS=--record`
+Release 1.1 is commit 7c1a4ae. One `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of that commit, with an empty build folder (run
-release-1), gave `SIGNOFF PASS` at `port_west` and `port_south` (27 checks
-each) and at the top `saponite` (29 checks), in both modes. It rebuilt every
-level from the RTL, and each level's final netlist and DEF came out identical
-to those of the earlier runs route-9 (ports) and route-13 (top). The own
-checks pass (flat timing of every level in both modes, latency groups,
-hold-buffer and SLVT shares, channels, port buffers, IR split, scan shift,
-four-state reset), except the routed utilisation of `port_south`, 60.0%
-against 58% within 2 points, which stands in `signoff/pending`, so the
-design is not fully signed off against the project's own targets. A wider
-`port_south` core reached 56.8% in scratch run exp-s, but no top has been
-built on it. The RTL is frozen at commit 0faf8e3 (see below).
+release-3), gave `SIGNOFF PASS` at `port_west` and `port_south` (27 checks
+each) and at the top `saponite` (29 checks), in both modes, with 0 of its 9
+steps failing. It rebuilt every level from the RTL. The own checks pass
+(flat timing of every level in both modes, latency groups, hold-buffer and
+SLVT shares, routed utilisation of both ports, channels, port buffers, IR
+split, scan shift, four-state reset), and `signoff/pending` holds no row
+(`runs/runs.rst`, record 2.32). The RTL is frozen at commit 0faf8e3 (see
+below).
 
-Release 1.1 is not yet signed off. Run release-2, the same `make signoff`
-from a clean checkout of commit 1ce0db8 (the wider `port_south` core, the
-ports' hold trigger and scan budgets, the notch band at the top's
-floorplan), gave `SIGNOFF PASS` at both ports, with `port_south` at 57.0%
-utilisation, but the top's eco stage stopped with 71 router markers, so the
-top was not signed off on the new ports (`runs/runs.rst`, record 2.30).
-Commit a2b8399 makes the eco route rip the signal nets that its markers
-name and route again; on the same database that left the same 71 markers,
-so their cause is still open. The figures below name the run of each.
+Release 1.0 (commit c5067b1, run release-1) was signed off at every level
+too, but `port_south`'s routed utilisation (60.0%) missed the own check.
+Release 1.1 widens `port_south`'s core (record 2.28), raises the
+partitions' scan budgets by 200 ps for the top's wires, and makes the
+top's finish and eco stages keep 10 ps of hold in hand and route the eco's
+changed nets alone first, with a full route of every signal wire as the
+fallback (records 2.30 and 2.31).
 
 ## Targets and results
 
@@ -44,38 +39,36 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +28.3 ps (`port_west`) and +21.7 ps (`port_south`) at SS, signed off (release-1: +13.3 and +19.5 ps) | 1ce0db8, release-2 |
-| core clock, top | 1.125 GHz | setup WNS +2.4 ps at SS, signed off (typical-only SRAM views, an estimate) | c5067b1, release-1 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | c5067b1, release-1 |
-| ring clock | 100 MHz | met in both ports and at the top, signed off | c5067b1, release-1 |
-| hold at FF | met | `port_west` +2.6 ps, `port_south` +3.5 ps, signed off (release-2); top +2.1 ps on release-1's ports, signed off (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| core insertion delay | at most 600 ps | top flops and SRAM pins 216.1 to 475.6 ps at SS on routed parasitics, partitions 150.9 to 185.2 ps behind their pins (own check passes) | c5067b1, release-1 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 97.8 ps, GW 51.8 ps (offset -69.7 against -47.0 ps), GR 13.3 ps (-208.8 against -189.0 ps), own check passes | c5067b1, release-1 |
-| clock slew | 60 ps at TT | ports 52.5 ps and 35.3 ps, signed off (release-2); top worst 33.7 ps (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| hold buffers | under 8% of standard-cell area per level | 5.83% (`port_west`), 5.74% (`port_south`) (release-2); 3.89% (top, release-1); from the final databases | 1ce0db8, release-2; c5067b1, release-1 |
-| SLVT share | at most 32% of cells | 2.6% (`port_west`), 2.4% (`port_south`) (release-2); 5.6% (top, release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| port utilisation | 58% within 2 points (own check) | 58.3% (`port_west`) and 57.0% (`port_south`, with the wider core of record 2.28) routed, with the tree and hold buffers, both pass; no top on these ports is signed off yet, so the row stays in `signoff/pending` (release-1: 58.2% and 60.0%) | 1ce0db8, release-2 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | c5067b1, release-1 |
-| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | c5067b1, release-1 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | c5067b1, release-1 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.13% and 0.14% (release-2); top 0.94%, stacked 1.11% at most on release-1's ports (own IR split passes, release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| power | recorded | 5.50 mW (`port_west`), 5.46 mW (`port_south`) (release-2); top 172.5 mW with release-1's ports, 136.4 mW of it in the SRAMs (typical-only SRAM views, an estimate; release-1) | 1ce0db8, release-2; c5067b1, release-1 |
-| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 46.2 ps left at least, scan (partition maximum 40% + 200 ps from commit 1ce0db8) with 2.0 ps left at least (`scan_in[0]` of `u_port3`); release-1's top used up to 165 ps over the earlier 40% | 7c1a4ae, `make port-budgets` on eco-4 (release-2's ports) |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | c5067b1, release-1 |
-| cells | about 202,000 planned | about 210,000: ports 19,240 and 19,184 routed (release-2), top 56,374 routed (release-1) | 1ce0db8, release-2; c5067b1, release-1 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +28.3 ps (`port_west`) and +21.7 ps (`port_south`) at SS, signed off | 7c1a4ae, release-3 |
+| core clock, top | 1.125 GHz | setup WNS +0.8 ps at SS, signed off (the top's flow read +5.2 ps on the same path; typical-only SRAM views, an estimate); flat timing of all levels +14.5 ps | 7c1a4ae, release-3 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | 7c1a4ae, release-3 |
+| ring clock | 100 MHz | met in both ports and at the top, signed off | 7c1a4ae, release-3 |
+| hold at FF | met | `port_west` +2.6 ps, `port_south` +3.5 ps, top +8.2 ps, signed off; flat timing of all levels +2.6 ps (inside `u_port2`) | 7c1a4ae, release-3 |
+| core insertion delay | at most 600 ps | top flops and SRAM pins 227.9 to 457.0 ps at SS on routed parasitics, partitions 150.6 to 189.5 ps behind their pins (own check passes) | 7c1a4ae, release-3 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 95.7 ps, GW 45.5 ps (offset -51.7 against -47.0 ps), GR 9.5 ps (-191.7 against -189.0 ps), own check passes | 7c1a4ae, release-3 |
+| clock slew | 60 ps at TT | 52.5 ps (`port_west`), 35.3 ps (`port_south`), 37.2 ps (top), signed off | 7c1a4ae, release-3 |
+| hold buffers | under 8% of standard-cell area per level | 5.83% (`port_west`), 5.74% (`port_south`), 4.09% (top), from the final databases | 7c1a4ae, release-3 |
+| SLVT share | at most 32% of cells | 2.6% (`port_west`), 2.4% (`port_south`), 5.6% (top) | 7c1a4ae, release-3 |
+| port utilisation | 58% within 2 points (own check) | 58.3% (`port_west`) and 57.0% (`port_south`, with the wider core of record 2.28) routed, with the tree and hold buffers, both pass (release-1: 58.2% and 60.0%) | 7c1a4ae, release-3 |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | 7c1a4ae, release-3 |
+| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 7c1a4ae, release-3 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 7c1a4ae, release-3 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.13% and 0.14%, top 1.14%, stacked 1.29% at most (own IR split passes; the SRAMs' power is an estimate) | 7c1a4ae, release-3 |
+| power | recorded | 5.50 mW (`port_west`), 5.46 mW (`port_south`); top 172.4 mW, 136.3 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 7c1a4ae, release-3 |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 46.2 ps left at least, scan (partition maximum 40% + 200 ps from commit 1ce0db8) with 2.0 ps left at least (`scan_in[0]` of `u_port3`); release-1's top used up to 165 ps over the earlier 40% | 7c1a4ae, `make port-budgets` on eco-4, whose top and ports release-3 repeated byte for byte |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 7c1a4ae, release-3 |
+| cells | about 202,000 planned | 210,172 in the flat timing session of the top; routed: 19,240 (`port_west`) and 19,184 (`port_south`), each placed four times, and 56,456 at the top | 7c1a4ae, release-3 |
 
-The open items and their figures are listed in `signoff/pending` and in
-`doc/design_review.rst`. In release-1 the function checks passed on the RTL
-of commit 0faf8e3 (32 of 32 bench items at the top, lines 99.88% and
-branches 99.73%, mutants 27 of 30 and 20 of 20 at the top, with the
-survivors of `runs/function.rst`), and `make bench-registers` checked the
-ring register map at the top. After the release, commit db926ba
-strengthened three testbench runs for the ports' surviving mutants (control
-mutants of `port_west` 18 of 20, against 15 of 20 in release-1; 18 of 20
-at both ports in release-2), and later commits add documents, records and
-`make port-budgets`. CI (`.ci/run` in a fresh clone with an empty HOME)
-passed at commit 1ce0db8, 7 of 7 steps at 3 threads, and earlier at
-commit db926ba, 7 of 7 steps at 4 threads.
+No row stands open in `signoff/pending` (the file is removed); the review's open points are in
+`doc/design_review.rst`. In release-3 the function checks passed on the
+RTL of commit 0faf8e3 (32 of 32 bench items at the top, lines 99.88% and
+branches 99.73%, mutants 27 of 30 and 20 of 20 at the top and 30 of 30 and
+18 of 20 at each port; the ports' survivors are discussed in
+`runs/function.rst`, and the top's three, listed in
+`runs/saponite_signoff.txt`, have no stronger test yet), and
+`make bench-registers` checked the ring register map at the top. CI
+(`.ci/run` in a fresh clone with an empty HOME) passed at commit 809e196,
+7 of 7 steps at 3 threads.
 
 ## RTL freeze
 
@@ -101,7 +94,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make signoff-port_west`, `signoff-port_south`, `signoff-saponite` | `signoff run` on one level |
 | `make handoff` | the hand-off views of every level (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes) in `build/handoff`, from the final routed databases |
 | `make port-budgets` | what the routed top uses of each partition pin's budget, from a flat session of the top at SS in each mode (a report) |
-| `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, standing in for a `tool:` row); the cases show each check failing on a damaged input |
+| `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, which stood in for sign-off's `port_buffers` item at the top until the top buffered every PHY pin, record 2.23; that item passes since); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
 | `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI), the ring model with resets one ring edge shorter than the minimum (review item I4) and the bank model with the window pointer one cycle early, both of which must fail |
