@@ -151,6 +151,13 @@ $(BUILD)/port_%/stamps/picture.sha: $(BUILD)/port_%/3_place.odb flow/port/pictur
 $(RUNS)/port_%_place.png: $(BUILD)/port_%/stamps/picture.sha
 	$(call port_stage,port_$*,picture)
 
+# The routed port
+$(BUILD)/port_%/stamps/final_picture.sha: $(BUILD)/port_%/6_final.odb flow/port/picture.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
+
+$(RUNS)/port_%_final.png: $(BUILD)/port_%/stamps/final_picture.sha
+	export PICTURE_STAGE=final; $(call port_stage,port_$*,picture)
+
 # ----------------------------------------------------------------------------
 # CI: port_west through global placement
 # ----------------------------------------------------------------------------
@@ -170,10 +177,10 @@ route-port_%: $(BUILD)/port_%/5_route.odb ;
 
 final-port_%: $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/6_final.lef $(BUILD)/port_%/6_final_slow.lib \
               $(BUILD)/port_%/6_final_typical.lib $(BUILD)/port_%/6_final_fast.lib \
-              $(RUNS)/port_%_cts.txt $(RUNS)/port_%_final.txt ;
+              $(RUNS)/port_%_cts.txt $(RUNS)/port_%_final.txt $(RUNS)/port_%_final.png ;
 
 .PRECIOUS: $(BUILD)/port_%/4_cts.odb $(BUILD)/port_%/5_grt.odb $(BUILD)/port_%/5_route.odb \
-           $(BUILD)/port_%/6_final.odb $(BUILD)/port_%/6_final.gds \
+           $(BUILD)/port_%/6_final.odb $(BUILD)/port_%/6_final.gds $(BUILD)/port_%/stamps/final_picture.sha \
            $(BUILD)/port_%/6_final.lef $(BUILD)/port_%/6_final_slow.lib \
            $(BUILD)/port_%/6_final_typical.lib $(BUILD)/port_%/6_final_fast.lib \
            $(BUILD)/port_%/stamps/cts.sha $(BUILD)/port_%/stamps/global_route.sha \
