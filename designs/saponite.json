@@ -20,6 +20,7 @@
     "rtl/port/port_west.sv",
     "rtl/port/port_south.sv",
     "rtl/top/accumulator_bank.sv",
+    "rtl/top/revision_bit.sv",
     "rtl/top/core_registers.sv",
     "rtl/top/delay_line_control.sv",
     "rtl/top/local_stream.sv",

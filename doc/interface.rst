@@ -547,7 +547,7 @@ An access to a domain that is not ready completes at once with done and error
 set and no side effect. So does a write to ``NODE_ID`` or ``READY``, which the
 ring node holds itself. An access to a ready domain is a four-phase
 request/acknowledge handshake with address, data and command held in ring
-registers. The domain refuses a write to a read-only register (``STATUS``)
+registers. The domain refuses a write to a read-only register (``STATUS``, ``REVISION``)
 and an access to an address that it does not map, so these complete with
 done and error set and no side effect after the handshake, in the time of a
 read of that domain.
@@ -603,7 +603,17 @@ address    name               access  reset  contents
 0x3C       ``SKIPPED``        RW      0      epochs cleared and skipped
 0x3D       ``STATUS``         R       0      bit 0 sweep done, bit 1 window
                                              open, bits 31:16 P
+0x3E       ``REVISION``       R       see    bits 7:0 metal revision, bits
+                                             15:8 base-layer revision
 =========  =================  ======  =====  ================================
+
+``REVISION`` identifies the die. Release 1.2 reads 0x00000100, base-layer
+revision 1 and metal revision 0. Each of its 16 bits is wired to one of a
+pair of tie cells that stand side by side, so one metal or via change sets
+the bit either way. Every metal-only fix of the die, in a port or at the
+top, raises the metal revision by one, and a new set of base layers raises
+the base-layer revision and clears the metal revision. ``NODE_ID`` stays
+as it is.
 
 A register write in the core domain takes effect in the cycle after the
 handshake delivers it. A ``LATENCY`` write changes T from the next tick.

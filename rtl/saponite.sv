@@ -3,7 +3,9 @@
 // ============================================================================
 
 module saponite #(
-  parameter int SOURCE_QUEUE_DEPTH = 6
+  parameter int          SOURCE_QUEUE_DEPTH = 6,
+  parameter logic [7:0]  BASE_REVISION      = 8'd1,
+  parameter logic [7:0]  METAL_REVISION     = 8'd0
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -1010,7 +1012,10 @@ module saponite #(
     .reg_error       (reg_error)
   );
 
-  core_registers u_core_registers (
+  core_registers #(
+    .BASE_REVISION  (BASE_REVISION),
+    .METAL_REVISION (METAL_REVISION)
+  ) u_core_registers (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
     .reg_strobe     (reg_strobe),

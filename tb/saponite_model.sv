@@ -4,7 +4,9 @@
 
 `timescale 1ns/1ps
 
-module saponite_model;
+module saponite_model #(
+  parameter logic [31:0] REVISION
+);
 
   // ==========================================================================
   // Constants
@@ -796,6 +798,11 @@ module saponite_model;
 
   function automatic void register_write(int node, bit [7:0] address, bit [31:0] data);
     longint t = now_ps();
+
+    // read-only registers refuse the write
+    if (address <= 8'h01 || (node == 0 && (address == 8'h3D || address == 8'h3E)))
+      return;
+
     if (node == 0) begin
       if (address == 8'h30)
         latency = data[7:0];
@@ -983,6 +990,11 @@ module saponite_model;
       end
       if (address == 8'h3D) begin
         low = {32'd0, play_pointer, 14'd0, window_open, 1'b1};
+        high = low;
+        return 1;
+      end
+      if (address == 8'h3E) begin
+        low = {32'd0, REVISION};
         high = low;
         return 1;
       end

@@ -15,6 +15,10 @@ module saponite_tb;
   localparam int RING_TIMEOUT = 700;    // ring cycles before a frame is given up
   localparam int SLOTS        = 6;      // peer transmissions queued at once
 
+  // REVISION that the die must read. A metal-only fix raises bits 7:0 here
+  // together with the RTL.
+  localparam logic [31:0] REVISION = 32'h0000_0100;
+
   // minimum reset lengths, in cycles of each domain's own clock
   localparam int CORE_RESET_LENGTH = 46;
   localparam int RX_RESET_LENGTH   = 32;
@@ -254,7 +258,9 @@ module saponite_tb;
     .scan_out       (scan_out)
   );
 
-  saponite_model model ();
+  saponite_model #(
+    .REVISION (REVISION)
+  ) model ();
 
   // ==========================================================================
   // Run settings
@@ -1423,7 +1429,7 @@ module saponite_tb;
     ring_check(0, 8'h00);
     ring_check(0, 8'h01);
     ring_check(0, 8'h30);
-    for (int a = 8'h39; a <= 8'h3D; a++)
+    for (int a = 8'h39; a <= 8'h3E; a++)
       ring_check(0, 8'(a));
     for (int n = 0; n < 8; n++) begin
       if (!ports[n])
@@ -1464,15 +1470,15 @@ module saponite_tb;
   // Register map
   // ==========================================================================
 
-  bit [7:0] top_map  [16] = '{8'h00, 8'h01, 8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35,
-                              8'h36, 8'h37, 8'h38, 8'h39, 8'h3A, 8'h3B, 8'h3C, 8'h3D};
+  bit [7:0] top_map  [17] = '{8'h00, 8'h01, 8'h30, 8'h31, 8'h32, 8'h33, 8'h34, 8'h35,
+                              8'h36, 8'h37, 8'h38, 8'h39, 8'h3A, 8'h3B, 8'h3C, 8'h3D, 8'h3E};
   bit [7:0] port_map [9]  = '{8'h00, 8'h01, 8'h10, 8'h11, 8'h12, 8'h13, 8'h14, 8'h20, 8'h30};
 
   // value that each register of each node must read
-  bit [31:0] map_value [9][16];
+  bit [31:0] map_value [9][17];
 
   function automatic int map_size(int node);
-    return (node == 0) ? 16 : 9;
+    return (node == 0) ? 17 : 9;
   endfunction
 
   function automatic bit [7:0] map_address(int node, int index);
@@ -1493,6 +1499,7 @@ module saponite_tb;
         8'h3B:   return "PLAYED";
         8'h3C:   return "SKIPPED";
         8'h3D:   return "STATUS";
+        8'h3E:   return "REVISION";
         default: return $sformatf("NODE_DELAY%0d", address - 8'h31);
       endcase
     case (address)
@@ -1513,7 +1520,9 @@ module saponite_tb;
     writable    = 32'hFFFF_FFFF;
     if (address == 8'h00)
       reset_value = (node == 0) ? 32'h534C_0000 : 32'h534C_0001;
-    if (address <= 8'h01 || (node == 0 && address == 8'h3D))
+    if (node == 0 && address == 8'h3E)
+      reset_value = REVISION;
+    if (address <= 8'h01 || (node == 0 && (address == 8'h3D || address == 8'h3E)))
       writable = 32'd0;
     if (node == 0 && address >= 8'h30 && address <= 8'h38)
       writable = 32'h0000_00FF;
@@ -1521,9 +1530,8 @@ module saponite_tb;
       reset_value = 32'd8;
   endfunction
 
-  task automatic map_check(int node, int index, output int cycles);
+  task automatic map_check(int node, int index, output int cycles, output bit [31:0] value);
     bit got, done, error;
-    bit [31:0] value;
     bit [7:0]  address = map_address(node, index);
     string     name = $sformatf("%s %s (%h)", node_name(node), register_name(node, address), address);
     ring_access(node, 0, address, 32'h0BAD_F00D, got, done, error, value, cycles);
@@ -1538,10 +1546,11 @@ module saponite_tb;
   endtask
 
   task automatic map_check_all();
-    int cycles;
+    int        cycles;
+    bit [31:0] value;
     for (int node = 0; node < 9; node++)
       for (int index = 0; index < map_size(node); index++)
-        map_check(node, index, cycles);
+        map_check(node, index, cycles, value);
   endtask
 
   // Each writable register gets all ones but for a tag of its node and
@@ -1673,7 +1682,7 @@ module saponite_tb;
 
     // addresses that must fail
     ring_expect_error(1, 0, 8'h15, RING_TIMEOUT, "read of unmapped port address 0x15");
-    ring_expect_error(0, 0, 8'h3E, RING_TIMEOUT, "read of unmapped top address 0x3E");
+    ring_expect_error(0, 0, 8'h3F, RING_TIMEOUT, "read of unmapped top address 0x3F");
     ring_expect_error(0, 1, 8'h00, RING_TIMEOUT, "write to the top's NODE_ID");
     ring_expect_error(5, 1, 8'h01, RING_TIMEOUT, "write to port 4 READY");
     ring_expect_error(2, 0, 8'h40, RING_TIMEOUT, "read of domain 4 in port 1");
@@ -2262,8 +2271,10 @@ module saponite_tb;
 
   // every register of every node read after reset, written, read back and restored
   task automatic run_registers();
-    int local_cycles;
-    int core_cycles;
+    int        local_cycles;
+    int        core_cycles;
+    int        revision_cycles;
+    bit [31:0] value;
 
     for (int node = 0; node < 9; node++)
       for (int index = 0; index < map_size(node); index++) begin
@@ -2282,7 +2293,7 @@ module saponite_tb;
       @(posedge ring_clk);
     repeat (24) @(posedge ring_clk);
     for (int node = 0; node < 9; node++)
-      map_check(node, 1, local_cycles);
+      map_check(node, 1, local_cycles, value);
 
     core_reset_left = 1;
     for (int n = 0; n < 8; n++) begin
@@ -2299,9 +2310,11 @@ module saponite_tb;
     map_value[0][15] = 32'h0000_0001;
 
     // after reset
-    map_check(0, 0, local_cycles);
-    map_check(0, 2, core_cycles);
+    map_check(0, 0, local_cycles, value);
+    map_check(0, 2, core_cycles, value);
     $display("ring cycles of a read: %0d in the ring domain, %0d in the top's core domain", local_cycles, core_cycles);
+    map_check(0, 16, revision_cycles, value);
+    $display("REVISION read 0x%h", value);
     map_check_all();
 
     // tagged ones, then writes to the read-only registers

@@ -2,7 +2,10 @@
 // core_registers.sv : core-domain registers of the top node
 // ============================================================================
 
-module core_registers (
+module core_registers #(
+  parameter logic [7:0] BASE_REVISION  = 8'd1,
+  parameter logic [7:0] METAL_REVISION = 8'd0
+) (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -38,6 +41,7 @@ module core_registers (
   localparam logic [3:0] PLAYED      = 4'hb;
   localparam logic [3:0] SKIPPED     = 4'hc;
   localparam logic [3:0] STATUS      = 4'hd;
+  localparam logic [3:0] REVISION    = 4'he;
 
   logic write_strobe;
 
@@ -131,6 +135,28 @@ module core_registers (
   end
 
   // --------------------------------------------------------------------------
+  // Revision
+  // --------------------------------------------------------------------------
+
+  logic [15:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : g_metal
+    revision_bit #(
+      .VALUE (METAL_REVISION[b])
+    ) u_bit (
+      .value (revision[b])
+    );
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_base
+    revision_bit #(
+      .VALUE (BASE_REVISION[b])
+    ) u_bit (
+      .value (revision[8 + b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
   // Read
   // --------------------------------------------------------------------------
 
@@ -145,6 +171,10 @@ module core_registers (
       SKIPPED:     reg_read_data = skipped;
       STATUS: begin
         reg_read_data = {play_pointer, 14'd0, window_open, sweep_done};
+        reg_error     = reg_write;
+      end
+      REVISION: begin
+        reg_read_data = {16'd0, revision};
         reg_error     = reg_write;
       end
       default: begin
