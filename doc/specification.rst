@@ -597,6 +597,9 @@ top             at most 2.0%
 8. Physical targets
 ===================
 
+8.1 Targets
+-----------
+
 The targets that apply at every level are listed in the following table.
 
 ==========================  ====================================  ==================
@@ -610,6 +613,82 @@ channels between ports      plain, at most 12 um (1.08 um built)  top
 
 Flops, tie cells and clock buffers are LVT, and the SLVT share is measured at
 every level after placement and after routing.
+
+8.2 Spare cells
+---------------
+
+Every level carries groups of spare cells, so that a functional fix after
+tape-out can be made in the metal and via layers alone. A typical fix in this
+design adds a term to an enable or a qualifier, corrects a select, inverts or
+compares a bit, or delays a flag by a cycle. The group holds the cells for
+one such fix, listed in the following table. A metal-only change cannot add a
+hold buffer, so each group has a hold delay cell of its own.
+
+===================  =====  ==================================================
+cell                 count  use
+===================  =====  ==================================================
+``NAND2x1``          2      AND and OR terms with ``INVx1``
+``NOR2x1``           2      AND and OR terms with ``INVx1``
+``INVx1``            2      polarity
+``AOI22x1``          1      2:1 select, inverted
+``OAI22x1``          1      2:1 select of inverted inputs
+``XOR2x2``           1      compare, conditional inversion
+``BUFx4f``           1      a new wire of some length
+``HB4xp67``          1      hold delay on a changed path
+``SDFHx1`` (LVT)     2      a registered or sticky flag, the design's own flop
+``TIELOx1`` (LVT)    1      holds every input of the group
+===================  =====  ==================================================
+
+The logic cells are RVT, as most of the design's gates are. A group takes
+129 sites, 1.88 um2. Its inputs are tied low through its own tie cell and its
+outputs are open. The flops are clocked before the clock tree is built, so
+the tree balances them, and their D, SI and SE are tied. They are created
+after the scan chains are stitched and stay out of them.
+
+Groups stand on a regular grid. Each grid point takes the nearest free place
+between two pairs of M5 supply straps, 0.20 um clear of the straps, because
+the M2 to M5 via stacks of the straps leave few M3 tracks beside them. No
+other cell may stand within 0.216 um of a group's sides or in the row above
+or below it, and global routing gives other nets half the M2 and M3 tracks
+over it, so that a later change finds tracks to its pins. The plan of each
+level is listed in the following table. Shares are against release 1.1's
+routed standard-cell area.
+
+==========  ==================  ======  ====================  ===========  ==================
+level       grid                groups  flops by clock        share        farthest point
+==========  ==================  ======  ====================  ===========  ==================
+each port   10 along, 2 across  20      rx 20, core 14,       1.3%         30 um at most
+            (about 14 x 18 um)          tx 3, ring 3
+top         25 x 25 um          60      core 120              1.3%         50 um at most
+==========  ==================  ======  ====================  ===========  ==================
+
+The top's spare flops are all on ``core_clk``, because its only ring logic
+is the node and the return stage. The top's grid counts points over the
+partitions and SRAMs too, so most of
+its points find no place and only those within a pitch of the spines and the
+corner region take a group. The group count of the top is what a placement
+of release 1.1's netlist gave, and the build reports its own. The check
+``make spares`` measures the share and the farthest point of each level's
+standard-cell area from a group, and holds the share to 1% to 2%. At the
+top it leaves out the bands of rows between the die edge and the partitions,
+which hold only the PHY pins' buffers, whose nets run straight to partition
+pins and take no fix. It reports their row count and area.
+
+Spare cells are named ``spare_gNNN_ROLE`` and their tie nets
+``spare_gNNN_low``. They are dont_touch from their creation (the flops from
+the end of the clock tree stage, because the tree builder stops on a
+dont_touch sink), so no repair, resizing or clean-up removes or changes
+them, and they are part of the netlist, the GDS and every hand-off view.
+
+8.3 Revision tie cells
+----------------------
+
+Each bit of the top's ``REVISION`` register (interface specification,
+section 6.3) is wired to one of its own pair of tie cells, a ``TIEHIx1`` and a
+``TIELOx1`` (RVT), instantiated in the RTL. The flow places the 16 pairs side
+by side in one block beside the register's read logic, fixed, clear of the
+M5 straps, and keeps the cells and their nets dont_touch. One via or metal
+change at a pair sets its bit either way.
 
 9. Scan
 =======
@@ -773,6 +852,9 @@ hold-buffer share               each         hold buffer area against standard-c
 Vt share                        each         SLVT cells against all cells                          section 8
 floorplan check                 each         utilisation, macro halos and orientation, pin sides,  sections 6, 8
                                              scan chains, routing layers, channel widths           and 9
+spare cells                     each         spare area against standard-cell area, farthest       section 8.2
+                                             point of the rows from a group, groups complete
+                                             and tied
 ==============================  ===========  ====================================================  ==============
 
 Results go into the table of runs and the README. A check that misses stands

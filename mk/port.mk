@@ -56,17 +56,21 @@ PORT_ORFS_RESULTS = $(BUILD)/port_$*/orfs/results/asap7/port_$*/base
 $(BUILD)/port_%/stamps/synth.sha: $(PORT_RTL) flow/port/config.mk flow/common/orfs.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),port_$* $(PORT_DONT_USE) threads=$(PORT_THREADS))
 
-$(BUILD)/port_%/1_synth.odb: $(BUILD)/port_%/stamps/synth.sha
-	rm -rf $(BUILD)/port_$*/orfs
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's synthesis of a port from RTL files into a work folder:
+# $(call synth_port,LEVEL,WORK,RTL)
+synth_port = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/port/config.mk \
-	  WORK_HOME=$(abspath $(BUILD))/port_$*/orfs \
-	  PORT_DESIGN=port_$* \
-	  PORT_VERILOG="$(abspath $(PORT_RTL))" \
+	  WORK_HOME=$(abspath $(2)) \
+	  PORT_DESIGN=$(1) \
+	  PORT_VERILOG="$(abspath $(3))" \
 	  PORT_SDC=$(abspath $(PORT_SDC)) \
 	  DONT_USE_CELLS="$(PORT_DONT_USE)" \
 	  NUM_CORES=$(PORT_THREADS) \
 	  synth
+
+$(BUILD)/port_%/1_synth.odb: $(BUILD)/port_%/stamps/synth.sha
+	rm -rf $(BUILD)/port_$*/orfs
+	$(call synth_port,port_$*,$(BUILD)/port_$*/orfs,$(PORT_RTL))
 	mkdir -p $(BUILD)/port_$*/reports
 	cp $(PORT_ORFS_RESULTS)/1_2_yosys.v $(BUILD)/port_$*/1_synth.v
 	cp $(BUILD)/port_$*/orfs/reports/asap7/port_$*/base/synth_stat.txt $(BUILD)/port_$*/reports/1_synth_stat.txt
@@ -98,7 +102,8 @@ $(BUILD)/port_%/2_scan.odb: $(BUILD)/port_%/stamps/scan.sha
 # Placement
 # ----------------------------------------------------------------------------
 
-$(BUILD)/port_%/stamps/global_place.sha: $(BUILD)/port_%/2_scan.odb flow/port/global_place.tcl $(PORT_TCL) $(PORT_SDC) FORCE
+$(BUILD)/port_%/stamps/global_place.sha: $(BUILD)/port_%/2_scan.odb flow/port/global_place.tcl flow/common/spares.tcl \
+                                          $(PORT_TCL) $(PORT_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/3_gplace.odb: $(BUILD)/port_%/stamps/global_place.sha
@@ -203,13 +208,15 @@ port_stage_repair = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 
 PORT_REPORT_TCL = flow/port/report.tcl
 
-$(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
+$(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl flow/common/spares.tcl $(PORT_REPORT_TCL) \
+                                 $(PORT_TCL) $(PORT_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/4_cts.odb: $(BUILD)/port_%/stamps/cts.sha
 	$(call port_stage_repair,port_$*,cts)
 
-$(BUILD)/port_%/stamps/global_route.sha: $(BUILD)/port_%/4_cts.odb flow/port/global_route.tcl $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
+$(BUILD)/port_%/stamps/global_route.sha: $(BUILD)/port_%/4_cts.odb flow/port/global_route.tcl flow/common/spares.tcl \
+                                          $(PORT_REPORT_TCL) $(PORT_TCL) $(PORT_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 
 $(BUILD)/port_%/5_grt.odb: $(BUILD)/port_%/stamps/global_route.sha
@@ -273,25 +280,31 @@ $(BUILD)/port_%/stamps/gds.sha: $(BUILD)/port_%/6_final.odb FORCE
 # relative to the DEF's folder, where KLayout looks for them. The DEF is
 # streamed from a folder of its own, because KLayout also reads every LEF
 # beside it, and the port's own abstracts there repeat its macro. The flow's
-# merge script keeps the standard cells as instances of their own GDS.
+# merge script keeps the standard cells as instances of their own GDS, and
+# the SRAM views, which have no layout, as empty cells.
+# $(call stream_gds,DIR,DESIGN,LEFS,CELL_GDS) streams DIR/6_final.def
+define stream_gds
+mkdir -p $(1)/gds $(1)/logs
+cp $(1)/6_final.def $(1)/gds/6_final.def
+$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
+  --output $(1)/gds/klayout.lyt \
+  --lef-files $(3) \
+  --reference-dir $(1)/gds
+GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
+  -rd design_name=$(2) \
+  -rd in_def=$(1)/gds/6_final.def \
+  -rd in_files="$(4)" \
+  -rd seal_file= \
+  -rd out_file=$(1)/6_final.new.gds \
+  -rd tech_file=$(1)/gds/klayout.lyt \
+  -rd layer_map= \
+  -r $(FLOW_HOME)/util/def2stream.py > $(1)/logs/gds.log 2>&1
+mv -f $(1)/6_final.new.gds $(1)/6_final.gds
+endef
+
 $(BUILD)/port_%/6_final.gds: $(BUILD)/port_%/stamps/gds.sha
-	mkdir -p $(BUILD)/port_$*/gds
-	cp $(BUILD)/port_$*/6_final.def $(BUILD)/port_$*/gds/6_final.def
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(BUILD)/port_$*/gds/klayout.lyt \
-	  --lef-files $(PORT_LEFS) \
-	  --reference-dir $(BUILD)/port_$*/gds
-	QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
-	  -rd design_name=port_$* \
-	  -rd in_def=$(BUILD)/port_$*/gds/6_final.def \
-	  -rd in_files="$(PORT_GDS_CELLS)" \
-	  -rd seal_file= \
-	  -rd out_file=$(BUILD)/port_$*/6_final.new.gds \
-	  -rd tech_file=$(BUILD)/port_$*/gds/klayout.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/port_$*/logs/gds.log 2>&1
-	mv -f $(BUILD)/port_$*/6_final.new.gds $@
+	$(call stream_gds,$(BUILD)/port_$*,port_$*,$(PORT_LEFS),$(PORT_GDS_CELLS))
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the routed port

@@ -79,20 +79,24 @@ TOP_ORFS = $(TOP_DIR)/orfs
 $(TOP_DIR)/stamps/synth.sha: $(TOP_RTL) flow/top/config.mk flow/common/orfs.mk FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),saponite $(TOP_DONT_USE))
 
-# synth.v is the name that the sign-off configuration reads. The flow's two
-# synthesis steps must run in turn, whatever -j the caller gives.
-$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
-	rm -rf $(TOP_ORFS)
-	$(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
+# The flow's synthesis of RTL files into a work folder:
+# $(call synth_top,WORK,RTL). Its two steps must run in turn, whatever -j
+# the caller gives.
+synth_top = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
 	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
-	  WORK_HOME=$(abspath $(TOP_ORFS)) \
-	  SAPONITE_VERILOG="$(abspath $(TOP_RTL))" \
+	  WORK_HOME=$(abspath $(1)) \
+	  SAPONITE_VERILOG="$(abspath $(2))" \
 	  SAPONITE_SDC=$(abspath $(TOP_SDC)) \
 	  SAPONITE_SRAM_LEFS="$(TOP_SRAM_LEFS)" \
 	  SAPONITE_SRAM_LIBS="$(TOP_SRAM_LIBS)" \
 	  DONT_USE_CELLS="$(TOP_DONT_USE)" \
 	  NUM_CORES=$(TOP_THREADS) \
 	  do-yosys-canonicalize do-yosys
+
+# synth.v is the name that the sign-off configuration reads
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sha
+	rm -rf $(TOP_ORFS)
+	$(call synth_top,$(TOP_ORFS),$(TOP_RTL))
 	mkdir -p $(TOP_DIR)/reports
 	cp $(TOP_ORFS)/reports/asap7/saponite/base/synth_stat.txt $(TOP_DIR)/reports/1_synth_stat.txt
 	cp $(TOP_ORFS)/results/asap7/saponite/base/1_2_yosys.v $(TOP_DIR)/synth.v
@@ -125,7 +129,7 @@ $(TOP_DIR)/2_scan.odb: $(TOP_DIR)/stamps/scan.sha
 # Placement
 # ----------------------------------------------------------------------------
 
-$(TOP_DIR)/stamps/global_place.sha: $(TOP_DIR)/2_scan.odb flow/top/global_place.tcl $(TOP_TCL) \
+$(TOP_DIR)/stamps/global_place.sha: $(TOP_DIR)/2_scan.odb flow/top/global_place.tcl flow/common/spares.tcl $(TOP_TCL) \
                                     $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
@@ -188,7 +192,7 @@ cts-saponite: $(TOP_DIR)/4_cts.odb runs/saponite_cts.png runs/saponite_cts.txt ;
            $(TOP_DIR)/stamps/cts.sha $(TOP_DIR)/stamps/cts_repair.sha \
            $(TOP_DIR)/stamps/global_route.sha $(TOP_DIR)/stamps/route.sha $(TOP_DIR)/stamps/cts_picture.sha $(TOP_DIR)/stamps/final_picture.sha
 
-$(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) $(TOP_TCL) $(TOP_SDC) \
+$(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/3_place.odb $(TOP_CTS_TCL) flow/common/spares.tcl $(TOP_TCL) $(TOP_SDC) \
                            $(TOP_PORT_LIBS_SLOW) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),threads=$(TOP_THREADS))
 
@@ -261,7 +265,7 @@ global-route-saponite: $(TOP_DIR)/5_grt.odb runs/saponite_grt.txt ;
 
 route-saponite: $(TOP_DIR)/5_route.odb runs/saponite_route.txt ;
 
-$(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl $(TOP_REPORT_TCL) \
+$(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl flow/common/spares.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) threads=$(TOP_THREADS))
 
@@ -302,7 +306,7 @@ $(TOP_DIR)/stamps/extract.sha: $(TOP_DIR)/5_route.odb flow/common/extract.tcl FO
 $(TOP_DIR)/5_route.spef: $(TOP_DIR)/stamps/extract.sha
 	$(call top_run,flow/common/extract.tcl,extract)
 
-$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/supply.tcl flow/top/droute.tcl \
+$(TOP_DIR)/stamps/finish.sha: $(TOP_DIR)/stamps/extract.sha $(TOP_DIR)/5_route.spef flow/top/finish.tcl flow/top/supply.tcl flow/common/droute.tcl \
                               $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
@@ -317,7 +321,7 @@ $(TOP_DIR)/stamps/extract_finish.sha: $(TOP_DIR)/6_finish.odb flow/common/extrac
 $(TOP_DIR)/6_finish.spef: $(TOP_DIR)/stamps/extract_finish.sha
 	export EXTRACT_NAME=6_finish; $(call top_run,flow/common/extract.tcl,extract_finish)
 
-$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl flow/top/droute.tcl \
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl flow/common/droute.tcl \
                            $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
@@ -339,28 +343,11 @@ runs/saponite_final.txt: $(TOP_DIR)/6_final.spef
 # GDS
 # ----------------------------------------------------------------------------
 
-# The SRAM views have no layout, so their cells stay empty
 $(TOP_DIR)/stamps/gds.sha: $(TOP_DIR)/6_final.odb $(TOP_PORT_GDS) FORCE
 	$(call content_stamp,$(TOP_DIR)/6_final.def $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) $(PORT_GDS_CELLS) $(TOP_PORT_GDS))
 
 $(TOP_DIR)/6_final.gds: $(TOP_DIR)/stamps/gds.sha
-	mkdir -p $(TOP_DIR)/gds
-	cp $(TOP_DIR)/6_final.def $(TOP_DIR)/gds/6_final.def
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PORT_PLATFORM)/KLayout/asap7.lyt \
-	  --output $(TOP_DIR)/gds/klayout.lyt \
-	  --lef-files $(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS) \
-	  --reference-dir $(TOP_DIR)/gds
-	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(PORT_KLAYOUT) -zz \
-	  -rd design_name=saponite \
-	  -rd in_def=$(TOP_DIR)/gds/6_final.def \
-	  -rd in_files="$(PORT_GDS_CELLS) $(TOP_PORT_GDS)" \
-	  -rd seal_file= \
-	  -rd out_file=$(TOP_DIR)/6_final.new.gds \
-	  -rd tech_file=$(TOP_DIR)/gds/klayout.lyt \
-	  -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/gds.log 2>&1
-	mv -f $(TOP_DIR)/6_final.new.gds $@
+	$(call stream_gds,$(TOP_DIR),saponite,$(PORT_LEFS) $(TOP_PORT_LEFS) $(TOP_SRAM_LEFS),$(PORT_GDS_CELLS) $(TOP_PORT_GDS))
 
 # ----------------------------------------------------------------------------
 # Sign-off

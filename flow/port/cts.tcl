@@ -36,6 +36,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
+# The spare flops are sinks of the tree now, and keep their place in it
+source $::env(FLOW_DIR)/common/spares.tcl
+protect_spare_flops
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------

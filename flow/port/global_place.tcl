@@ -162,6 +162,30 @@ foreach clock $chain_clocks {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/spares.tcl
+
+# Ten groups along the port and two across it. Every group has a receive
+# flop, and the second flops share core, transmit and ring clocks about as
+# the port's own flops do.
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set along  [expr {max([$core dx], [$core dy]) / double($units) / 10}]
+set across [expr {min([$core dx], [$core dy]) / double($units) / 2}]
+if {[$core dx] > [$core dy]} {
+    set pitch [list $along $across]
+} else {
+    set pitch [list $across $along]
+}
+set spare_clocks {
+    phy_rx_clk core_clk   phy_rx_clk core_clk phy_rx_clk phy_tx_clk
+    phy_rx_clk core_clk   phy_rx_clk core_clk phy_rx_clk ring_clk
+}
+place_spare_groups {*}$pitch $spare_clocks $::env(STAGE_DIR)/reports/3_spare_groups.txt
+
 # Cells that timing-driven placement added need their supplies
 global_connect
 

@@ -22,6 +22,9 @@ read_flow_sdc
 set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 0.25
 
+source $::env(FLOW_DIR)/common/spares.tcl
+reserve_spare_tracks
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_first.rpt -verbose
 

@@ -499,6 +499,10 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# The spare flops are sinks of the tree now, and keep their place in it
+source $::env(FLOW_DIR)/common/spares.tcl
+protect_spare_flops
+
 puts [format "G0 flops after legalisation: mean arrival %.1f ps" [mean_arrival $registers]]
 dict for {group head} $heads {
     lassign $head head_input pins

@@ -4,7 +4,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/supply.tcl
-source $::env(FLOW_DIR)/top/droute.tcl
+source $::env(FLOW_DIR)/common/droute.tcl
 
 read_db $::env(STAGE_DIR)/6_finish.odb
 set block [ord::get_db_block]

@@ -198,4 +198,19 @@ foreach clock $chain_clocks {
 }
 close $report
 
+# ----------------------------------------------------------------------------
+# Spare cells and revision tie cells
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_DIR)/common/spares.tcl
+
+# A 25 um grid over the die leaves no row farther than the 50 um of the
+# plan from a group. Every spare flop is on core_clk: the top's ring logic
+# is the node and the return stage, and ring_clk spares across the die gave
+# the ring tree long wires whose repair buffer found no row nearby (DPL-0036
+# in the clock tree stage).
+place_spare_groups 25.0 25.0 core_clk $::env(STAGE_DIR)/reports/3_spare_groups.txt
+
+place_revision_ties {u_core_registers\.g_(?:metal|base)\\\[\d+\\\]\.u_bit} $::env(STAGE_DIR)/reports/3_revision_ties.txt
+
 write_db $::env(STAGE_DIR)/3_gplace.odb

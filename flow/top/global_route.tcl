@@ -28,6 +28,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.25
 
+source $::env(FLOW_DIR)/common/spares.tcl
+reserve_spare_tracks
+
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_first.rpt -verbose
 

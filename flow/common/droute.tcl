@@ -1,5 +1,5 @@
 # ============================================================================
-# droute.tcl : detailed route of the top's finish and eco stages
+# droute.tcl : detailed route of the finish, eco and metal-eco stages
 # ============================================================================
 
 # Signal wires of every net but the supplies and the clock tree go; the
