@@ -9,12 +9,12 @@ CHECKS_PARTITIONS = port_west port_south
 STA              ?= sta
 PYTHON3          ?= python3
 
-# The pattern targets flat-timing-LEVEL and shares-LEVEL are not phony,
-# because make searches no pattern rule for a phony target
-.PHONY: checks checks-beside flat-timing shares ir-split latency-groups-check straight-ports checks-cases \
-        flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
+# The pattern targets flat-timing-LEVEL, shares-LEVEL and spares-LEVEL are
+# not phony, because make searches no pattern rule for a phony target
+.PHONY: checks checks-beside flat-timing shares spares ir-split latency-groups-check straight-ports checks-cases \
+        flat-timing-case shares-case spares-case ir-split-case latency-groups-check-case straight-ports-case
 
-CHECKS_TARGETS ?= flat-timing shares ir-split latency-groups-check straight-ports
+CHECKS_TARGETS ?= flat-timing shares spares ir-split latency-groups-check straight-ports
 
 # Every check runs to the end whatever the others gave
 checks:
@@ -29,7 +29,7 @@ checks:
 checks-beside:
 	@$(MAKE) --no-print-directory checks CHECKS_TARGETS="$(filter-out ir-split,$(CHECKS_TARGETS))"
 
-checks-cases: flat-timing-case shares-case ir-split-case latency-groups-check-case straight-ports-case
+checks-cases: flat-timing-case shares-case spares-case ir-split-case latency-groups-check-case straight-ports-case
 
 # ----------------------------------------------------------------------------
 # Flat timing
@@ -145,6 +145,45 @@ shares-case:
 	fi
 	grep "FAIL utilisation" $(CHECKS_DIR)/case/crowded.log
 	grep "PASS hold_share" $(CHECKS_DIR)/case/crowded.log
+
+# ----------------------------------------------------------------------------
+# Spare-cell groups
+# ----------------------------------------------------------------------------
+
+# make spares-LEVEL [SPARES_ODB=...]; the final database by default
+SPARES_ODB ?= $(BUILD)/$*/6_final.odb
+
+spares: $(addprefix spares-,$(CHECKS_LEVELS))
+
+spares-%:
+	@mkdir -p $(CHECKS_REPORTS) $(CHECKS_DIR)/logs
+	CHECK_LEVEL=$* CHECK_ODB=$(SPARES_ODB) CHECK_REPORT=$(CHECKS_REPORTS)/spares_$*.txt \
+	$(OPENROAD) -exit -no_init -no_splash -log $(CHECKS_DIR)/logs/spares_$*.log tools/spares.tcl
+
+# The groups of the west half removed must fail on distance, and one spare
+# NAND2 input left open on tie while complete and clock pass
+SPARES_CASE_LEVEL ?= port_west
+SPARES_CASE_ODB   ?= $(BUILD)/$(SPARES_CASE_LEVEL)/6_final.odb
+
+spares-case:
+	@mkdir -p $(CHECKS_DIR)/case
+	CASE_INPUT=$(SPARES_CASE_ODB) CASE_OUTPUT=$(CHECKS_DIR)/case/spares_half.odb \
+	    $(OPENROAD) -exit -no_init -no_splash tests/cases/spares_half_removed.tcl
+	if $(MAKE) --no-print-directory spares-$(SPARES_CASE_LEVEL) SPARES_ODB=$(CHECKS_DIR)/case/spares_half.odb \
+	    CHECKS_REPORTS=$(CHECKS_DIR)/case > $(CHECKS_DIR)/case/spares_half.log 2>&1; then \
+	    echo "the spare check passed a level without the groups of its west half"; exit 1; \
+	fi
+	grep "FAIL distance" $(CHECKS_DIR)/case/spares_half.log
+	CASE_INPUT=$(SPARES_CASE_ODB) CASE_OUTPUT=$(CHECKS_DIR)/case/spares_untied.odb \
+	    $(OPENROAD) -exit -no_init -no_splash tests/cases/spares_untied.tcl
+	if $(MAKE) --no-print-directory spares-$(SPARES_CASE_LEVEL) SPARES_ODB=$(CHECKS_DIR)/case/spares_untied.odb \
+	    CHECKS_REPORTS=$(CHECKS_DIR)/case > $(CHECKS_DIR)/case/spares_untied.log 2>&1; then \
+	    echo "the spare check passed a spare input left open"; exit 1; \
+	fi
+	grep "FAIL tie: " $(CHECKS_DIR)/case/spares_untied.log
+	grep "_nand2_0/A is unconnected" $(CHECKS_DIR)/case/spares_untied.log
+	grep "PASS complete" $(CHECKS_DIR)/case/spares_untied.log
+	grep "PASS clock" $(CHECKS_DIR)/case/spares_untied.log
 
 # ----------------------------------------------------------------------------
 # IR drop split

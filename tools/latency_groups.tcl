@@ -12,20 +12,7 @@ source $::env(FLOW_DIR)/top/groups.tcl
 set failures 0
 set report [expr {[info exists ::env(CHECK_REPORT)] ? [open $::env(CHECK_REPORT) w] : ""}]
 
-proc say {line} {
-    puts $line
-    if {$::report ne ""} { puts $::report $line }
-}
-
-proc verdict {name ok detail} {
-    global failures
-    if {$ok} {
-        say "PASS $name: $detail"
-    } else {
-        say "FAIL $name: $detail"
-        incr failures
-    }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 if {![file readable $::env(CHECK_ODB)]} {
     verdict database 0 "$::env(CHECK_ODB) is missing"

@@ -8,20 +8,7 @@ set partitions [expr {[info exists ::env(CHECK_PARTITIONS)] ? $::env(CHECK_PARTI
 set report     [open $::env(CHECK_REPORT) w]
 set failures   0
 
-proc say {line} {
-    puts $line
-    puts $::report $line
-}
-
-proc verdict {name ok detail} {
-    global failures
-    if {$ok} {
-        say "PASS $name: $detail"
-    } else {
-        say "FAIL $name: $detail"
-        incr failures
-    }
-}
+source [file join [file dirname [info script]] verdict.tcl]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -36,18 +23,8 @@ set targets {
     port_south { hold_share 8 slvt_share 32 utilisation {58 2} channel {} }
     saponite   { hold_share 8 slvt_share 32 utilisation {}     channel 12 }
 }
-if {![dict exists $targets $level]} {
-    verdict level 0 "no targets for $level"
-    exit 1
-}
-set target [dict get $targets $level]
-if {![file readable $database]} {
-    verdict database 0 "$database is missing"
-    exit 1
-}
-
-read_db $database
-set block [ord::get_db_block]
+set target [level_target $targets $level]
+set block  [read_check_database $database]
 set dbu   [$block getDbUnitsPerMicron]
 
 say "Shares of $level in $database, written by tools/shares.tcl"
