@@ -10,7 +10,8 @@ HANDOFF_MODES  = func shift
 HANDOFF_VIEWS  = $(foreach level,$(HANDOFF_LEVELS), \
                      $(foreach suffix,.gds .lef .v .spef _slow.lib _typical.lib _fast.lib \
                                       $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc), \
-                         $(HANDOFF_DIR)/$(level)/$(level)$(suffix)))
+                         $(HANDOFF_DIR)/$(level)/$(level)$(suffix)) \
+                     $(HANDOFF_DIR)/$(level)/$(level)_base_layers.txt $(RUNS)/$(level)_base_layers.txt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -56,6 +57,15 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(BUILD)/$(1)/6_final_$(corner).lib)
 $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef _slow.lib _typical.lib _fast.lib):
 	@mkdir -p $$(@D)
 	cp $$< $$@
+
+# The base-layer digest that a later metal-only change must match: in full
+# with the views, and brief, without the component list, in runs/
+$(HANDOFF_DIR)/$(1)/$(1)_base_layers.txt: $(BUILD)/$(1)/6_final.gds
+	@mkdir -p $$(@D)
+	$(BASE_LAYERS) write --def $(BUILD)/$(1)/6_final.def --gds $$< --out $$@
+
+$(RUNS)/$(1)_base_layers.txt: $(BUILD)/$(1)/6_final.gds
+	$(BASE_LAYERS) write --brief --def $(BUILD)/$(1)/6_final.def --gds $$< --out $$@
 
 # Each mode's constraints as sign-off reads them, with propagated clocks
 $(foreach mode,$(HANDOFF_MODES),
