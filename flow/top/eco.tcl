@@ -30,8 +30,17 @@ set before [slack_table {slow fast} $::own_groups]
 # moves slack by some ps (route-12: one hold path from +4 to -7.4 ps at FF).
 # What fails after it is repaired here with the fewest changes, and only the
 # nets of the changed cells are routed again.
+#
+# Setup counts as failing under 15 ps. The core inputs and outputs are timed
+# from the register nearest the mean clock arrival (at_mean_arrival), and
+# with both corners loaded that is another register than sign-off, which
+# loads SS alone, takes: in release-3 the flow read +5.2 ps and sign-off
+# +0.8 ps on conv5_epoch[8], all of it the two references' late clock
+# arrival, and the registers near the mean spread over 4.8 ps. The 15 ps
+# hold 5 ps of target at sign-off, 5 for that spread and 5 for the route.
+set setup_margin 15
 set failing_setup [llength [find_timing_paths -path_delay max -group_path_count 100000 \
-                                -endpoint_path_count 1 -slack_max 0]]
+                                -endpoint_path_count 1 -slack_max $setup_margin]]
 set failing_hold  [llength [find_timing_paths -path_delay min -group_path_count 100000 \
                                 -endpoint_path_count 1 -slack_max 0]]
 set slews [sta::max_slew_violation_count]
@@ -103,15 +112,17 @@ if {$eco} {
         dict set before_locations [$inst getName] [$inst getLocation]
     }
 
-    # Repair. Setup, hold and slew keep 10 ps in hand on every path, not
-    # only on the failing ones, because the route below may lay every signal
-    # wire again, which moves slack by some ps (up to 7.7 ps at FF in
-    # release-2's finish stage; 7 ps in the sign-off help's notes on ECOs).
+    # Repair. Hold and slew keep 10 ps in hand on every path, not only on
+    # the failing ones, because the route below may lay every signal wire
+    # again, which moves slack by some ps (up to 7.7 ps at FF in release-2's
+    # finish stage; 7 ps in the sign-off help's notes on ECOs). Pins are not
+    # swapped: the extracted parasitics have no node for a net's new pin, and
+    # release-3's swap was timed 11.7 ps better than the 0.4 ps it gained.
     global_route -start_incremental
     set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 10 -verbose
+    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
@@ -197,7 +208,7 @@ puts $file ""
 puts $file "Slack before, extracted parasitics of the finish stage's route"
 foreach line $before { puts $file $line }
 puts $file ""
-puts $file "failing endpoints: $failing_setup setup, $failing_hold hold; slew violations: $slews"
+puts $file "endpoints: $failing_setup under $setup_margin ps of setup, $failing_hold failing hold; slew violations: $slews"
 puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
     puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again globally;\
