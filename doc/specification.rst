@@ -642,7 +642,10 @@ cell                 count  use
 The logic cells are RVT, as most of the design's gates are. A group takes
 129 sites, 1.88 um2. Its inputs are tied low through its own tie cell and its
 outputs are open. The flops are clocked before the clock tree is built, so
-the tree balances them, and their D, SI and SE are tied. They are created
+the tree balances them, and their D, SI and SE are tied. In a port a group's
+two flops take the two commonest clocks of the flops within 15 um of it, so
+that each lies among its domain's sinks and a fix finds a flop of the
+domain that it changes. They are created
 after the scan chains are stitched and stay out of them.
 
 Groups stand on a regular grid. Each grid point takes the nearest free place
@@ -657,17 +660,20 @@ routed standard-cell area.
 ==========  ==================  ======  ====================  ===========  ==================
 level       grid                groups  flops by clock        share        farthest point
 ==========  ==================  ======  ====================  ===========  ==================
-each port   10 along, 2 across  20      rx 20, core 14,       1.3%         30 um at most
-            (about 14 x 18 um)          tx 3, ring 3
-top         25 x 25 um          60      core 120              1.3%         50 um at most
+each port   10 along, 2 across  20      rx 19, core 17,       1.3%         30 um at most
+            (about 14 x 18 um)          tx 3, ring 1
+top         25 x 25 um          56      core 112              1.3%         50 um at most
 ==========  ==================  ======  ====================  ===========  ==================
 
 The top's spare flops are all on ``core_clk``, because its only ring logic
 is the node and the return stage. The top's grid counts points over the
-partitions and SRAMs too, so most of
-its points find no place and only those within a pitch of the spines and the
-corner region take a group. The group count of the top is what a placement
-of release 1.1's netlist gave, and the build reports its own. The check
+partitions and SRAMs too, so most of its points find no place and only those
+within a pitch of the spines and the corner region take a group. The bands of
+rows between the die edge and the partitions hold the PHY pins' buffers only
+and take no group, because spare flops there gave the clock tree long wires
+over the partitions whose repair buffers found no row within reach. The group
+counts and the ports' flop clocks are what placements of release 1.1's
+netlists gave, and each build reports its own. The check
 ``make spares`` measures the share and the farthest point of each level's
 standard-cell area from a group, and holds the share to 1% to 2%. At the
 top it leaves out the bands of rows between the die edge and the partitions,

@@ -3,12 +3,18 @@
 # ============================================================================
 
 include = "signoff/port_south.limits.toml"
-design  = "designs/port_south.json"
+design  = "$design_dir/port_south.json"
+
+# A metal-only change signs off its own build of the level with -D
+[vars]
+design_dir = "designs"
+level_dir  = "build/port_south"
+synth      = "build/port_south/1_synth.v"
 
 [files]
-synth = "build/port_south/1_synth.v"
-odb   = "build/port_south/6_final.odb"
-gds   = "build/port_south/6_final.gds"
+synth = "$synth"
+odb   = "$level_dir/6_final.odb"
+gds   = "$level_dir/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -99,6 +105,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 # The workload runs every clock at its signed-off period over the steady
 # window that it prints, where power is taken. Only core_clk slows down for the
 # final register reads, which are outside the window.
+# Sign-off's kit models lack the tie cells that the RTL instantiates for the
+# REVISION bits (MODMISSING on TIEHIx1_ASAP7_75t_R), so the bench and the
+# netlist simulations take these
+[sim]
+models = ["rtl/models/tiehix1_asap7_75t_r.v", "rtl/models/tielox1_asap7_75t_r.v"]
+
 [power]
 workload = "test=workload +rx_period_ns=1.28 +tx_period_ns=1.28 +ring_period_ns=10"
 from_ns  = "steady_from_ns"

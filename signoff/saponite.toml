@@ -3,7 +3,7 @@
 # ============================================================================
 
 include = "signoff/saponite.limits.toml"
-design  = "designs/saponite.json"
+design  = "$design_dir/saponite.json"
 
 # The top's own 46,000 cells with eight partitions take each tool longer
 patience = 3
@@ -11,10 +11,20 @@ patience = 3
 [vars]
 port_view = "6_final"
 
+# A metal-only change signs off its own build of the top, and of a changed
+# partition, with -D
+design_dir  = "designs"
+level_dir   = "build/saponite"
+synth       = "build/saponite/synth.v"
+west_views  = "build/views"
+west_dir    = "build/port_west"
+south_views = "build/views"
+south_dir   = "build/port_south"
+
 [files]
-synth = "build/saponite/synth.v"
-odb   = "build/saponite/6_final.odb"
-gds   = "build/saponite/6_final.gds"
+synth = "$synth"
+odb   = "$level_dir/6_final.odb"
+gds   = "$level_dir/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -83,15 +93,15 @@ model = ["rtl/models/fakeram_256x64.v"]
 # -D port_view=3_place
 [[macro]]
 name = "port_west"
-lef  = "build/views/$port_view/port_west.lef"
-gds  = "build/port_west/6_final.gds"
-lib  = { slow = "build/port_west/${port_view}_slow.lib", typical = "build/port_west/${port_view}_typical.lib", fast = "build/port_west/${port_view}_fast.lib" }
+lef  = "$west_views/$port_view/port_west.lef"
+gds  = "$west_dir/6_final.gds"
+lib  = { slow = "$west_dir/${port_view}_slow.lib", typical = "$west_dir/${port_view}_typical.lib", fast = "$west_dir/${port_view}_fast.lib" }
 
 [[macro]]
 name = "port_south"
-lef  = "build/views/$port_view/port_south.lef"
-gds  = "build/port_south/6_final.gds"
-lib  = { slow = "build/port_south/${port_view}_slow.lib", typical = "build/port_south/${port_view}_typical.lib", fast = "build/port_south/${port_view}_fast.lib" }
+lef  = "$south_views/$port_view/port_south.lef"
+gds  = "$south_dir/6_final.gds"
+lib  = { slow = "$south_dir/${port_view}_slow.lib", typical = "$south_dir/${port_view}_typical.lib", fast = "$south_dir/${port_view}_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Power
@@ -99,6 +109,12 @@ lib  = { slow = "build/port_south/${port_view}_slow.lib", typical = "build/port_
 # The workload runs every clock at its signed-off period throughout, and
 # power is taken over the steady window that it prints, after start-up and
 # before the final register reads.
+# Sign-off's kit models lack the tie cells that the RTL instantiates for the
+# REVISION bits (MODMISSING on TIEHIx1_ASAP7_75t_R), so the bench and the
+# netlist simulations take these
+[sim]
+models = ["rtl/models/tiehix1_asap7_75t_r.v", "rtl/models/tielox1_asap7_75t_r.v"]
+
 [power]
 workload = "test=workload +core_period_ns=0.8889 +rx_period_ns=1.28 +tx_period_ns=1.28 +ring_period_ns=10"
 from_ns  = "steady_from_ns"

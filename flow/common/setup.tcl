@@ -64,8 +64,11 @@ proc read_flow_sdc {} {
 # Final database
 # ----------------------------------------------------------------------------
 
-# The netlist leaves out cells without logic
+# The netlist leaves out cells without logic. Placement blockages, the
+# spare groups' halos among them, have served once the level is routed, and
+# KLayout would write them into the GDS on a layer of their own.
 proc write_final_database {stage_dir} {
+    foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {

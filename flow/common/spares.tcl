@@ -61,6 +61,27 @@ proc spare_obstacles {} {
         set box [$blockage getBBox]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] cell]
     }
+
+    # At a level with partitions, the bands of rows between the die edge and
+    # the partitions hold the PHY pins' buffers only. A spare flop there gave
+    # the clock tree long wires over the partitions, whose repair buffers
+    # found no row within reach (DPL-0036), and no fix needs a gate there.
+    set die [$block getDieArea]
+    set band 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match u_port* [$inst getName]]} continue
+        set box [$inst getBBox]
+        set gap [expr {min([$box xMin] - [$die xMin], [$box yMin] - [$die yMin], \
+                           [$die xMax] - [$box xMax], [$die yMax] - [$box yMax])}]
+        if {$band == 0 || $gap < $band} { set band $gap }
+    }
+    if {$band > 0} {
+        lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] x1 y1 x2 y2
+        lappend boxes [list $x1 $y1 $x2 [expr {$y1 + $band}] cell]
+        lappend boxes [list $x1 [expr {$y2 - $band}] $x2 $y2 cell]
+        lappend boxes [list $x1 $y1 [expr {$x1 + $band}] $y2 cell]
+        lappend boxes [list [expr {$x2 - $band}] $y1 $x2 $y2 cell]
+    }
     set straps {}
     foreach name {VDD VSS} {
         foreach swire [[$block findNet $name] getSWires] {
@@ -255,15 +276,53 @@ proc spare_halo {box} {
 # Spare groups
 # ----------------------------------------------------------------------------
 
+# Clock ports of the flops near a point, most common first: those within
+# 15 um, or the nearest 20 if fewer. flops is a list of {x y clock}.
+proc spare_nearest_clocks {flops x y} {
+    set reach [spare_dbu 15]
+    set near {}
+    foreach flop $flops {
+        lassign $flop fx fy clock
+        lappend near [list [expr {hypot($fx - $x, $fy - $y)}] $clock]
+    }
+    set counts [dict create]
+    set taken 0
+    foreach entry [lsort -real -index 0 $near] {
+        lassign $entry distance clock
+        if {$distance > $reach && $taken >= 20} break
+        dict incr counts $clock
+        incr taken
+    }
+    set ranked [lsort -integer -decreasing -index 1 [lsort -index 0 [lmap {clock count} $counts {list $clock $count}]]]
+    return [lmap pair $ranked {lindex $pair 0}]
+}
+
 # Groups at the points of a grid of pitch_x by pitch_y um centred on the
 # core. Each point takes the nearest free place within a pitch, so that
 # narrow spines between partitions get groups too, and a point that finds
-# none or whose place falls within half a pitch of a group is dropped. The flops take their clocks in turn from clocks, a list of
-# clock ports, and hang on the clock nets before the tree is built.
-proc place_spare_groups {pitch_x pitch_y clocks report} {
+# none or whose place falls within half a pitch of a group is dropped. The
+# flops take their clocks in turn from clocks, a list of clock ports, or,
+# with clocks "nearest", the two commonest clocks of the flops around the
+# group, which clock_of (a procedure from a flop's CLK pin to its clock
+# port) names. They hang on the clock nets before the tree is built, so a
+# spare flop lies among its domain's sinks.
+proc place_spare_groups {pitch_x pitch_y clocks report {clock_of ""}} {
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set context [spare_context]
+
+    set flops {}
+    if {$clocks eq "nearest"} {
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+            set clock_pin [$inst findITerm CLK]
+            if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+            lassign [$inst getLocation] x y
+            lappend flops [list $x $y [$clock_of $clock_pin]]
+        }
+        if {[llength $flops] == 0} { error "no flops to take the spare flops' clocks from" }
+    }
 
     set units {}
     foreach {role name} $::spare_cells {
@@ -307,14 +366,24 @@ proc place_spare_groups {pitch_x pitch_y clocks report} {
         set low [odb::dbNet_create $block ${prefix}_low]
         set instances [dict create]
         set flop_clocks {}
+        if {$clocks eq "nearest"} {
+            lassign [lindex $place 0] x1 y1 x2 y2
+            set group_clocks [spare_nearest_clocks $flops [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
+            set group_clocks [lrange [concat $group_clocks $group_clocks] 0 1]
+        } else {
+            set group_clocks {}
+            foreach flop {0 1} {
+                lappend group_clocks [lindex $clocks [expr {$flop_index % [llength $clocks]}]]
+                incr flop_index
+            }
+        }
         foreach {role name} $::spare_cells {
             set inst [odb::dbInst_create $block [[ord::get_db] findMaster $name] ${prefix}_$role]
             dict set instances $role $inst
             foreach iterm [$inst getITerms] {
                 set pin [[$iterm getMTerm] getName]
                 if {$pin eq "CLK"} {
-                    set clock [lindex $clocks [expr {$flop_index % [llength $clocks]}]]
-                    incr flop_index
+                    set clock [lindex $group_clocks [llength $flop_clocks]]
                     set port [$block findBTerm $clock]
                     if {$port eq "NULL"} { error "no clock port $clock" }
                     $iterm connect [$port getNet]

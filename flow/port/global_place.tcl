@@ -168,9 +168,10 @@ close $report
 
 source $::env(FLOW_DIR)/common/spares.tcl
 
-# Ten groups along the port and two across it. Every group has a receive
-# flop, and the second flops share core, transmit and ring clocks about as
-# the port's own flops do.
+# Ten groups along the port and two across it. A group's flops take the
+# two commonest clocks of the flops around it. With clocks dealt in turn, a
+# core flop far from the core logic (spare_g010 at 7.2, 28.1 um) reached
+# 68.9 ps of clock slew at TT, against 60 ps.
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
 set along  [expr {max([$core dx], [$core dy]) / double($units) / 10}]
@@ -180,11 +181,7 @@ if {[$core dx] > [$core dy]} {
 } else {
     set pitch [list $across $along]
 }
-set spare_clocks {
-    phy_rx_clk core_clk   phy_rx_clk core_clk phy_rx_clk phy_tx_clk
-    phy_rx_clk core_clk   phy_rx_clk core_clk phy_rx_clk ring_clk
-}
-place_spare_groups {*}$pitch $spare_clocks $::env(STAGE_DIR)/reports/3_spare_groups.txt
+place_spare_groups {*}$pitch nearest $::env(STAGE_DIR)/reports/3_spare_groups.txt clock_port
 
 # Cells that timing-driven placement added need their supplies
 global_connect

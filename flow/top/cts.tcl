@@ -282,7 +282,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "buffers for far flops: $far_buffers"
-detailed_placement
+
+# Each cell goes to the nearest free site, searched over up to 60 um. With
+# the spare flops in the corner region's west part, the builder put two
+# H-tree buffers (clkbuf_4_4_0 and clkbuf_4_5_0 at 177.9, 54.2 um) between
+# an SRAM's halo and a south partition, farther than the default 27 um from
+# any row (DPL-0036).
+detailed_placement -max_displacement {60 60}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
