@@ -397,3 +397,89 @@ what was done with them are listed in the following table.
      - low
      - Left as they are. The power figure of the next sign-off run includes
        them.
+
+5. Review of release 1.1
+========================
+
+Release 1.1 (commit 7c1a4ae, run release-3) was read as a hand-off to chip
+integration. One finding changes the design. It is listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 35 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - The release has no spare cells, so a functional fix after tape-out
+       needs a new set of base layers, and no register that a metal-only
+       change can update, because ``NODE_ID`` is a constant. Software
+       cannot tell a part with a metal fix from the base part.
+     - Spare-cell groups at every level (design specification, section
+       8.2), a read-only ``REVISION`` register at the top node whose bits
+       are wired to pairs of tie cells (interface specification, section
+       6.3; design specification, section 8.3), and ``make metal-eco``
+       (integration notes, section 8.2). This is the only RTL change after
+       the freeze at commit 0faf8e3 (commit a1beb68).
+     - ``make spares`` at every level; the registers run of the bench; the
+       rehearsals of section 6.
+
+6. Review of the release 1.2 plan
+=================================
+
+The job for release 1.2 was reviewed once, in one independent pass that
+had the requirements, the plan, the job and release 1.1's records. Its four
+serious findings are listed in the following table with the run or test
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 35 24
+
+   * - id
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - A spare flop with a tied clock needs a clock-tree edit to be used. A
+       metal-only change cannot add a buffer, so the leaf's skew (G0 at
+       95.7 of 100 ps), slew and FF hold would move with no repair.
+     - Spare flops hang on their domain's clock before the tree is built,
+       with D, SI and SE tied, and are protected only after it. Each group
+       has a hold delay cell. The ECO's frozen items include the clock
+       tree.
+     - The rehearsals with ``clock_tree`` frozen, and the skew and hold
+       before and after them (open).
+   * - E2
+     - A port fix is a change at three levels. Both variants share the
+       link port's RTL, and the top merges every port's GDS, so a rehearsal
+       confined to ``port_west`` leaves ``port_south``'s RTL check and the
+       top's levels check failing.
+     - One ``REVISION`` register at the top for the die. A port change lies
+       in its variant's wrapper or in both variants, and ends with the top
+       merged again and signed off against its released database.
+     - The port rehearsal (``eco/rehearsal_port``): its top sign-off, flat
+       timing, port budgets and the registers run (open).
+   * - E3
+     - The ECO route has no way out beside the supply stacks: routing only
+       the changed nets left 71 markers on M3 beside the M2 to M5 stacks in
+       the south spine band (record 2.30), and the full-reroute fallback
+       moved a hold path by over 16 ps (record 2.31).
+     - Spare groups stand 0.2 um clear of the M5 straps with a placement
+       halo and half the M2 and M3 tracks over them. The ECO routes the
+       changed nets, then only the signal nets in marker windows, never
+       every wire, and times FF hold again.
+     - The top rehearsal (``eco/rehearsal_top``) in the south spine, with
+       markers and hold before and after (open).
+   * - E4
+     - The frozen start could be a rebuild, not the released base layers:
+       another tool version or thread count places differently, and the
+       frozen comparison then passes against the rebuild while the new
+       metal does not fit the silicon.
+     - The release run writes a base-layer digest of each level (``make
+       handoff``), and ``make metal-eco`` refuses a start that does not
+       match it.
+     - ``make metal-eco-refuse-case`` (open).

@@ -239,6 +239,8 @@ netlist              ``LEVEL.v``
 SPEF                 ``LEVEL.spef``
 SDC, ``func``        ``LEVEL_func.sdc``
 SDC, ``shift``       ``LEVEL_shift.sdc``
+base-layer digest    ``LEVEL_base_layers.txt`` (``runs/LEVEL_base_layers.txt``
+                     keeps it without the component list)
 ===================  ==========================================================
 
 Each Liberty view is written from the routed database and its SPEF in a
@@ -251,7 +253,66 @@ propagated clocks. The SRAMs have typical views only, so the top's Liberty
 views at SS and FF and every top figure that passes through an SRAM are
 estimates.
 
-8. Status
+8. Spare cells and metal-only fixes
+===================================
+
+8.1 Spare cells
+---------------
+
+Every level holds groups of spare cells on a regular grid in its
+standard-cell area (design specification, section 8.2): 20 groups in each
+port and 56 at the top, in the spines and the corner region. The
+report ``reports/3_spare_groups.txt`` of each level's build lists every group
+with its place and its flops' clocks. A group holds 2 ``NAND2x1``, 2
+``NOR2x1``, 2 ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``BUFx4f``, a
+``HB4xp67`` hold delay cell and 2 ``SDFHx1`` flops, with every input on the
+group's ``TIELOx1``. Instances are named ``spare_gNNN_ROLE`` and tie nets
+``spare_gNNN_low``. The spare flops are sinks of their domain's clock tree
+and lie outside the scan chains. Spare cells are in every hand-off view, and
+their open outputs and tied inputs are intended.
+
+The top's ``REVISION`` register (interface specification, section 6.3) has
+its 16 bits on pairs of tie cells, ``u_core_registers.g_metal[N].u_bit`` and
+``u_core_registers.g_base[N].u_bit``, each a ``u_high`` and a ``u_low``
+side by side.
+
+8.2 Making a metal-only fix
+---------------------------
+
+A fix is written as ``eco/NAME``, which holds the following files.
+
+===================  ==========================================================
+file                 contents
+===================  ==========================================================
+``levels``           the changed levels, ports before the top
+``rtl.patch``        the change of the RTL and testbench, for ``patch -p1``
+``LEVEL.tcl``        the rewiring at each level, with ``eco_wire``,
+                     ``eco_new_net``, ``eco_net_of``, ``eco_spare_flop`` and
+                     ``eco_revision_bit``
+``LEVEL.toml``       the level's sign-off against its released database
+===================  ==========================================================
+
+``make metal-eco ECO=NAME`` rebuilds each released level with the release's
+own rules and refuses to start unless its DEF and GDS match the base-layer
+digest that the release recorded in ``runs/`` (``make signoff
+SIGNOFF_FLAGS=--record`` writes it, and no other target does). It then
+rewires spare and tie cells only (the stage stops if any cell is added,
+moved, removed or resized) and routes the changed nets while every other net
+is held as it is, made special with its own shapes for the route. Where
+markers remain, only the signal nets in their windows are routed again,
+never every wire. It extracts, reports setup at SS and hold at FF, writes
+the GDS and, for a port, its views, synthesises the patched RTL, runs the
+register map's bench run on the patched sources, and signs each level off
+with its ``[frozen]`` table (base layers, clock tree, pins and outline kept).
+Every fix raises the metal revision at the top by one, setting and clearing
+bits with ``eco_revision_bit``, so a fix inside a port is a change of the
+port and of the top, and the top is merged again with the port's new GDS and
+signed off too. A change names its spare cells by place and clock
+(``eco_spare_flop``), not by group number, because the numbers follow each
+build's grid. Every change starts from the released base layers, so a
+second fix is written against the first fix's patch and scripts together.
+
+9. Status
 =========
 
 Release 1.0 is commit c5067b1. One ``make signoff`` from a clean checkout of

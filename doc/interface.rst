@@ -609,8 +609,8 @@ address    name               access  reset  contents
 
 ``REVISION`` identifies the die. Release 1.2 reads 0x00000100, base-layer
 revision 1 and metal revision 0. Each of its 16 bits is wired to one of a
-pair of tie cells that stand side by side, so one metal or via change sets
-the bit either way. Every metal-only fix of the die, in a port or at the
+pair of tie cells that stand side by side, so a change of the wiring at the
+pair, in M2 and its vias, sets the bit either way. Every metal-only fix of the die, in a port or at the
 top, raises the metal revision by one, and a new set of base layers raises
 the base-layer revision and clears the metal revision. ``NODE_ID`` stays
 as it is.

@@ -693,8 +693,8 @@ Each bit of the top's ``REVISION`` register (interface specification,
 section 6.3) is wired to one of its own pair of tie cells, a ``TIEHIx1`` and a
 ``TIELOx1`` (RVT), instantiated in the RTL. The flow places the 16 pairs side
 by side in one block beside the register's read logic, fixed, clear of the
-M5 straps, and keeps the cells and their nets dont_touch. One via or metal
-change at a pair sets its bit either way.
+M5 straps, and keeps the cells and their nets dont_touch. A change of the wiring at a pair, in M2 and its vias,
+sets its bit either way.
 
 9. Scan
 =======

@@ -10,7 +10,7 @@
 BASE_LAYERS      = $(PYTHON_EXE) tools/base_layers.py
 BASE_LAYERS_CASE = $(BUILD)/scripts/case/base_layers
 
-.PHONY: base-layers-case
+.PHONY: base-layers-case base-layers-record
 
 base-layers-check-%:
 	@test -n "$(DIGEST)" || { echo "base-layers-check-$*: give DIGEST=FILE"; exit 1; }
@@ -35,3 +35,11 @@ base-layers-case:
 	cat $(BASE_LAYERS_CASE)/moved_cell.log
 	grep "^FAIL components: " $(BASE_LAYERS_CASE)/moved_cell.log
 	grep "^  0 missing, 0 extra, 1 changed$$" $(BASE_LAYERS_CASE)/moved_cell.log
+
+# The release's digests, brief, without the component list. They are no
+# make targets, so that no rebuild can write them again unasked: make signoff
+# writes them only with SIGNOFF_FLAGS=--record, and make metal-eco checks
+# every start against them.
+base-layers-record:
+	$(foreach level,port_west port_south saponite,$(BASE_LAYERS) write --brief --def $(BUILD)/$(level)/6_final.def \
+	    --gds $(BUILD)/$(level)/6_final.gds --out $(RUNS)/$(level)_base_layers.txt && ) true

@@ -44,6 +44,9 @@ signoff:
 	               $(BUILD)/signoff/$$level/report.json 2>/dev/null || echo "no report"); \
 	    echo "verdict $$level: $$verdict" | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
 	done; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),if $(MAKE) --no-print-directory base-layers-record \
+	    > $(SIGNOFF_ALL_DIR)/base-layers-record.log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$result base-layers-record" | tee -a $(SIGNOFF_ALL_DIR)/summary.txt;) \
 	echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed in $$(( $$(date +%s) - start )) s" \
 	    | tee -a $(SIGNOFF_ALL_DIR)/summary.txt; \
 	test $$failed -eq 0

@@ -11,7 +11,7 @@ HANDOFF_VIEWS  = $(foreach level,$(HANDOFF_LEVELS), \
                      $(foreach suffix,.gds .lef .v .spef _slow.lib _typical.lib _fast.lib \
                                       $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc), \
                          $(HANDOFF_DIR)/$(level)/$(level)$(suffix)) \
-                     $(HANDOFF_DIR)/$(level)/$(level)_base_layers.txt $(RUNS)/$(level)_base_layers.txt)
+                     $(HANDOFF_DIR)/$(level)/$(level)_base_layers.txt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
@@ -58,14 +58,11 @@ $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v .spef _slow.lib _typical.lib _
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# The base-layer digest that a later metal-only change must match: in full
-# with the views, and brief, without the component list, in runs/
+# The base-layer digest that a later metal-only change must match, in full
+# with the views. Only a release records it in runs/ (base-layers-record).
 $(HANDOFF_DIR)/$(1)/$(1)_base_layers.txt: $(BUILD)/$(1)/6_final.gds
 	@mkdir -p $$(@D)
 	$(BASE_LAYERS) write --def $(BUILD)/$(1)/6_final.def --gds $$< --out $$@
-
-$(RUNS)/$(1)_base_layers.txt: $(BUILD)/$(1)/6_final.gds
-	$(BASE_LAYERS) write --brief --def $(BUILD)/$(1)/6_final.def --gds $$< --out $$@
 
 # Each mode's constraints as sign-off reads them, with propagated clocks
 $(foreach mode,$(HANDOFF_MODES),

@@ -446,12 +446,25 @@ if {$level eq "saponite"} {
         "[expr {$last_chain + 1 - [llength $chain_clocks]}] chains through the ports: [lrange $broken 0 4]"
 }
 
+# Spare flops (spare_g*) stay out of the chains, and every other scan flop
+# is in one
 set loose {}
+set spares 0
+set chained_spares {}
 foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![info exists in_chain([$inst getName])]} { lappend loose [$inst getName] }
+    if {![is_scan_flop $inst]} continue
+    set name [$inst getName]
+    if {[string match spare_g* $name]} {
+        incr spares
+        if {[info exists in_chain($name)]} { lappend chained_spares $name }
+    } elseif {![info exists in_chain($name)]} {
+        lappend loose $name
+    }
 }
 verdict chained_flops [expr {[llength $loose] == 0}] \
     "[llength $chained] flops in chains, [llength $loose] scan flops outside them: [lrange $loose 0 4]"
+verdict spare_flops [expr {[llength $chained_spares] == 0}] \
+    "$spares spare flops, [llength $chained_spares] of them in a chain: [lrange $chained_spares 0 4]"
 
 # ----------------------------------------------------------------------------
 # Result

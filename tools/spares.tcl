@@ -328,7 +328,7 @@ say [format "Rows sampled at %d points along %d row edges, at most %.3f um apart
     $samples [dict size $lines] $pitch $row_height $error_bound [expr {([clock milliseconds] - $started) / 1000.0}]]
 lassign [dict get $boxes $group] x1 y1 x2 y2
 if {$band > 0} {
-    say [format "NOTE %d rows (%.1f um2) within %.3f um of the die edge, the PHY buffer bands, are left out of the distance" \
+    say [format "NOTE %d rows (%.1f um2) within %.3f um of the die edge are left out of the distance: the PHY buffer bands beside the partitions, and the edge rows of the corner region" \
         $band_rows $band_area [expr {double($band) / $dbu}]]
 }
 verdict distance [expr {$farthest <= [dict get $target distance]}] \

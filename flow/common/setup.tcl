@@ -61,6 +61,32 @@ proc read_flow_sdc {} {
 }
 
 # ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+# The clock port behind a clock pin, through clock gates and buffers,
+# before or after the tree
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    while {[llength [$net getBTerms]] == 0} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver $candidate }
+        }
+        if {$driver eq ""} { error "[$net getName] has no driver" }
+        set inst [$driver getInst]
+        switch -glob [[$inst getMaster] getName] {
+            ICG*    { set net [[$inst findITerm CLK] getNet] }
+            BUF*    -
+            INV*    -
+            HB*     { set net [[$inst findITerm A] getNet] }
+            default { error "clock of [$iterm getName /] passes [$inst getName]" }
+        }
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 

@@ -258,6 +258,21 @@ proc spare_put {instances place} {
     }
 }
 
+# Blockages over the sites of box that the group leaves free, at the ends
+# of its shorter rows, so that no other cell stands inside the group
+proc spare_close_rows {place} {
+    lassign $place box packed origins
+    lassign $box x1 y1 x2 y2
+    foreach row $packed origin $origins {
+        set row_y [lindex $origin 0]
+        set end [expr {$x1 + [tcl::mathop::+ {*}[lmap cell $row {lindex $cell 2}]]}]
+        if {$end < $x2} {
+            set top [expr {$row_y + [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]}]
+            odb::dbBlockage_create [ord::get_db_block] $end $row_y $x2 $top
+        }
+    }
+}
+
 # A ring of blockages round box
 proc spare_halo {box} {
     lassign $box x1 y1 x2 y2
@@ -394,6 +409,7 @@ proc place_spare_groups {pitch_x pitch_y clocks report {clock_of ""}} {
             }
         }
         spare_put $instances $place
+        spare_close_rows $place
         spare_halo [lindex $place 0]
 
         lassign [lindex $place 0] x1 y1 x2 y2

@@ -25,27 +25,6 @@ global_placement -timing_driven -routability_driven -density 0.65
 
 set chain_clocks {core_clk phy_rx_clk phy_tx_clk ring_clk}
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { error "[$net getName] has no driver" }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            ICG*    { set net [[$inst findITerm CLK] getNet] }
-            BUF*    -
-            INV*    -
-            HB*     { set net [[$inst findITerm A] getNet] }
-            default { error "clock of [$iterm getName /] passes [$inst getName]" }
-        }
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
 set die [$block getDieArea]
 foreach clock $chain_clocks { set members($clock) {} }
 foreach inst [$block getInsts] {

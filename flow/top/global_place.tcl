@@ -54,27 +54,6 @@ odb::dbBlockage_destroy $west_blockage
 
 set chain_clocks {core_clk ring_clk}
 
-# The clock port behind a clock pin, through clock gates and buffers
-proc clock_port {iterm} {
-    set net [$iterm getNet]
-    while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} { set driver $candidate }
-        }
-        if {$driver eq ""} { error "[$net getName] has no driver" }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            ICG*    { set net [[$inst findITerm CLK] getNet] }
-            BUF*    -
-            INV*    -
-            HB*     { set net [[$inst findITerm A] getNet] }
-            default { error "clock of [$iterm getName /] passes [$inst getName]" }
-        }
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
 # Flops are ordered by their angle around the inner corner of the L, where
 # the scan pins stand: from the far end of the west arm, through the corner
 # region, to the far end of the south arm.

@@ -1,0 +1,2 @@
+port_west
+saponite
