@@ -33,6 +33,9 @@
   "bench": {
     "top": "saponite_tb",
     "files": [
+      "rtl/top/revision_bit.sv",
+      "rtl/models/tiehix1_asap7_75t_r.v",
+      "rtl/models/tielox1_asap7_75t_r.v",
       "rtl/lib/accumulator_ram.sv",
       "rtl/lib/delay_line_ram.sv",
       "rtl/port/port_west.sv",

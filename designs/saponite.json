@@ -79,6 +79,8 @@
   "bench": {
     "top": "saponite_tb",
     "files": [
+      "rtl/models/tiehix1_asap7_75t_r.v",
+      "rtl/models/tielox1_asap7_75t_r.v",
       "tb/saponite_model.sv",
       "tb/saponite_tb.sv"
     ],

@@ -83,9 +83,14 @@ $(ECO_DIR)/$(1)/start.odb: $(BUILD)/$(1)/6_final.gds tools/base_layers.py
 	    --def $(BUILD)/$(1)/6_final.def --gds $(BUILD)/$(1)/6_final.gds
 	cp $(BUILD)/$(1)/6_final.odb $$@
 
-$(ECO_DIR)/$(1)/6_final.odb: $(ECO_DIR)/$(1)/start.odb eco/$(ECO)/$(1).tcl flow/common/metal_eco.tcl \
-                             flow/common/droute.tcl $(if $(filter saponite,$(1)),$(call ECO_PORT_LIBS,slow) $(ECO_PORT_LEFS))
-	$$(call eco_run,$(1),flow/common/metal_eco.tcl,metal_eco,slow fast)
+# The change, with the changed nets' guides, written as DEF
+$(ECO_DIR)/$(1)/6_eco_changed.def: $(ECO_DIR)/$(1)/start.odb eco/$(ECO)/$(1).tcl flow/common/metal_eco.tcl \
+                                   $(if $(filter saponite,$(1)),$(call ECO_PORT_LIBS,slow) $(ECO_PORT_LEFS))
+	$$(call eco_run,$(1),flow/common/metal_eco.tcl,metal_eco)
+
+# The route of the changed nets, with every other net held
+$(ECO_DIR)/$(1)/6_final.odb: $(ECO_DIR)/$(1)/6_eco_changed.def flow/common/metal_eco_route.tcl
+	$$(call eco_run,$(1),flow/common/metal_eco_route.tcl,metal_eco_route)
 
 # Extraction and the final report of the level's own flow
 $(ECO_DIR)/$(1)/6_final.spef: $(ECO_DIR)/$(1)/6_final.odb
@@ -145,7 +150,7 @@ metal-eco: metal-eco-check
 	$(MAKE) --no-print-directory $(ECO_RESULTS)
 	@failed=0; \
 	$(MAKE) --no-print-directory metal-eco-registers || failed=$$((failed + 1)); \
-	$(foreach level,$(ECO_LEVELS),$(SIGNOFF) run eco/$(ECO)/$(level).toml -j 8 $(call eco_signoff_vars,$(level)) \
+	$(foreach level,$(ECO_LEVELS),$(SIGNOFF) run eco/$(ECO)/$(level).toml -j 8 $(call eco_signoff_vars,$(level)) $(SIGNOFF_FLAGS) \
 	    || failed=$$((failed + 1)); ) \
 	echo "metal-eco $(ECO): $$failed of $(words $(ECO_LEVELS) registers) steps failed"; test $$failed -eq 0
 

@@ -171,7 +171,7 @@ if {[llength $changed] == 0} { error "the change moved no pin" }
 puts "nets with changed pins: [llength $changed] $changed"
 
 # ----------------------------------------------------------------------------
-# Route of the changed nets
+# Guides of the changed nets
 # ----------------------------------------------------------------------------
 
 if {$::env(STAGE_LEVEL) eq "saponite"} {
@@ -180,161 +180,24 @@ if {$::env(STAGE_LEVEL) eq "saponite"} {
     set_routing_layers -signal M2-M6 -clock M4-M6
 }
 
-# The detailed router lays every net again along its guides, even where
-# only a few nets lost their wires (its track assignment took all 142,530
-# wires of port_west in a trial). So every other net is held: it is made
-# special for the route, with its wire's shapes as special wires, which the
-# router keeps as they are, and its own wire is left untouched.
-proc hold_nets {free} {
-    set block [ord::get_db_block]
-    set held {}
-    set shapes 0
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [dict exists $free [$net getName]] || [$net getWire] eq "NULL"} continue
-        set swire [odb::dbSWire_create $net ROUTED]
-        set walk [odb::dbWirePathItr]
-        $walk begin [$net getWire]
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set point [$path_shape cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
-            }
-        }
-        # The guides go too: the router reads them for every net and stops
-        # on a special net's (DRT-0218)
-        $net clearGuides
-        $net setSpecial
-        lappend held [list $net $swire]
-    }
-    puts "nets held: [llength $held], with $shapes shapes"
-    return $held
+global_route -start_incremental
+foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+global_route -end_incremental -congestion_report_file $reports/6_eco_congestion.rpt
 
-# The detailed route with held nets. After its route the router stops while
-# it writes the pins' access points (DRT-0300), because the held nets' pins
-# have none; the wires are written by then. The markers are read from its
-# log, since its own count is lost with the error.
-proc route_held {report} {
-    utl::teeStringBegin
-    set failed [catch {
-        detailed_route \
-            -output_drc           $report \
-            -drc_report_iter_step 8 \
-            -droute_end_iter      24 \
-            -verbose              1
-    } message]
-    set log [utl::teeStringEnd]
-    if {$failed && ![string match *DRT-0300* $message]} { error $message }
-    if {$failed} { puts "the router stopped on the held nets' access points after its route: $message" }
-    set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
-    if {[llength $counts] == 0} { error "the detailed route reported no count of violations" }
-    set ::eco_route_markers [lindex $counts end]
-    return 1
-}
+# The detailed route runs in a session of its own from this DEF, with every
+# net's guides (flow/common/metal_eco_route.tcl)
+write_def $stage_dir/6_eco_changed.def
+write_guides $stage_dir/6_eco.guide
 
-proc eco_markers {report} {
-    return $::eco_route_markers
-}
-
-# Held nets become regular again, with their own wires
-proc release_nets {held} {
-    foreach entry $held {
-        lassign $entry net swire
-        odb::dbSWire_destroy $swire
-        $net clearSpecial
-    }
-}
-
-# Nets lose their wires and get new guides
-proc reroute_globally {nets report} {
-    global_route -start_incremental
-    foreach net $nets {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    global_route -end_incremental -congestion_report_file $report
-}
-
-set rerouted [dict create]
-foreach name $changed { dict set rerouted $name [$block findNet $name] }
-reroute_globally [dict values $rerouted] $reports/6_eco_congestion.rpt
-
-set held [hold_nets $rerouted]
-set routes [route_held $reports/6_eco_drc.rpt]
-release_nets $held
-set history [list [format "route of the %d changed nets, %d nets held: %d markers" \
-    [llength $changed] [llength $held] [eco_markers $reports/6_eco_drc.rpt]]]
-
-# Markers that stay are cleared by routing again only the signal nets in
-# their windows: the nets that a marker names, and those with a pin on a
-# cell that comes within a micron of it. The clock tree and every other
-# wire stay, because a full reroute moved hold paths by more than 16 ps
-# (record 2.31), which a metal-only change cannot repair.
-proc marker_window_nets {report margin_um} {
-    set block [ord::get_db_block]
-    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
-    set file [open $report]
-    set text [read $file]
-    close $file
-    set nets [dict create]
-    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-        set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]
-        lassign $box bx1 by1 bx2 by2
-        foreach inst [$block getInsts] {
-            set cell [$inst getBBox]
-            if {[$cell xMax] < $bx1 - $margin || [$cell xMin] > $bx2 + $margin
-                || [$cell yMax] < $by1 - $margin || [$cell yMin] > $by2 + $margin} continue
-            if {[[$inst getMaster] isBlock]} continue
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
-            }
-        }
-    }
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $name $net }
-    }
-    return [dict values $nets]
-}
-
-for {set attempt 1} {[eco_markers $reports/6_eco_drc.rpt] > 0 && $attempt <= 3} {incr attempt} {
-    set nets [marker_window_nets $reports/6_eco_drc.rpt 1.0]
-    if {[llength $nets] == 0} { error "[eco_markers $reports/6_eco_drc.rpt] markers name no signal net" }
-    set window [dict create]
-    foreach net $nets {
-        dict set rerouted [$net getName] $net
-        dict set window [$net getName] $net
-    }
-    reroute_globally [dict values $window] $reports/6_eco_congestion.rpt
-    file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt*]
-    set held [hold_nets $window]
-    incr routes [route_held $reports/6_eco_drc.rpt]
-    release_nets $held
-    lappend history [format "route again of %d nets in marker windows: %d markers" [llength $nets] [eco_markers $reports/6_eco_drc.rpt]]
-}
-if {[eco_markers $reports/6_eco_drc.rpt] > 0} {
-    error "[eco_markers $reports/6_eco_drc.rpt] markers left after routing the marker windows again"
-}
-
-# The router writes no marker file for a clean route
-close [open $reports/6_eco_drc.rpt w]
-
-set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
-if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
+set file [open $stage_dir/6_eco_changed.txt w]
+puts $file [join $changed \n]
+close $file
 
 # ----------------------------------------------------------------------------
-# Record and final database
+# Record
 # ----------------------------------------------------------------------------
 
 set file [open $reports/6_metal_eco.txt w]
@@ -346,12 +209,7 @@ puts $file "cells_removed         0"
 puts $file "cells_moved           0"
 puts $file "cells_resized         0"
 puts $file [format "nets_changed    %8d" [llength $changed]]
-puts $file [format "nets_rerouted   %8d" [dict size $rerouted]]
-puts $file [format "detailed routes %8d" $routes]
-foreach line $history { puts $file $line }
 puts $file ""
 puts $file "nets with changed pins"
 foreach name [lsort $changed] { puts $file "  $name" }
 close $file
-
-write_final_database $stage_dir

@@ -1,0 +1,231 @@
+# ============================================================================
+# metal_eco_route.tcl : route of a metal-only change with other nets held
+# ============================================================================
+
+if {$::env(STAGE_LEVEL) eq "saponite"} {
+    source $::env(FLOW_DIR)/top/setup.tcl
+} else {
+    source $::env(FLOW_DIR)/common/setup.tcl
+}
+
+set stage_dir $::env(STAGE_DIR)
+set reports $stage_dir/reports
+file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt*]
+
+# ----------------------------------------------------------------------------
+# Design from the change's DEF
+# ----------------------------------------------------------------------------
+
+# A database read from DEF, because a held route on the flow's database
+# stopped on DRT-0300 and left the changed nets open (trial eco-2)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$::env(STAGE_LEVEL) eq "saponite"} {
+    file mkdir $stage_dir/lef
+    foreach lef $::env(SAPONITE_MACRO_LEFS) {
+        set file [open $lef]
+        regexp -line {^MACRO\s+(\S+)} [read $file] -> macro
+        close $file
+        file copy -force $lef $stage_dir/lef/$macro.lef
+        read_lef $stage_dir/lef/$macro.lef
+    }
+}
+read_def $stage_dir/6_eco_changed.def
+set block [ord::get_db_block]
+
+# The protection of the flow, which DEF does not carry
+foreach inst [$block getInsts] {
+    if {![string match spare_g* [$inst getName]] && ![string match *.u_bit.u_* [$inst getName]]} continue
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} { $net setDoNotTouch 1 }
+    }
+}
+
+if {$::env(STAGE_LEVEL) eq "saponite"} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+}
+
+set file [open $stage_dir/6_eco_changed.txt]
+set changed [split [string trim [read $file]] \n]
+close $file
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+
+# The detailed router lays every net again along its guides, even where
+# only a few nets lost their wires (its track assignment took all 142,530
+# wires of port_west in a trial). So every other net is held: it is made
+# special for the route, with its wire's shapes as special wires, which the
+# router keeps as they are, and its own wire is put back after the route.
+proc hold_nets {free} {
+    set block [ord::get_db_block]
+    set held {}
+    set shapes 0
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $free [$net getName]] || [$net getWire] eq "NULL"} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        set walk [odb::dbWirePathItr]
+        $walk begin [$net getWire]
+        while {[$walk getNextPath $path]} {
+            while {[$walk getNextShape $path_shape]} {
+                set shape [$path_shape cget -shape]
+                if {[$shape isVia]} {
+                    set point [$path_shape cget -point]
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} { set via [$shape getVia] }
+                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+                } else {
+                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] NONE
+                }
+                incr shapes
+            }
+        }
+        # The guides go too: the router reads them for every net and stops
+        # on a special net's (DRT-0218)
+        $net clearGuides
+        $net setSpecial
+
+        # The router drops the regular wire of a special net, so the wire
+        # waits detached from its net until the route is done
+        set wire [$net getWire]
+        $wire detach
+        lappend held [list $net $swire $wire]
+    }
+    puts "nets held: [llength $held], with $shapes shapes"
+    return $held
+}
+
+# The detailed route with held nets. After its route the router stops while
+# it writes the pins' access points (DRT-0300), because the held nets' pins
+# have none; the wires are written by then. The markers are read from its
+# log, since its own count is lost with the error.
+proc route_held {report} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc           $report \
+            -drc_report_iter_step 8 \
+            -droute_end_iter      24 \
+            -verbose              1
+    } message]
+    set log [utl::teeStringEnd]
+    if {$failed && ![string match *DRT-0300* $message]} { error $message }
+    if {$failed} { puts "the router stopped on the held nets' access points after its route: $message" }
+    set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+    if {[llength $counts] == 0} { error "the detailed route reported no count of violations" }
+    set ::eco_route_markers [lindex $counts end]
+    return 1
+}
+
+proc eco_markers {report} {
+    return $::eco_route_markers
+}
+
+# Held nets become regular again, with their own wires
+proc release_nets {held} {
+    foreach entry $held {
+        lassign $entry net swire wire
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        $wire attach $net
+    }
+}
+
+# Every net's guides as the change's session wrote them; holding a net
+# clears its own again
+proc read_all_guides {} {
+    read_guides $::env(STAGE_DIR)/6_eco.guide
+}
+
+set rerouted [dict create]
+foreach name $changed { dict set rerouted $name [$block findNet $name] }
+read_all_guides
+set held [hold_nets $rerouted]
+set routes [route_held $reports/6_eco_drc.rpt]
+release_nets $held
+set history [list [format "route of the %d changed nets, %d nets held: %d markers" \
+    [llength $changed] [llength $held] [eco_markers $reports/6_eco_drc.rpt]]]
+
+# Markers that stay are cleared by routing again only the signal nets in
+# their windows: the nets that a marker names, and those with a pin on a
+# cell that comes within a micron of it. The clock tree and every other
+# wire stay, because a full reroute moved hold paths by more than 16 ps
+# (record 2.31), which a metal-only change cannot repair.
+proc marker_window_nets {report margin_um} {
+    set block [ord::get_db_block]
+    set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set nets [dict create]
+    foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+        set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * [$block getDbUnitsPerMicron])}}]
+        lassign $box bx1 by1 bx2 by2
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $bx1 - $margin || [$cell xMin] > $bx2 + $margin
+                || [$cell yMax] < $by1 - $margin || [$cell yMin] > $by2 + $margin} continue
+            if {[[$inst getMaster] isBlock]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets [$net getName] $net }
+            }
+        }
+    }
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set nets $name $net }
+    }
+    return [dict values $nets]
+}
+
+for {set attempt 1} {[eco_markers $reports/6_eco_drc.rpt] > 0 && $attempt <= 3} {incr attempt} {
+    set nets [marker_window_nets $reports/6_eco_drc.rpt 1.0]
+    if {[llength $nets] == 0} { error "[eco_markers $reports/6_eco_drc.rpt] markers name no signal net" }
+    set window [dict create]
+    foreach net $nets {
+        dict set rerouted [$net getName] $net
+        dict set window [$net getName] $net
+    }
+    foreach net [dict values $window] {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_all_guides
+    file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt*]
+    set held [hold_nets $window]
+    incr routes [route_held $reports/6_eco_drc.rpt]
+    release_nets $held
+    lappend history [format "route again of %d nets in marker windows: %d markers" [llength $nets] [eco_markers $reports/6_eco_drc.rpt]]
+}
+if {[eco_markers $reports/6_eco_drc.rpt] > 0} {
+    error "[eco_markers $reports/6_eco_drc.rpt] markers left after routing the marker windows again"
+}
+
+# The router writes no marker file for a clean route
+close [open $reports/6_eco_drc.rpt w]
+
+set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
+if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
+
+# ----------------------------------------------------------------------------
+# Record and final database
+# ----------------------------------------------------------------------------
+
+set file [open $reports/6_metal_eco.txt a]
+puts $file ""
+puts $file [format "nets_rerouted   %8d" [dict size $rerouted]]
+puts $file [format "detailed routes %8d" $routes]
+foreach line $history { puts $file $line }
+close $file
+
+write_final_database $stage_dir
