@@ -139,6 +139,15 @@ proc eco_revision_bit {field bit value} {
 # The change
 # ----------------------------------------------------------------------------
 
+# The global router follows the change from its start, so that it knows
+# the nets that the change creates
+if {$::env(STAGE_LEVEL) eq "saponite"} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+}
+global_route -start_incremental
+
 puts "metal-only change: $::env(ECO_CHANGE)"
 source $::env(ECO_CHANGE)
 
@@ -174,13 +183,6 @@ puts "nets with changed pins: [llength $changed] $changed"
 # Guides of the changed nets
 # ----------------------------------------------------------------------------
 
-if {$::env(STAGE_LEVEL) eq "saponite"} {
-    set_routing_layers -signal M2-M7 -clock M4-M7
-} else {
-    set_routing_layers -signal M2-M6 -clock M4-M6
-}
-
-global_route -start_incremental
 foreach name $changed {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
