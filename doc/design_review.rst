@@ -482,4 +482,87 @@ that covers each.
      - The release run writes a base-layer digest of each level (``make
        handoff``), and ``make metal-eco`` refuses a start that does not
        match it.
-     - ``make metal-eco-refuse-case`` (open).
+     - ``make metal-eco-refuse-case``: a start whose component hash differs
+       from the digest is refused (runs/runs.rst, record 2.33).
+
+7. Review of the spare cells and the metal-only stage
+=====================================================
+
+The spare-cell plan and the metal-only stage were reviewed once, before any
+release run, in an independent pass that had the requirements, the job,
+the plan review above, the scripts and the first trial builds. Its findings
+and what was done with them are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - id
+     - finding
+     - severity
+     - disposition
+   * - H1
+     - Spare flops pushed clock slew past 60 ps at TT in both ports
+       (67.1 ps at ``spare_g010_flop_1``, whose leaf held 10 spares among
+       18 sinks over 70.7 um).
+     - high
+     - A port group's flops take the clocks of the flops around it, so each
+       joins a leaf of its own domain nearby (commit d559b9e). To be judged
+       by the sign-off of the next port build.
+   * - H2
+     - The floorplan check counted the spare flops as scan flops outside
+       the chains and failed every level.
+     - high
+     - The check counts spare flops apart and requires that none is in a
+       chain (commit f2dadb0).
+   * - H3
+     - The metal-only route was not local: the router lays every net again
+       along its guides, and a route with no change at all left 310 markers.
+     - high
+     - Every net but the changed ones is held for the route, made special
+       with its own shapes in a session read from DEF, its wire detached
+       until the route ends (commits 1d12d01, 9b067b5). Trial eco-5 routed
+       the six changed nets alone. Two corner-spacing markers against held
+       nets remain open (record 2.33).
+   * - H4
+     - The release's digest in runs/ was a make target of the rebuilt GDS,
+       so a later make signoff or make handoff wrote it again and the start
+       check compared a rebuild with itself.
+     - high
+     - Only ``make signoff SIGNOFF_FLAGS=--record`` writes the digests in
+       runs/ (``base-layers-record``); they are no make target, and
+       ``make metal-eco`` does not depend on them (commit f2dadb0).
+   * - M1
+     - ``make metal-eco`` built no typical or fast view of a changed port.
+     - medium
+     - All three views and the abstract are results of the stage.
+   * - M2
+     - The top rehearsal named ``spare_g048`` as the south spine's group,
+       which the later grid moved to the corner region.
+     - medium
+     - Changes name spare flops by place and clock (``eco_spare_flop``).
+   * - M3
+     - Other cells stood inside a group's box, at the end of its shorter
+       rows.
+     - medium
+     - Those sites are blocked until the fill (commit f2dadb0).
+   * - M4
+     - A second metal fix has no defined start, and the instruction for the
+       revision bump was wrong for a second fix.
+     - medium
+     - Every fix starts from the released base layers, and a second fix
+       carries the first one's patch and scripts; the revision is set bit
+       by bit with ``eco_revision_bit`` (integration notes, section 8.2).
+   * - M5
+     - The top trial stopped in the clock tree stage (DPL-0036).
+     - medium
+     - No groups in the PHY bands, and the tree stage legalises over 60 um;
+       the trial then passed the tree and global route.
+   * - L1
+     - The ``[frozen]`` start path assumes ``build/``; a REVISION bit change
+       touches more than one layer; the excluded edge rows of ``make
+       spares`` include the corner region's edge rows; the specification's
+       group counts were stale.
+     - low
+     - The documents and the check's report say so; the counts follow the
+       trial builds.

@@ -169,7 +169,7 @@ metal-eco-refuse-case: $(BUILD)/port_west/6_final.gds
 	sed '/^\[components\]/,/^sha256/ { s/^sha256 0/sha256 1/; t; s/^sha256 [1-9a-f]/sha256 0/ }' \
 	    $(ECO_REFUSE)/own.txt > $(ECO_REFUSE)/digests/port_west_base_layers.txt
 	! cmp -s $(ECO_REFUSE)/own.txt $(ECO_REFUSE)/digests/port_west_base_layers.txt
-	if $(MAKE) --no-print-directory ECO=refuse ECO_DIGESTS=$(ECO_REFUSE)/digests $(ECO_REFUSE)/port_west/start.odb \
+	if $(MAKE) --no-print-directory -o $< ECO=refuse ECO_DIGESTS=$(ECO_REFUSE)/digests $(ECO_REFUSE)/port_west/start.odb \
 	    > $(ECO_REFUSE)/start.log 2>&1; then \
 	    echo "metal-eco started from a level that differs from its digest"; exit 1; \
 	fi

@@ -30,6 +30,13 @@ top's finish and eco stages keep 10 ps of hold in hand and route the eco's
 changed nets alone first, with a full route of every signal wire as the
 fallback (records 2.30 and 2.31).
 
+Main holds the work for release 1.2, which is not released yet: spare-cell
+groups at every level, a `REVISION` register whose bits are pairs of tie
+cells, base-layer digests of every level, and `make metal-eco`, a scripted
+metal-only change on the released databases with its two rehearsals in
+`eco/`. Trial builds of these are recorded in `runs/runs.rst`, record 2.33.
+The table below is release 1.1's.
+
 ## Targets and results
 
 The targets are listed against the measured results below. Timing is at SS,
@@ -77,7 +84,9 @@ The RTL is frozen at commit 0faf8e3. It follows the first freeze (commit
 select stage (commit 13edceb) and that stage's assertions (commit 0faf8e3),
 each with its reason in its commit message and in `doc/design_review.rst`,
 section 4. After it, an RTL change needs a reason from a report, a review
-item or a failing test, written in its commit message.
+item or a failing test, written in its commit message. The one change since
+is the `REVISION` register of release 1.2 (commit a1beb68, finding F1 of
+`doc/design_review.rst`, section 5).
 
 ## Building and testing
 
@@ -96,9 +105,11 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make port-budgets` | what the routed top uses of each partition pin's budget, from a flat session of the top at SS in each mode (a report) |
 | `make checks`, `make checks-cases` | flat timing across the levels, hold-buffer and SLVT shares, utilisation and channels, IR split, latency groups, and the port buffers of the top's ports inside the partitions (`make straight-ports`, which stood in for sign-off's `port_buffers` item at the top until the top buffered every PHY pin, record 2.23; that item passes since); the cases show each check failing on a damaged input |
 | `make dft`, `make dft-cases` | scan shift through every chain and the four-state reset simulation, and their damaged inputs |
-| `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level to GDS, `signoff run` on each, and the own checks, from a clean checkout; the ports' sign-off runs beside the top's flow, the top's beside the own checks, and the IR split after it; a summary lands in `build/signoff_all`, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` and records the base-layer digests in `runs/` |
 | `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI), the ring model with resets one ring edge shorter than the minimum (review item I4) and the bank model with the window pointer one cycle early, both of which must fail |
 | `make bench-registers` | the testbench run `registers`, which reads every register of the ring map after reset, writes and reads back every writable one and writes every read-only one, at the top (part of `make signoff`; left out of the sign-off bench, which holds twelve runs) |
+| `make spares`, `make spares-case` | the spare cells' share of each level's standard-cell area, the farthest row point from a group, and that every group is whole and tied; the case fails it on damaged databases |
+| `make metal-eco ECO=NAME` | a metal-only change `eco/NAME` on the released databases: refuses a start that differs from `runs/LEVEL_base_layers.txt`, rewires spare and tie cells only, routes the changed nets with every other net held, signs each level off against its released database (`[frozen]`); `make metal-eco-refuse-case` shows the refusal |
 | `make bench-fifo16` | the `holdback` run on a copy of the RTL with 16-entry receive FIFOs, which must drop packets |
 
 `build/` holds every generated file and is not committed.
