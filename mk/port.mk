@@ -208,7 +208,7 @@ port_stage_repair = mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports && \
 
 PORT_REPORT_TCL = flow/port/report.tcl
 
-$(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl flow/common/spares.tcl $(PORT_REPORT_TCL) \
+$(BUILD)/port_%/stamps/cts.sha: $(BUILD)/port_%/3_place.odb flow/port/cts.tcl flow/common/spares.tcl flow/common/far_flops.tcl $(PORT_REPORT_TCL) \
                                  $(PORT_TCL) $(PORT_SDC) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(PORT_REPAIR_CORNERS) threads=$(PORT_THREADS))
 

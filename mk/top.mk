@@ -183,7 +183,7 @@ runs/saponite_offsets.txt: $(TOP_DIR)/reports/3_place_offsets.txt
 # The trees are built and tuned at the slow corner, where the offsets are
 # planned. Timing repair and the later stages load both corners.
 TOP_REPAIR_CORNERS = slow fast
-TOP_CTS_TCL        = flow/top/cts.tcl flow/top/groups.tcl
+TOP_CTS_TCL        = flow/top/cts.tcl flow/top/groups.tcl flow/common/far_flops.tcl
 TOP_REPORT_TCL     = flow/top/report.tcl
 
 cts-saponite: $(TOP_DIR)/4_cts.odb runs/saponite_cts.png runs/saponite_cts.txt ;

@@ -33,6 +33,17 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 set_propagated_clock [all_clocks]
+
+# The builder's last cluster of a clock may gather far-apart sinks: in trial
+# spares-2, port_south's clknet_leaf_9_phy_tx_clk drove 10 flops from y 4.6
+# to 128 um, whose clock pins reached 81.2 ps of slew at TT against 60.
+# Flops farther than 35 um from their leaf buffer get a buffer of their own,
+# on the leaf buffer's own level, so that they keep the tree's depth
+# (far_flops.tcl).
+source $::env(FLOW_DIR)/common/far_flops.tcl
+set block [ord::get_db_block]
+puts "buffers for far flops: [buffer_far_flops $block [lindex $clock_buffers 0] 35 20 level]"
+
 estimate_parasitics -placement
 detailed_placement
 

@@ -225,62 +225,12 @@ foreach inst [$block getInsts] {
 puts [format "leaf buffers moved beside their flops: %d, by up to %.1f um" \
     [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
 
-# A leaf may still hold a flop far from the others: route-12's ring leaf
-# clkbuf_4_8__f_ring_clk drove three flops beside it and the ring reset
-# synchroniser 118 um away, whose clock pin had 86.7 ps of slew at TT. Flops
-# farther than far_reach from their leaf buffer get a buffer of their own
-# beside them, one for each group within leaf_reach of each other.
+# A leaf may still hold a flop far from the others (far_flops.tcl). Flops
+# farther than far_reach from their leaf buffer get a buffer of their own,
+# on the leaf net, one for each group within leaf_reach of each other.
+source $::env(FLOW_DIR)/common/far_flops.tcl
 set far_reach 35
-set far_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set far_buffers 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    lassign [[$inst findITerm Y] getAvgXY] found driver_x driver_y
-    set far {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]] || [$master isBlock]} continue
-        lassign [$iterm getAvgXY] found x y
-        if {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu) > $far_reach} { lappend far $iterm }
-    }
-    while {[llength $far]} {
-        lassign [[lindex $far 0] getAvgXY] found first_x first_y
-        set group {}
-        set rest {}
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] found x y
-            if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $leaf_reach} {
-                lappend group $iterm
-            } else {
-                lappend rest $iterm
-            }
-        }
-        set far $rest
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $group {
-            lassign [$iterm getAvgXY] found x y
-            incr sum_x $x
-            incr sum_y $y
-        }
-        set name clock_far_$far_buffers
-        set buffer [odb::dbInst_create $block $far_master $name]
-        set buffer_net [odb::dbNet_create $block ${name}_n]
-        $buffer_net setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $buffer_net
-        foreach iterm $group {
-            $iterm disconnect
-            $iterm connect $buffer_net
-        }
-        $buffer setLocation [expr {$sum_x / [llength $group] - [$far_master getWidth] / 2}] \
-            [expr {$sum_y / [llength $group] - [$far_master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        incr far_buffers
-    }
-}
+set far_buffers [buffer_far_flops $block [lindex $clock_buffers 0] $far_reach $leaf_reach leaf]
 puts "buffers for far flops: $far_buffers"
 
 # Each cell goes to the nearest free site, searched over up to 60 um. With
