@@ -470,8 +470,9 @@ that covers each.
        moved a hold path by over 16 ps (record 2.31).
      - Spare groups stand 0.2 um clear of the M5 straps with a placement
        halo and half the M2 and M3 tracks over them. The ECO routes the
-       changed nets, then only the signal nets in marker windows, never
-       every wire, and times FF hold again.
+       changed nets with every other net held, then, in a new session,
+       only the nets that a marker names (``LEVEL.free``), never every
+       wire, and times FF hold again.
      - The top rehearsal (``eco/rehearsal_top``) in the south spine, with
        markers and hold before and after (open).
    * - E4

@@ -290,6 +290,8 @@ file                 contents
                      ``eco_new_net``, ``eco_net_of``, ``eco_spare_flop`` and
                      ``eco_revision_bit``
 ``LEVEL.toml``       the level's sign-off against its released database
+``LEVEL.free``       optional: nets that sign-off's markers named, routed
+                     again with the changed nets
 ===================  ==========================================================
 
 ``make metal-eco ECO=NAME`` rebuilds each released level with the release's
@@ -298,9 +300,14 @@ digest that the release recorded in ``runs/`` (``make signoff
 SIGNOFF_FLAGS=--record`` writes it, and no other target does). It then
 rewires spare and tie cells only (the stage stops if any cell is added,
 moved, removed or resized) and routes the changed nets while every other net
-is held as it is, made special with its own shapes for the route. Where
-markers remain, only the signal nets in their windows are routed again,
-never every wire. It extracts, reports setup at SS and hold at FF, writes
+is held as it is, made special with its own shapes for the route. The
+router does not judge its corner rules against held wires, so sign-off's
+routing check can still find a marker between a changed net and a held
+neighbour. The change's ``LEVEL.free`` file then names both nets of each
+such marker, and the stage routes them with the changed nets in a new
+session, the listed ones along guides that follow their own wires. Where the
+router itself leaves markers, the stage stops and lists the signal nets in
+their windows for that file. It never routes every wire again. It extracts, reports setup at SS and hold at FF, writes
 the GDS and, for a port, its views, synthesises the patched RTL, runs the
 register map's bench run on the patched sources, and signs each level off
 with its ``[frozen]`` table (base layers, clock tree, pins and outline kept).

@@ -4,8 +4,9 @@
 
 # make metal-eco ECO=NAME takes eco/NAME: levels names the changed levels in
 # build order, rtl.patch the change of the RTL and testbench, LEVEL.tcl the
-# rewiring of spare and tie cells at each level, and LEVEL.toml the sign-off
-# of each level against its released database. The released databases are
+# rewiring of spare and tie cells at each level, LEVEL.toml the sign-off of
+# each level against its released database, and LEVEL.free, where it exists,
+# nets to route again with the changed ones. The released databases are
 # rebuilt by the release's own rules, and each must match the base-layer
 # digest that the release wrote into runs/ before the change starts.
 ECO        ?=
@@ -33,6 +34,7 @@ eco_run = mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports && \
 	SAPONITE_MACRO_LIBS_TYPICAL="$(call ECO_PORT_LIBS,typical) $(TOP_SRAM_LIBS)" \
 	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) SAPONITE_ECO=0 \
 	ECO_START=$(ECO_DIR)/$(1)/start.odb ECO_CHANGE=eco/$(ECO)/$(1).tcl \
+	ECO_FREE=$(wildcard eco/$(ECO)/$(1).free) \
 	QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(ECO_THREADS) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(ECO_THREADS) \
 	-log $(ECO_DIR)/$(1)/logs/$(3).log $(2)
@@ -88,8 +90,10 @@ $(ECO_DIR)/$(1)/6_eco_changed.def: $(ECO_DIR)/$(1)/start.odb eco/$(ECO)/$(1).tcl
                                    $(if $(filter saponite,$(1)),$(call ECO_PORT_LIBS,slow) $(ECO_PORT_LEFS))
 	$$(call eco_run,$(1),flow/common/metal_eco.tcl,metal_eco)
 
-# The route of the changed nets, with every other net held
-$(ECO_DIR)/$(1)/6_final.odb: $(ECO_DIR)/$(1)/6_eco_changed.def flow/common/metal_eco_route.tcl
+# The route of the changed nets, and of the nets that LEVEL.free lists from
+# the markers of an earlier try, with every other net held
+$(ECO_DIR)/$(1)/6_final.odb: $(ECO_DIR)/$(1)/6_eco_changed.def flow/common/metal_eco_route.tcl \
+                             $(wildcard eco/$(ECO)/$(1).free)
 	$$(call eco_run,$(1),flow/common/metal_eco_route.tcl,metal_eco_route)
 
 # Extraction and the final report of the level's own flow

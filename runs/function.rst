@@ -69,6 +69,24 @@ number  mutant                                     reason
                                                    the ports.
 ======  =========================================  ==============================================
 
+A lockstep run on commit 51557b6 compared each of the three mutants with
+the unchanged RTL. Both copies ran side by side in one Verilator model from
+the same stimulus, and every top-level output was compared at every edge of
+every clock, in all 12 runs of ``designs/saponite.json``. No output differed
+in any run (155,000 to 926,000 samples a run), while probes showed that the
+mutated registers did act: entry 8 of ``u_port7`` was written on the falling
+edge 1 to 229 times a run, and the unreset ``transport_valid`` and
+``head_valid`` were high after a reset edge in ``aligned``, ``resets_alone``,
+``pauses`` and ``resets_together``, never at the reset's release. The same
+comparison with ``time_epoch`` offset by one in the second copy reported
+186,880 mismatches. The lockstep sources were scratch files outside the
+repository and are not kept. On the reasoning in the table above and this
+run, the three mutants are treated as equivalent at the ports; no formal
+proof of that was run. Mutant 2 differs
+only with ``test_mode`` high outside shift mode, and mutant 17 only from a
+power-up state of queue 5 that no reset or zero start produces. No bench
+run is added for them.
+
 The run aims its pauses with the measured delay from the start of a frame
 to a node's domain request, 11 ring cycles plus 10 for each hop (51 at port
 3, ``REQUEST_CYCLES`` and ``NODE_CYCLES`` in the testbench). If the ring

@@ -64,31 +64,41 @@ close $file
 # wires of port_west in a trial). So every other net is held: it is made
 # special for the route, with its wire's shapes as special wires, which the
 # router keeps as they are, and its own wire is put back after the route.
+# A wire's items: {via VIA X Y} or {rect LAYER X1 Y1 X2 Y2}, in database units
+proc wire_items {net} {
+    set items {}
+    if {[$net getWire] eq "NULL"} { return $items }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set walk [odb::dbWirePathItr]
+    $walk begin [$net getWire]
+    while {[$walk getNextPath $path]} {
+        while {[$walk getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {[$shape isVia]} {
+                set point [$path_shape cget -point]
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} { set via [$shape getVia] }
+                lappend items [list via $via [$point getX] [$point getY]]
+            } else {
+                lappend items [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $items
+}
+
 proc hold_nets {free} {
     set block [ord::get_db_block]
     set held {}
     set shapes 0
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $free [$net getName]] || [$net getWire] eq "NULL"} continue
         set swire [odb::dbSWire_create $net ROUTED]
-        set walk [odb::dbWirePathItr]
-        $walk begin [$net getWire]
-        while {[$walk getNextPath $path]} {
-            while {[$walk getNextShape $path_shape]} {
-                set shape [$path_shape cget -shape]
-                if {[$shape isVia]} {
-                    set point [$path_shape cget -point]
-                    set via [$shape getTechVia]
-                    if {$via eq "NULL"} { set via [$shape getVia] }
-                    odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
-                } else {
-                    odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] NONE
-                }
-                incr shapes
-            }
+        foreach item [wire_items $net] {
+            odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+            incr shapes
         }
         # The guides go too: the router reads them for every net and stops
         # on a special net's (DRT-0218)
@@ -147,20 +157,147 @@ proc read_all_guides {} {
     read_guides $::env(STAGE_DIR)/6_eco.guide
 }
 
+# Shapes of a net's wire on routing layers, vias split into their layers
+proc wire_shapes {net} {
+    set shapes {}
+    foreach item [wire_items $net] {
+        if {[lindex $item 0] eq "rect"} {
+            lassign $item - layer x1 y1 x2 y2
+            lappend shapes [list [$layer getName] $x1 $y1 $x2 $y2]
+            continue
+        }
+        lassign $item - via x y
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] ne "ROUTING"} continue
+            lappend shapes [list [$layer getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+    }
+    return $shapes
+}
+
+# Guides that follow a net's own wire, gcell by gcell. The change session's
+# guides of a net that it did not route stop the router when that net is
+# routed here (DRT-0218, trial eco-6).
+proc wire_guides {net} {
+    set grid [[ord::get_db_block] getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+    set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+    set origin_x [lindex $grid_x 0]
+    set origin_y [lindex $grid_y 0]
+    set guides [dict create]
+    foreach shape [wire_shapes $net] {
+        lassign $shape layer x1 y1 x2 y2
+        set gx1 [expr {$origin_x + (($x1 - $origin_x) / $step_x) * $step_x}]
+        set gy1 [expr {$origin_y + (($y1 - $origin_y) / $step_y) * $step_y}]
+        set gx2 [expr {$origin_x + (($x2 - $origin_x - 1) / $step_x + 1) * $step_x}]
+        set gy2 [expr {$origin_y + (($y2 - $origin_y - 1) / $step_y + 1) * $step_y}]
+        dict set guides "$gx1 $gy1 $gx2 $gy2 $layer" 1
+    }
+    # The pins' layer under each via from M1
+    foreach via [wire_vias $net] {
+        lassign $via cut x y
+        if {$cut ne "V1"} continue
+        set gx [expr {$origin_x + (($x - $origin_x) / $step_x) * $step_x}]
+        set gy [expr {$origin_y + (($y - $origin_y) / $step_y) * $step_y}]
+        dict set guides "$gx $gy [expr {$gx + $step_x}] [expr {$gy + $step_y}] M1" 1
+    }
+    return [dict keys $guides]
+}
+
+# Cut layer and place of each via of a net's wire
+proc wire_vias {net} {
+    set vias {}
+    foreach item [wire_items $net] {
+        if {[lindex $item 0] ne "via"} continue
+        lassign $item - via x y
+        foreach box [$via getBoxes] {
+            if {[[$box getTechLayer] getType] eq "CUT"} {
+                lappend vias [list [[$box getTechLayer] getName] $x $y]
+            }
+        }
+    }
+    return $vias
+}
+
+# The change session's guides, with those of the given nets replaced by
+# guides along their wires
+proc write_guides_along {nets file} {
+    set replaced [dict create]
+    foreach net $nets { dict set replaced [$net getName] [wire_guides $net] }
+    set in [open $::env(STAGE_DIR)/6_eco.guide]
+    set out [open $file w]
+    set skip 0
+    while {[gets $in line] >= 0} {
+        if {$skip} {
+            if {$line eq ")"} { set skip 0 }
+            continue
+        }
+        if {[dict exists $replaced $line]} {
+            gets $in open_line
+            set skip 1
+            continue
+        }
+        puts $out $line
+    }
+    close $in
+    dict for {name guides} $replaced {
+        puts $out $name
+        puts $out "("
+        foreach guide $guides { puts $out $guide }
+        puts $out ")"
+    }
+    close $out
+}
+
+# Nets that a sign-off marker named beside a changed net, listed in the
+# change's .free file, are routed again with the changed nets, along guides
+# that follow their own wires. The router does not judge the corner rules
+# against held wires: in trial eco-5 it reported a clean route, and
+# sign-off's routing check found two Corner_Spacing markers between changed
+# nets and held neighbours. The gaps alone do not tell such a pair, since
+# the released port_west holds the same gaps (0.018 by 0.020 um on M3) 240
+# times, clean. Only one detailed route runs in a session: a second one
+# stopped on DRT-0218 for every net that the first had held (trials
+# corner-4 and corner-5).
 set rerouted [dict create]
 foreach name $changed { dict set rerouted $name [$block findNet $name] }
-read_all_guides
+set again {}
+if {$::env(ECO_FREE) ne ""} {
+    set file [open $::env(ECO_FREE)]
+    foreach name [split [string trim [read $file]] \n] {
+        if {[string match #* $name] || $name eq ""} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "$::env(ECO_FREE) names $name, which is no net" }
+        dict set rerouted $name $net
+        lappend again $net
+    }
+    close $file
+}
+if {[llength $again]} {
+    write_guides_along $again $stage_dir/6_eco_again.guide
+    foreach net $again {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_guides $stage_dir/6_eco_again.guide
+} else {
+    read_all_guides
+}
 set held [hold_nets $rerouted]
 set routes [route_held $reports/6_eco_drc.rpt]
 release_nets $held
-set history [list [format "route of the %d changed nets, %d nets held: %d markers" \
-    [llength $changed] [llength $held] [eco_markers $reports/6_eco_drc.rpt]]]
+set history [list [format "route of the %d changed nets and %d listed nets, %d nets held: %d markers" \
+    [llength $changed] [llength $again] [llength $held] [eco_markers $reports/6_eco_drc.rpt]]]
 
-# Markers that stay are cleared by routing again only the signal nets in
-# their windows: the nets that a marker names, and those with a pin on a
-# cell that comes within a micron of it. The clock tree and every other
-# wire stay, because a full reroute moved hold paths by more than 16 ps
-# (record 2.31), which a metal-only change cannot repair.
+# Markers that stay are cleared by routing again, in a new session, only
+# the signal nets in their windows: the nets that a marker names, and those
+# with a pin on a cell that comes within a micron of it. The stage lists
+# them and stops; the change's .free file takes them. The clock tree and
+# every other wire stay, because a full reroute moved hold paths by more
+# than 16 ps (record 2.31), which a metal-only change cannot repair.
 proc marker_window_nets {report margin_um} {
     set block [ord::get_db_block]
     set margin [expr {round($margin_um * [$block getDbUnitsPerMicron])}]
@@ -189,26 +326,11 @@ proc marker_window_nets {report margin_um} {
     return [dict values $nets]
 }
 
-for {set attempt 1} {[eco_markers $reports/6_eco_drc.rpt] > 0 && $attempt <= 3} {incr attempt} {
-    set nets [marker_window_nets $reports/6_eco_drc.rpt 1.0]
-    if {[llength $nets] == 0} { error "[eco_markers $reports/6_eco_drc.rpt] markers name no signal net" }
-    set window [dict create]
-    foreach net $nets {
-        dict set rerouted [$net getName] $net
-        dict set window [$net getName] $net
-    }
-    foreach net [dict values $window] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    read_all_guides
-    file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt*]
-    set held [hold_nets $window]
-    incr routes [route_held $reports/6_eco_drc.rpt]
-    release_nets $held
-    lappend history [format "route again of %d nets in marker windows: %d markers" [llength $nets] [eco_markers $reports/6_eco_drc.rpt]]
-}
 if {[eco_markers $reports/6_eco_drc.rpt] > 0} {
-    error "[eco_markers $reports/6_eco_drc.rpt] markers left after routing the marker windows again"
+    set file [open $reports/6_eco_window_nets.txt w]
+    foreach net [marker_window_nets $reports/6_eco_drc.rpt 1.0] { puts $file [$net getName] }
+    close $file
+    error "[eco_markers $reports/6_eco_drc.rpt] markers left; the nets of their windows are in $reports/6_eco_window_nets.txt"
 }
 
 # The router writes no marker file for a clean route

@@ -72,7 +72,8 @@ RTL of commit 0faf8e3 (32 of 32 bench items at the top, lines 99.88% and
 branches 99.73%, mutants 27 of 30 and 20 of 20 at the top and 30 of 30 and
 18 of 20 at each port; the ports' survivors are discussed in
 `runs/function.rst`, and the top's three, listed in
-`runs/saponite_signoff.txt`, have no stronger test yet), and
+`runs/saponite_signoff.txt`, are equivalent at the ports by the
+lockstep run of `runs/function.rst` section 2), and
 `make bench-registers` checked the ring register map at the top. CI
 (`.ci/run` in a fresh clone with an empty HOME) passed at commit 809e196,
 7 of 7 steps at 3 threads.
