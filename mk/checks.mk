@@ -160,6 +160,16 @@ spares-%:
 	CHECK_LEVEL=$* CHECK_ODB=$(SPARES_ODB) CHECK_REPORT=$(CHECKS_REPORTS)/spares_$*.txt \
 	$(OPENROAD) -exit -no_init -no_splash -log $(CHECKS_DIR)/logs/spares_$*.log tools/spares.tcl
 
+# Pictures of the groups (magenta) and of the REVISION tie pairs (teal) over
+# each routed level, for the README. The DEF is read as it stands: as a
+# prerequisite make would take it for an intermediate file and delete it.
+.PHONY: spares-pictures
+spares-pictures: $(foreach level,$(CHECKS_LEVELS),$(RUNS)/$(level)_spares.png)
+
+$(RUNS)/%_spares.png: $(BUILD)/%/6_final.odb flow/top/image.py
+	FLOW_HOME=$(FLOW_HOME) SAPONITE_MACRO_LEFS="$(if $(filter saponite,$*),$(TOP_PORT_LEFS) $(TOP_SRAM_LEFS))" \
+	  $(PYTHON_EXE) flow/top/image.py $(BUILD)/$*/6_final.def $@ "d000d0:spare_g*" "00a0a0:*.u_bit.u_*"
+
 # The groups of the west half removed must fail on distance, and one spare
 # NAND2 input left open on tie while complete and clock pass
 SPARES_CASE_LEVEL ?= port_west

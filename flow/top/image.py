@@ -1,5 +1,5 @@
 # ============================================================================
-# image.py : layout picture of a placed top from its DEF
+# image.py : layout picture of a level from its DEF
 # ============================================================================
 
 import fnmatch
