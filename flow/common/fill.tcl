@@ -10,7 +10,7 @@
 # stay empty, and the n-well of a group's row would reach no tap (sign-off's
 # lvs check found 56 such wells in a port).
 proc place_fill {} {
-    foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+    remove_placement_blockages
     set masters {}
     foreach vt {L R SL} {
         foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {

@@ -93,8 +93,17 @@ proc clock_port {iterm} {
 # The netlist leaves out cells without logic. Placement blockages, the
 # spare groups' halos among them, have served once the level is routed, and
 # KLayout would write them into the GDS on a layer of their own.
+# The placement blockages that the flow made. The one that the database
+# makes over the top's notch, outside its L-shaped core, cannot be removed
+# (ODB-1112).
+proc remove_placement_blockages {} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        if {![$blockage isSystemReserved]} { odb::dbBlockage_destroy $blockage }
+    }
+}
+
 proc write_final_database {stage_dir} {
-    foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
+    remove_placement_blockages
     set physical {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
