@@ -55,17 +55,25 @@ $(ECO_DIR)/src/patched: eco/$(ECO)/rtl.patch $(wildcard rtl/*.sv rtl/*/*.sv rtl/
 	done
 	touch $@
 
-# The patched RTL synthesised as the release synthesises it, which sign-off's
-# equivalence check compares with the changed layout
-$(ECO_DIR)/saponite/synth.v: $(ECO_DIR)/src/patched
-	rm -rf $(ECO_DIR)/saponite/orfs
-	$(call synth_top,$(ECO_DIR)/saponite/orfs,$(addprefix $(ECO_DIR)/src/,$(TOP_RTL)))
-	cp $(ECO_DIR)/saponite/orfs/results/asap7/saponite/base/1_2_yosys.v $@
+# The released synthesis with the layout's change applied at gate level,
+# which sign-off proves against the patched RTL (rtl) and against the changed
+# layout (equiv). A fresh synthesis of the patched RTL maps the whole level
+# anew, and left CRC registers undecided against the layout (record 2.35).
+# $(call eco_netlist,LEVEL,RELEASED_NETLIST)
+eco_netlist = export ECO_NETLIST=$(2) ECO_NETLIST_STEP=patch && $(call eco_run,$(1),flow/common/metal_eco_netlist.tcl,netlist_patch) && \
+	export ECO_NETLIST_STEP=apply && $(call eco_run,$(1),flow/common/metal_eco_netlist.tcl,netlist_apply)
 
-$(ECO_DIR)/port_%/synth.v: $(ECO_DIR)/src/patched
-	rm -rf $(ECO_DIR)/port_$*/orfs
-	$(call synth_port,port_$*,$(ECO_DIR)/port_$*/orfs,$(addprefix $(ECO_DIR)/src/,$(PORT_RTL)))
-	cp $(ECO_DIR)/port_$*/orfs/results/asap7/port_$*/base/1_2_yosys.v $@
+# The released netlist is no prerequisite: as one of a pattern rule, make
+# took a port's 1_synth.v for an intermediate file and deleted it.
+.PRECIOUS: $(ECO_DIR)/port_%/6_final.lef
+
+$(ECO_DIR)/saponite/synth.v: $(ECO_DIR)/saponite/6_final.odb flow/common/metal_eco_netlist.tcl
+	test -f $(BUILD)/saponite/synth.v
+	$(call eco_netlist,saponite,$(BUILD)/saponite/synth.v)
+
+$(ECO_DIR)/port_%/synth.v: $(ECO_DIR)/port_%/6_final.odb flow/common/metal_eco_netlist.tcl
+	test -f $(BUILD)/port_$*/1_synth.v
+	$(call eco_netlist,port_$*,$(BUILD)/port_$*/1_synth.v)
 
 # ----------------------------------------------------------------------------
 # One level
