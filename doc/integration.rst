@@ -307,9 +307,13 @@ neighbour. The change's ``LEVEL.free`` file then names both nets of each
 such marker, and the stage routes them with the changed nets in a new
 session, the listed ones along guides that follow their own wires. Where the
 router itself leaves markers, the stage stops and lists the signal nets in
-their windows for that file. It never routes every wire again. It extracts, reports setup at SS and hold at FF, writes
-the GDS and, for a port, its views, synthesises the patched RTL, runs the
-register map's bench run on the patched sources, and signs each level off
+their windows for that file. It never routes every wire again. It
+extracts, reports setup at SS and hold at FF, writes the GDS and, for a
+port, its views. It applies the layout's change to the released netlist at
+gate level, which sign-off then proves against the patched RTL and against
+the changed layout; a fresh synthesis of the patched RTL would map the whole
+level anew. It runs the register map's bench run on the patched sources,
+and signs each level off
 with its ``[frozen]`` table (base layers, clock tree, pins and outline kept).
 Every fix raises the metal revision at the top by one, setting and clearing
 bits with ``eco_revision_bit``, so a fix inside a port is a change of the
