@@ -121,7 +121,10 @@ if {$eco} {
     global_route -start_incremental
     set_max_fanout 32 [current_design]
     repair_design -slew_margin 10 -verbose
-    repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -repair_tns 100 -verbose
+    # Setup is mended by Vt swap and sizing alone: buffering from the
+    # incremental global routes stopped trial top-5 on RSZ-0074 (a route
+    # that reached 1 of a net's 2 pins)
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
