@@ -117,6 +117,8 @@ if {$::env(ECO_NETLIST_STEP) eq "patch"} {
             set inst [$iterm getInst]
             if {[spare_cell $inst]} continue
             if {[in_netlist $inst]} {
+                # Scan enters after synthesis: the netlist's flops have no SI or SE
+                if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {SI SE}} continue
                 lappend loads [list pin [$inst getName] [[$iterm getMTerm] getName]]
             } elseif {[string match BUF* [[$inst getMaster] getName]] || [string match HB* [[$inst getMaster] getName]]} {
                 lappend loads {*}[net_loads [[$inst findITerm Y] getNet]]
