@@ -51,8 +51,9 @@ $(ECO_DIR)/src/patched: eco/$(ECO)/rtl.patch $(wildcard rtl/*.sv rtl/*/*.sv rtl/
 	cp -r rtl tb designs $(ECO_DIR)/src/
 	patch -p1 -d $(ECO_DIR)/src < $<
 	for design in $(ECO_DIR)/src/designs/*.json; do \
-	    sed -i 's|"\(rtl\|tb\)/|"$(ECO_DIR)/src/\1/|' $$design; \
+	    sed -i 's#"\(rtl\|tb\)/#"$(ECO_DIR)/src/\1/#g' $$design; \
 	done
+	! grep -h '"\(rtl\|tb\)/' $(ECO_DIR)/src/designs/*.json
 	touch $@
 
 # The released synthesis with the layout's change applied at gate level,
