@@ -270,7 +270,9 @@ if {$::env(ECO_FREE) ne ""} {
     set file [open $::env(ECO_FREE)]
     foreach name [split [string trim [read $file]] \n] {
         if {[string match #* $name] || $name eq ""} continue
+        # Sign-off's markers name nets without the database's escapes
         set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
         if {$net eq "NULL"} { error "$::env(ECO_FREE) names $name, which is no net" }
         dict set rerouted $name $net
         lappend again $net
