@@ -484,7 +484,10 @@ that covers each.
        handoff``), and ``make metal-eco`` refuses a start that does not
        match it.
      - ``make metal-eco-refuse-case``: a start whose component hash differs
-       from the digest is refused (runs/runs.rst, record 2.33).
+       from the digest is refused (runs/runs.rst, record 2.33). The case is
+       real: release-4's and release-5's ``port_west``, built from the same
+       inputs at the same thread count, differ from their global route on
+       (record 2.37).
 
 7. Review of the spare cells and the metal-only stage
 =====================================================
