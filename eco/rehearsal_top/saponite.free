@@ -1,0 +1,5 @@
+# Nets that sign-off's routing check named beside the changed net _02619_
+# on release-6's top (Corner_Spacing on M3, Lef58EolKeepOut on M4), routed
+# again with the change
+_39723_
+clknet_3_7__leaf_g_spine[4].u_spine.u_receive_input.g_entry[1].entry_clock
