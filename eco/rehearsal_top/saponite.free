@@ -3,3 +3,6 @@
 # again with the change
 _39723_
 clknet_3_7__leaf_g_spine[4].u_spine.u_receive_input.g_entry[1].entry_clock
+# The net that sign-off's routing check found beside the rerouted _39723_
+# on release-6's top (Corner_Spacing on M3)
+net4814
