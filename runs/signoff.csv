@@ -1,52 +1,52 @@
 name,figure,value
 port_south,bench_accumulations_per_epoch,36
-port_south,bench_cycles,14777
+port_south,bench_cycles,14995
 port_south,bench_steady_from_ns,781
 port_south,bench_steady_to_ns,2407
-port_south,cell_area_um2,2963.01
+port_south,cell_area_um2,3002.17
 port_south,core_area_um2,5266.3
 port_south,die_area_um2,5509.14
 port_south,excepted_endpoints,2516
 port_south,exceptions,58
-port_south,hold_slack_ns,0.003457
+port_south,hold_slack_ns,0.002813
 port_south,max_delays_ns,16.1689
 port_south,period_ns,0.8889
-port_south,power_mw,5.46013
-port_south,setup_slack_ns,0.021735
+port_south,power_mw,5.63379
+port_south,setup_slack_ns,0.021318
 port_south,synth_cells,16282
 port_south,timed_endpoints,17124
-port_south,wire_length_um,97171.7
+port_south,wire_length_um,98137.6
 port_west,bench_accumulations_per_epoch,36
-port_west,bench_cycles,14777
+port_west,bench_cycles,14995
 port_west,bench_steady_from_ns,781
 port_west,bench_steady_to_ns,2407
-port_west,cell_area_um2,2968.52
+port_west,cell_area_um2,3007.21
 port_west,core_area_um2,5123.76
 port_west,die_area_um2,5509.14
 port_west,excepted_endpoints,2516
 port_west,exceptions,58
-port_west,hold_slack_ns,0.002561
+port_west,hold_slack_ns,0.003135
 port_west,max_delays_ns,16.1689
 port_west,period_ns,0.8889
-port_west,power_mw,5.49613
-port_west,setup_slack_ns,0.028286
+port_west,power_mw,5.65579
+port_west,setup_slack_ns,0.023149
 port_west,synth_cells,16282
 port_west,timed_endpoints,17124
-port_west,wire_length_um,98169.6
+port_west,wire_length_um,98442.1
 saponite,bench_accumulations_per_epoch,36
-saponite,bench_cycles,14777
+saponite,bench_cycles,14995
 saponite,bench_steady_from_ns,781
 saponite,bench_steady_to_ns,2407
-saponite,cell_area_um2,8624.86
+saponite,cell_area_um2,8768.62
 saponite,core_area_um2,115369
 saponite,die_area_um2,116841
 saponite,excepted_endpoints,1252
 saponite,exceptions,26
-saponite,hold_slack_ns,0.008226
+saponite,hold_slack_ns,0.007326
 saponite,max_delays_ns,16.1689
 saponite,period_ns,0.8889
-saponite,power_mw,172.373
-saponite,setup_slack_ns,0.000758
-saponite,synth_cells,46572
+saponite,power_mw,174.795
+saponite,setup_slack_ns,0.016356
+saponite,synth_cells,46500
 saponite,timed_endpoints,54984
-saponite,wire_length_um,530086
+saponite,wire_length_um,562231
