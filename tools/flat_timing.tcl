@@ -243,25 +243,35 @@ proc leaf_loads {net} {
 
 # A clock gate whose test enable is held at 1 passes no rising edge in
 # OpenSTA, and every flop behind it goes untimed. Case analysis on an input
-# that holds only such test enables is therefore taken off. The gates then
-# pass the clock whatever their enable, as they do in silicon with the
-# test enable at 1.
+# that holds such test enables is therefore taken off. The gates then pass
+# the clock whatever their enable, as they do in silicon with the test
+# enable at 1. Every other leaf load of the input keeps the constant that
+# it had, set again on its own pin (a metal-only change may hang logic on
+# test_mode, as the port rehearsal's spare flop does).
 set freed {}
 foreach port [all_inputs] {
     if {[sta::pin_sim_logic_value [sta::find_pin [get_full_name $port]]] ne "1"} continue
     set loads [leaf_loads [get_nets -quiet [get_full_name $port]]]
     set gates 0
+    set others {}
     foreach pin $loads {
         if {[get_property $pin lib_pin_name] eq "SE" &&
-            [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} { incr gates }
+            [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            incr gates
+        } else {
+            lappend others $pin [sta::pin_sim_logic_value [sta::find_pin [get_full_name $pin]]]
+        }
     }
-    if {$gates > 0 && $gates == [llength $loads]} {
+    if {$gates > 0} {
         unset_case_analysis $port
-        lappend freed "[get_full_name $port] ($gates gates)"
+        foreach {pin value} $others {
+            if {$value in {0 1}} { set_case_analysis $value $pin }
+        }
+        lappend freed "[get_full_name $port] ($gates gates, [expr {[llength $others] / 2}] other loads held)"
     }
 }
 if {[llength $freed]} {
-    puts "NOTE case analysis taken off [join $freed {, }], which holds clock-gate test enables only"
+    puts "NOTE case analysis taken off the clock-gate test enables of [join $freed {, }]"
 }
 
 if {[llength $copies]} {
