@@ -225,6 +225,47 @@ foreach inst [$block getInsts] {
 puts [format "leaf buffers moved beside their flops: %d, by up to %.1f um" \
     [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
 
+# ----------------------------------------------------------------------------
+# Gated roots beside their clock gates
+# ----------------------------------------------------------------------------
+
+# The builder puts a gated tree's root buffer at the middle of its sinks,
+# however far that lies from the clock gate. In release-6,
+# clkbuf_0_g_queue[0].u_queue.g_entry[3].entry_clock stood 35 um from its
+# ICGx1_ASAP7_75t_R, whose output wire (12.5 fF on the routed top) gave
+# 195.8 ps of slew and 89 ps of delay at SS and made that entry's 17 flops
+# the latest of G0 (525.0 ps; G0 skew 104.6 ps against 100). The estimate
+# at placement, on which the register branches are balanced, read 66 ps of
+# core_clk skew. A root buffer farther than gate_reach from its gate moves
+# beside it, so that the buffer's drive, not the gate's, carries the wire.
+set gate_reach 10
+set gate_moved {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gate_out [$inst findITerm GCLK]
+    if {$gate_out eq "NULL" || [$gate_out getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$gate_out getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} continue
+    lassign [$gate_out getAvgXY] found gate_x gate_y
+    lassign [[lindex $loads 0] getAvgXY] found root_x root_y
+    set distance [expr {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double($dbu)}]
+    if {$distance <= $gate_reach} continue
+    lassign [$inst getLocation] x y
+    $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+    lappend gate_moved $distance
+}
+puts [format "gated root buffers moved beside their clock gates: %d, from up to %.1f um" \
+    [llength $gate_moved] [tcl::mathfunc::max 0 {*}$gate_moved]]
+
+# ----------------------------------------------------------------------------
+# Far flops
+# ----------------------------------------------------------------------------
+
 # A leaf may still hold a flop far from the others (far_flops.tcl). Flops
 # farther than far_reach from their leaf buffer get a buffer of their own,
 # on the leaf net, one for each group within leaf_reach of each other.
