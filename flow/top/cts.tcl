@@ -268,10 +268,16 @@ puts [format "gated root buffers moved beside their clock gates: %d, from up to 
 
 # A leaf may still hold a flop far from the others (far_flops.tcl). Flops
 # farther than far_reach from their leaf buffer get a buffer of their own,
-# on the leaf net, one for each group within leaf_reach of each other.
+# one for each group within leaf_reach of each other, on the net of the
+# leaf buffer's own level, so that they keep the tree's depth (mode level,
+# as in the ports). Hung on the leaf net one level lower (mode leaf), 24
+# far flops of g_queue[4] and g_spine[0] were G0's latest sinks in trial
+# tri-6, at 500.4 to 519.3 ps; with mode level the core_clk flops spread
+# over 52.1 ps at global route in trial tri-6b, against 60.8 in tri-6 and
+# 81.7 in release-6.
 source $::env(FLOW_DIR)/common/far_flops.tcl
 set far_reach 35
-set far_buffers [buffer_far_flops $block [lindex $clock_buffers 0] $far_reach $leaf_reach leaf]
+set far_buffers [buffer_far_flops $block [lindex $clock_buffers 0] $far_reach $leaf_reach level]
 puts "buffers for far flops: $far_buffers"
 
 # Each cell goes to the nearest free site, searched over up to 60 um. With
