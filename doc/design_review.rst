@@ -451,8 +451,11 @@ that covers each.
        with D, SI and SE tied, and are protected only after it. Each group
        has a hold delay cell. The ECO's frozen items include the clock
        tree.
-     - The rehearsals with ``clock_tree`` frozen, and the skew and hold
-       before and after them (open).
+     - Rehearsal-6 (runs/runs.rst, record 2.39): ``clock_tree`` frozen
+       with 0 changes at ``port_west`` and at the top in both rehearsals;
+       ``port_west``'s clock skew 35.9 ps, clock slew 36.9 ps and FF hold
+       +3.1 ps before and after; at the top FF hold +7.3 ps before and
+       +7.3 ps after.
    * - E2
      - A port fix is a change at three levels. Both variants share the
        link port's RTL, and the top merges every port's GDS, so a rehearsal
@@ -461,8 +464,12 @@ that covers each.
      - One ``REVISION`` register at the top for the die. A port change lies
        in its variant's wrapper or in both variants, and ends with the top
        merged again and signed off against its released database.
-     - The port rehearsal (``eco/rehearsal_port``): its top sign-off, flat
-       timing, port budgets and the registers run (open).
+     - Rehearsal-6, port rehearsal: ``port_west`` ``SIGNOFF PASS``; the
+       top merged again with the new ``port_west`` passed 29 checks in its
+       first sign-off and failed only levels, which found no run for
+       ``port_south`` in the rehearsal's build folder; linked to release-6's run, the levels check alone passed.
+       Flat timing, ``make port-budgets`` and the registers run
+       (``REVISION read 0x00000101``) pass.
    * - E3
      - The ECO route has no way out beside the supply stacks: routing only
        the changed nets left 71 markers on M3 beside the M2 to M5 stacks in
@@ -473,8 +480,12 @@ that covers each.
        changed nets with every other net held, then, in a new session,
        only the nets that a marker names (``LEVEL.free``), never every
        wire, and times FF hold again.
-     - The top rehearsal (``eco/rehearsal_top``) in the south spine, with
-       markers and hold before and after (open).
+     - Rehearsal-6, top rehearsal in the south spine: frozen, equiv,
+       slack and lvs pass, FF hold +7.3 ps after against +7.3 ps before,
+       but routing stays open: listing the nets of each marker did not
+       converge (4 markers, then 1 with two nets listed, then 2, 2, 1, 1,
+       2, 4 and 9 as more were added), so the rehearsal's sign-off ran
+       with one marker left (open, section 8).
    * - E4
      - The frozen start could be a rebuild, not the released base layers:
        another tool version or thread count places differently, and the
@@ -570,3 +581,76 @@ and what was done with them are listed in the following table.
      - low
      - The documents and the check's report say so; the counts follow the
        trial builds.
+
+8. Findings of release-6 and its rehearsals
+===========================================
+
+Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
+2.39) showed the following, listed with what was done and what stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 45
+
+   * - id
+     - finding
+     - severity
+     - disposition
+   * - G1
+     - The top's latency group G0 spread over 104.6 ps against 100 on the
+       routed top: 17 flops behind the clock gate of
+       ``g_queue[0].u_queue.g_entry[3]`` arrived at 525.0 ps, because the
+       gate, an ``ICGx1``, drove its gated tree's root buffer 35 um away
+       (195.8 ps of slew, 89.0 ps of delay at SS). The tree stage balances
+       the branches on placement estimates, which read 66.0 ps of spread.
+     - high
+     - The tree stage moves a gated tree's root buffer beside its clock
+       gate when it stands more than 10 um away (commit f80c86b), and far
+       flops hang at their leaf's level, not one level below it (commit
+       a7a8856). Trial tri-6, with the first change, read G0 skew 98.2 ps
+       at the finish stage (release-6: 104.3 there); trial tri-6b, with
+       both, spread the core_clk flops over 52.1 ps at global route
+       (release-6: 81.7) (record 2.40). Open until a run from a clean
+       checkout passes.
+   * - G2
+     - The metal-only route does not converge by listing markers' nets in
+       ``LEVEL.free`` where nets are dense: at the top every round of
+       routing the listed nets again left new corner-spacing markers
+       against held neighbours, from 1 to 9. At ``port_west`` it converged
+       in two rounds.
+     - high
+     - Open. The top rehearsal is signed off with one marker left, and
+       ``eco/rehearsal_top/saponite.free`` keeps the two nets that leave
+       the fewest. A remedy to try is a keep-out on the marker's layer
+       and place for the changed net's route, instead of routing the
+       neighbour again.
+   * - G3
+     - The metal-only stage's own extraction, after a route with every
+       other net held, reads 120,194 resistor segments for ``port_west``
+       against 174,294 in the release, and its timing runs better than
+       the release's on paths that it did not touch (setup +34.5 against
+       +23.1 ps at ``port_west``, +20.1 against +16.4 at the top, flat
+       timing +25.5 against +16.4 ps).
+     - medium
+     - Open. Sign-off extracts on its own and read the release's figures
+       (+23.2 against +23.1 ps at ``port_west``), so the rehearsal's
+       verdicts stand on sign-off; its flow figures, flat timing and port
+       budgets are optimistic by up to 11 ps of setup.
+   * - G4
+     - Flat timing left 30,284 clock pins untimed in shift mode on the port
+       rehearsal's merged top, because its rule for clock-gate test
+       enables held only where ``test_mode`` reached such gates alone, and
+       the change hangs a spare flop on ``test_mode``.
+     - medium
+     - The check takes case analysis off at any input that reaches such
+       gates and sets the input's constant again on its other loads
+       (commit 96afb64); on release-6 its report is unchanged.
+   * - G5
+     - The port rehearsal's change acts only with ``test_mode`` at 1, and
+       sign-off's proofs (equiv, rtl) hold ``test_mode`` at 0, so they do
+       not see the changed logic at work.
+     - low
+     - Open, listed since record 2.35. The bench's registers run and the
+       frozen comparison cover the rehearsal; a later change should act in
+       the functional mode.
+

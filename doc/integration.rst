@@ -204,20 +204,20 @@ taken at 3 mW per accumulator bank and 1.5 mW per delay line, and the
 standard cells at the activity of the ``workload`` testbench run.
 
 The power and static IR drop of each level are listed in the following
-table, from the sign-off of the final databases in run release-1. The top's
-figures include its eight ports, and every figure that includes an SRAM is
-an estimate on typical-only views.
+table, from the sign-off of the final databases in run release-6 (commit
+71aafe9). The top's figures include its eight ports, and every figure that
+includes an SRAM is an estimate on typical-only views.
 
 ==============  ==========  ============  ==========================
 level           power, mW   IR drop       run
 ==============  ==========  ============  ==========================
-``port_west``   5.50        0.16%         release-1
-``port_south``  5.47        0.15%         release-1
-``saponite``    172.5       0.94%         release-1
+``port_west``   5.66        0.16%         release-6
+``port_south``  5.63        0.15%         release-6
+``saponite``    174.8       0.93%         release-6
 ==============  ==========  ============  ==========================
 
-Of the top's 172.5 mW, 136.4 mW is the SRAMs' at the estimate above. A
-port's drop and the top's add to at most 1.11%, under the 3% limit.
+Of the top's 174.8 mW, 137.7 mW is the SRAMs' at the estimate above. A
+port's drop and the top's add to at most 1.09%, under the 3% limit.
 
 7. Hand-off views
 =================
@@ -307,8 +307,12 @@ neighbour. The change's ``LEVEL.free`` file then names both nets of each
 such marker, and the stage routes them with the changed nets in a new
 session, the listed ones along guides that follow their own wires. Where the
 router itself leaves markers, the stage stops and lists the signal nets in
-their windows for that file. It never routes every wire again. It
-extracts, reports setup at SS and hold at FF, writes the GDS and, for a
+their windows for that file. It never routes every wire again. Where nets
+are dense this need not converge: on release-6's top every round of
+routing the listed nets again left new markers against their held
+neighbours (runs/runs.rst, record 2.39, and the design review's finding
+G2, open), so a fix there can end with a marker left, which fails its
+sign-off. It extracts, reports setup at SS and hold at FF, writes the GDS and, for a
 port, its views. It applies the layout's change to the released netlist at
 gate level, which sign-off then proves against the patched RTL and against
 the changed layout; a fresh synthesis of the patched RTL would map the whole
@@ -326,9 +330,16 @@ second fix is written against the first fix's patch and scripts together.
 9. Status
 =========
 
-Release 1.0 is commit c5067b1. One ``make signoff`` from a clean checkout of
-it (run release-1) gave ``SIGNOFF PASS`` at ``port_west``, ``port_south``
-and ``saponite``, and ``make handoff`` in the same run wrote the views of
-section 7. The project's own checks passed except the routed utilisation of
-``port_south`` (60.0%, just over the project's 58% within 2 points), which
-is listed as open.
+Release 1.1 is commit 7c1a4ae. One ``make signoff`` from a clean checkout
+of it (run release-3) gave ``SIGNOFF PASS`` at ``port_west``,
+``port_south`` and ``saponite``, every own check passed, and ``make
+handoff`` in the same run wrote the views of section 7. It has no spare
+cells and no ``REVISION`` register.
+
+Release 1.2 adds both. Its first run from a clean checkout (commit 71aafe9,
+run release-6) gave ``SIGNOFF PASS`` at every level and wrote the views of
+section 7 and the base-layer digests, but one own check failed: the top's
+latency group G0 spreads over 104.6 ps against 100. Release 1.2 is
+therefore not released; it needs one more run from a clean checkout with
+the tree stage's fix (runs/runs.rst, records 2.38 and 2.40). Both
+rehearsals of a metal-only fix ran on release-6's databases (record 2.39).

@@ -30,12 +30,21 @@ top's finish and eco stages keep 10 ps of hold in hand and route the eco's
 changed nets alone first, with a full route of every signal wire as the
 fallback (records 2.30 and 2.31).
 
-Main holds the work for release 1.2, which is not released yet: spare-cell
-groups at every level, a `REVISION` register whose bits are pairs of tie
-cells, base-layer digests of every level, and `make metal-eco`, a scripted
+Main holds release 1.2, which is not released yet: spare-cell groups at
+every level, a `REVISION` register whose bits are pairs of tie cells,
+base-layer digests of every level, and `make metal-eco`, a scripted
 metal-only change on the released databases with its two rehearsals in
-`eco/`. Trial builds of these are recorded in `runs/runs.rst`, record 2.33.
-The table below is release 1.1's.
+`eco/`. Its first run from a clean checkout (commit 71aafe9, run release-6,
+`runs/runs.rst` record 2.38) gave `SIGNOFF PASS` at `port_west`,
+`port_south` and `saponite` in both modes, and every own check passed but
+one: the top's latency group G0 spreads over 104.6 ps against 100, because
+17 flops sit behind a clock gate 35 um from its gated tree's root buffer.
+The tree stage now moves such a root buffer beside its gate and hangs far
+flops at their leaf's level (trials tri-6 and tri-6b, record 2.40);
+release 1.2 needs one more run from a clean checkout with those changes. The
+rehearsals of the metal-only change ran on release-6's databases (record
+2.39). The table below is release-6's; release 1.1 (release-3) remains the
+last release with every check passing.
 
 ## Targets and results
 
@@ -46,37 +55,41 @@ estimates. The run names are those of `runs/runs.rst`.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +28.3 ps (`port_west`) and +21.7 ps (`port_south`) at SS, signed off | 7c1a4ae, release-3 |
-| core clock, top | 1.125 GHz | setup WNS +0.8 ps at SS, signed off (the top's flow read +5.2 ps on the same path; typical-only SRAM views, an estimate); flat timing of all levels +14.5 ps | 7c1a4ae, release-3 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | 7c1a4ae, release-3 |
-| ring clock | 100 MHz | met in both ports and at the top, signed off | 7c1a4ae, release-3 |
-| hold at FF | met | `port_west` +2.6 ps, `port_south` +3.5 ps, top +8.2 ps, signed off; flat timing of all levels +2.6 ps (inside `u_port2`) | 7c1a4ae, release-3 |
-| core insertion delay | at most 600 ps | top flops and SRAM pins 227.9 to 457.0 ps at SS on routed parasitics, partitions 150.6 to 189.5 ps behind their pins (own check passes) | 7c1a4ae, release-3 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 95.7 ps, GW 45.5 ps (offset -51.7 against -47.0 ps), GR 9.5 ps (-191.7 against -189.0 ps), own check passes | 7c1a4ae, release-3 |
-| clock slew | 60 ps at TT | 52.5 ps (`port_west`), 35.3 ps (`port_south`), 37.2 ps (top), signed off | 7c1a4ae, release-3 |
-| hold buffers | under 8% of standard-cell area per level | 5.83% (`port_west`), 5.74% (`port_south`), 4.09% (top), from the final databases | 7c1a4ae, release-3 |
-| SLVT share | at most 32% of cells | 2.6% (`port_west`), 2.4% (`port_south`), 5.6% (top) | 7c1a4ae, release-3 |
-| port utilisation | 58% within 2 points (own check) | 58.3% (`port_west`) and 57.0% (`port_south`, with the wider core of record 2.28) routed, with the tree and hold buffers, both pass (release-1: 58.2% and 60.0%) | 7c1a4ae, release-3 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | 7c1a4ae, release-3 |
-| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 7c1a4ae, release-3 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 7c1a4ae, release-3 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.13% and 0.14%, top 1.14%, stacked 1.29% at most (own IR split passes; the SRAMs' power is an estimate) | 7c1a4ae, release-3 |
-| power | recorded | 5.50 mW (`port_west`), 5.46 mW (`port_south`); top 172.4 mW, 136.3 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 7c1a4ae, release-3 |
-| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 46.2 ps left at least, scan (partition maximum 40% + 200 ps from commit 1ce0db8) with 2.0 ps left at least (`scan_in[0]` of `u_port3`); release-1's top used up to 165 ps over the earlier 40% | 7c1a4ae, `make port-budgets` on eco-4, whose top and ports release-3 repeated byte for byte |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 7c1a4ae, release-3 |
-| cells | about 202,000 planned | 210,172 in the flat timing session of the top; routed: 19,240 (`port_west`) and 19,184 (`port_south`), each placed four times, and 56,456 at the top | 7c1a4ae, release-3 |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +23.1 ps (`port_west`) and +21.3 ps (`port_south`) at SS, signed off | 71aafe9, release-6 |
+| core clock, top | 1.125 GHz | setup WNS +16.4 ps at SS, signed off, on an SRAM's write data (the top's flow reads +16.4 ps on the same endpoint; typical-only SRAM views, an estimate); flat timing of all levels +16.4 ps | 71aafe9, release-6 |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | 71aafe9, release-6 |
+| ring clock | 100 MHz | met in both ports and at the top, signed off | 71aafe9, release-6 |
+| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +7.3 ps, signed off; flat timing of all levels +2.8 ps (inside `u_port6`) | 71aafe9, release-6 |
+| core insertion delay | at most 600 ps | top flops and SRAM pins 271.1 to 525.0 ps at SS on routed parasitics, partitions 150.5 to 188.5 ps behind their pins (own check passes) | 71aafe9, release-6 |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | **missed**: G0 104.6 ps (420.4 to 525.0 ps, 17 flops behind one clock gate are the latest); GW 26.5 ps (offset -60.0 against -47.0 ps), GR 7.8 ps (-187.2 against -189.0 ps) pass; the own check fails | 71aafe9, release-6 |
+| clock slew | 60 ps at TT | 36.9 ps (`port_west`), 39.7 ps (`port_south`), 41.8 ps (top), signed off | 71aafe9, release-6 |
+| hold buffers | under 8% of standard-cell area per level | 5.74% (`port_west`), 5.63% (`port_south`), 3.68% (top), from the final databases | 71aafe9, release-6 |
+| SLVT share | at most 32% of cells | 2.44% (`port_west`), 2.33% (`port_south`), 4.51% (top) | 71aafe9, release-6 |
+| port utilisation | 58% within 2 points (own check) | 59.0% (`port_west`) and 57.7% (`port_south`) routed, with the spares, the tree and hold buffers, both pass | 71aafe9, release-6 |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | 71aafe9, release-6 |
+| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 71aafe9, release-6 |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 71aafe9, release-6 |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.93%, stacked 1.09% at most (own IR split passes; the SRAMs' power is an estimate) | 71aafe9, release-6 |
+| power | recorded | 5.66 mW (`port_west`), 5.63 mW (`port_south`); top 174.8 mW, 137.7 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 71aafe9, release-6 |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 29.8 ps left at least (`txw_ready` of `u_port7`), scan (partition maximum 40% + 200 ps) with 26.6 ps left at least (`scan_out[3]` of `u_port3`) | 71aafe9, `make port-budgets` on release-6's build after the run |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 71aafe9, release-6 |
+| cells | about 202,000 planned | 213,396 in the flat timing session of the top; routed: 19,523 (`port_west`) and 19,457 (`port_south`), each placed four times, and 57,456 at the top | 71aafe9, release-6 |
+| spare cells | 1 to 2% of each level's standard-cell area; any point at most 30 um (ports) and 50 um (top) from a group | 20 groups of 14 cells in each port, 1.25% of its standard-cell area, farthest point 11.15 um (`port_west`) and 10.97 um (`port_south`); 56 groups at the top, 1.20%, farthest point 30.16 um (`make spares` passes) | 71aafe9, release-6 |
+| `REVISION` | base and metal revision, metal-programmable | reads 0x00000100 (base revision 1, metal revision 0) in `make bench-registers`; each rehearsal's patched bench reads 0x00000101 | 71aafe9, release-6; rehearsal-6 |
+| metal-only change | rewires spare and tie cells only, signed off against the released database with base layers, clock tree, pins and outline frozen | port rehearsal (`port_west`'s wrapper holds `phy_tx_valid` low in test mode through a spare flop, NAND2 and inverter): `port_west` `SIGNOFF PASS`, 0 cells added, removed, moved or resized, 11 nets routed again, base layers, clock tree, pins and outline unchanged, setup +23.2 and hold +3.1 ps as released; the top merged again passed 29 checks and failed only levels, for want of the released `port_south` run in the rehearsal's build folder; flat timing and `make port-budgets` pass. Top rehearsal (south spine, spare flop and inverter): frozen items unchanged, 0 cells changed, 8 nets routed again, hold +7.3 ps, but **one M3 corner-spacing marker stays** (routing and drc fail): listing each marker's nets did not converge | rehearsal-6 on release-6's databases |
 
 No row stands open in `signoff/pending` (the file is removed); the review's open points are in
-`doc/design_review.rst`. In release-3 the function checks passed on the
-RTL of commit 0faf8e3 (32 of 32 bench items at the top, lines 99.88% and
-branches 99.73%, mutants 27 of 30 and 20 of 20 at the top and 30 of 30 and
-18 of 20 at each port; the ports' survivors are discussed in
-`runs/function.rst`, and the top's three, listed in
-`runs/saponite_signoff.txt`, are equivalent at the ports by the
-lockstep run of `runs/function.rst` section 2), and
-`make bench-registers` checked the ring register map at the top. CI
-(`.ci/run` in a fresh clone with an empty HOME) passed at commit 809e196,
-7 of 7 steps at 3 threads.
+`doc/design_review.rst`. In release-6 the function checks passed on the
+RTL of commit 71aafe9 (the frozen RTL with the `REVISION` register): 32 of
+32 bench items at the top, lines 99.88% and branches 99.73% at the top and
+99.75% and 99.51% at each port, mutants 27 of 30 and 20 of 20 at the top
+and 30 of 30 and 18 of 20 at each port. The ports' survivors are discussed
+in `runs/function.rst`; the top's three, listed in
+`runs/saponite_signoff.txt`, are the three of release-3, which the
+lockstep run of `runs/function.rst` section 2 found equivalent at the
+ports. `make bench-registers` checked the ring register map at the top.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at commits
+71aafe9 and f80c86b, 7 of 7 steps at 3 threads each time.
 
 ## RTL freeze
 
