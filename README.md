@@ -89,7 +89,7 @@ in `runs/function.rst`; the top's three, listed in
 lockstep run of `runs/function.rst` section 2 found equivalent at the
 ports. `make bench-registers` checked the ring register map at the top.
 CI (`.ci/run` in a fresh clone with an empty HOME) passed at commits
-71aafe9 and f80c86b, 7 of 7 steps at 3 threads each time.
+71aafe9, f80c86b and a7a8856, 7 of 7 steps at 3 threads each time.
 
 ## RTL freeze
 
