@@ -292,6 +292,9 @@ file                 contents
 ``LEVEL.toml``       the level's sign-off against its released database
 ``LEVEL.free``       optional: nets that sign-off's markers named, routed
                      again with the changed nets
+``LEVEL.keepout``    optional: boxes (layer and corners in microns) at
+                     sign-off's markers, which the route of the changed
+                     and listed nets leaves free
 ===================  ==========================================================
 
 ``make metal-eco ECO=NAME`` rebuilds each released level with the release's
@@ -305,7 +308,13 @@ router does not judge its corner rules against held wires, so sign-off's
 routing check can still find a marker between a changed net and a held
 neighbour. The change's ``LEVEL.free`` file then names both nets of each
 such marker, and the stage routes them with the changed nets in a new
-session, the listed ones along guides that follow their own wires. Where the
+session, the listed ones along guides that follow their own wires. Or the
+change's ``LEVEL.keepout`` file places a keep-out on the marker's layer
+over the marker's box: a routing obstruction for that route alone, which
+moves the routed net's wire away from the held wire's corner and leaves the
+held wire where it is; the stage removes the obstructions before it writes
+the database, and stops on a line that is not a layer and four
+coordinates. Where the
 router itself leaves markers, the stage stops and lists the signal nets in
 their windows for that file. It never routes every wire again. Where nets
 are dense this need not converge: on release-6's top every round of

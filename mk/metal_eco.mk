@@ -6,7 +6,8 @@
 # build order, rtl.patch the change of the RTL and testbench, LEVEL.tcl the
 # rewiring of spare and tie cells at each level, LEVEL.toml the sign-off of
 # each level against its released database, and LEVEL.free, where it exists,
-# nets to route again with the changed ones. The released databases are
+# nets to route again with the changed ones, and LEVEL.keepout, where it
+# exists, boxes that the route must leave free. The released databases are
 # rebuilt by the release's own rules, and each must match the base-layer
 # digest that the release wrote into runs/ before the change starts.
 ECO        ?=
@@ -34,7 +35,7 @@ eco_run = mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports && \
 	SAPONITE_MACRO_LIBS_TYPICAL="$(call ECO_PORT_LIBS,typical) $(TOP_SRAM_LIBS)" \
 	SAPONITE_PARTITION_MW=$(TOP_PARTITION_MW) SAPONITE_ECO=0 \
 	ECO_START=$(ECO_DIR)/$(1)/start.odb ECO_CHANGE=eco/$(ECO)/$(1).tcl \
-	ECO_FREE=$(wildcard eco/$(ECO)/$(1).free) \
+	ECO_FREE=$(wildcard eco/$(ECO)/$(1).free) ECO_KEEPOUT=$(wildcard eco/$(ECO)/$(1).keepout) \
 	QT_QPA_PLATFORM=offscreen OMP_NUM_THREADS=$(ECO_THREADS) \
 	$(OPENROAD) -exit -no_splash -no_init -threads $(ECO_THREADS) \
 	-log $(ECO_DIR)/$(1)/logs/$(3).log $(2)
@@ -100,9 +101,10 @@ $(ECO_DIR)/$(1)/6_eco_changed.def: $(ECO_DIR)/$(1)/start.odb eco/$(ECO)/$(1).tcl
 	$$(call eco_run,$(1),flow/common/metal_eco.tcl,metal_eco)
 
 # The route of the changed nets, and of the nets that LEVEL.free lists from
-# the markers of an earlier try, with every other net held
+# the markers of an earlier try, with every other net held and with the
+# keep-outs that LEVEL.keepout places at such markers
 $(ECO_DIR)/$(1)/6_final.odb: $(ECO_DIR)/$(1)/6_eco_changed.def flow/common/metal_eco_route.tcl \
-                             $(wildcard eco/$(ECO)/$(1).free)
+                             $(wildcard eco/$(ECO)/$(1).free eco/$(ECO)/$(1).keepout)
 	$$(call eco_run,$(1),flow/common/metal_eco_route.tcl,metal_eco_route)
 
 # Extraction and the final report of the level's own flow

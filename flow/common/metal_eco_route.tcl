@@ -288,11 +288,63 @@ if {[llength $again]} {
 } else {
     read_all_guides
 }
+# Keep-outs that the change's .keepout file places where sign-off's routing
+# check found a marker between a routed net and a held neighbour. Listing
+# the neighbours in .free as well did not converge at the top: each round
+# left new markers between the nets routed again and their own held
+# neighbours (record 2.39). A keep-out is a routing obstruction for this
+# route alone, on the marker's layer, so that the routed net's wire leaves
+# the held wire's corner; the held wire itself does not move. A line reads
+# LAYER X1 Y1 X2 Y2 in microns; any other line that is no comment stops
+# the stage.
+proc read_keepouts {path} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set keepouts {}
+    set file [open $path]
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        set line [string trim [regsub {#.*$} $line ""]]
+        if {$line eq ""} continue
+        if {[llength $line] != 5 || ![string is double -strict [lindex $line 1]]
+            || ![string is double -strict [lindex $line 2]] || ![string is double -strict [lindex $line 3]]
+            || ![string is double -strict [lindex $line 4]]} {
+            close $file
+            error "$path line $number: not LAYER X1 Y1 X2 Y2: $line"
+        }
+        lassign $line name x1 y1 x2 y2
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            close $file
+            error "$path line $number: $name is no routing layer"
+        }
+        if {$x2 <= $x1 || $y2 <= $y1} {
+            close $file
+            error "$path line $number: the box is empty"
+        }
+        set box [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+        lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
+        puts "keep-out on $name at $x1 $y1 $x2 $y2 um"
+    }
+    close $file
+    return $keepouts
+}
+
+set obstructions [llength [$block getObstructions]]
+set keepouts {}
+if {$::env(ECO_KEEPOUT) ne ""} { set keepouts [read_keepouts $::env(ECO_KEEPOUT)] }
 set held [hold_nets $rerouted]
 set routes [route_held $reports/6_eco_drc.rpt]
 release_nets $held
-set history [list [format "route of the %d changed nets and %d listed nets, %d nets held: %d markers" \
-    [llength $changed] [llength $again] [llength $held] [eco_markers $reports/6_eco_drc.rpt]]]
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
+# None of them may reach the database that the stage writes
+if {[llength [$block getObstructions]] != $obstructions} {
+    error "[llength [$block getObstructions]] obstructions after the route, $obstructions before the keep-outs"
+}
+set history [list [format "route of the %d changed nets and %d listed nets, %d nets held, %d keep-outs: %d markers" \
+    [llength $changed] [llength $again] [llength $held] [llength $keepouts] [eco_markers $reports/6_eco_drc.rpt]]]
 
 # Markers that stay are cleared by routing again, in a new session, only
 # the signal nets in their windows: the nets that a marker names, and those
