@@ -35,6 +35,15 @@ if {$::env(STAGE_LEVEL) eq "saponite"} {
 read_def $stage_dir/6_eco_changed.def
 set block [ord::get_db_block]
 
+# The flow's layer and via resistances, which the flow's databases carry in
+# their technology and the LEF does not. Without them the stage's own
+# extraction of the database that it writes read half the resistance on
+# untouched nets (120,194 resistor segments for port_west against the
+# release's 174,294; the same extraction of the released DEF gave 174,294
+# with them), and timing after it read up to 11 ps better in setup than
+# the release (design review G3)
+set_flow_parasitics
+
 # The protection of the flow, which DEF does not carry
 foreach inst [$block getInsts] {
     if {![string match spare_g* [$inst getName]] && ![string match *.u_bit.u_* [$inst getName]]} continue
