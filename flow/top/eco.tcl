@@ -103,7 +103,7 @@ set touched {}
 set attempt 0
 if {$eco} {
     remove_fillers
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_flow_route_capacity
 
     set before_masters {}
     set before_locations {}

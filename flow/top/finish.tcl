@@ -55,7 +55,7 @@ puts "nets with router markers: [llength $marker_nets] $marker_nets"
 set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
 if {$eco} {
     remove_fillers
-    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_flow_route_capacity
 
     set before_masters {}
     foreach inst [$block getInsts] { dict set before_masters [$inst getName] [[$inst getMaster] getName] }

@@ -21,15 +21,8 @@ read_flow_sdc
 # Global route
 # ----------------------------------------------------------------------------
 
-# Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh.
-# M2 holds the cells' pins, and most of the detailed router's violations:
-# half its tracks stay free.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3-M7 0.25
-
-source $::env(FLOW_DIR)/common/spares.tcl
-reserve_spare_tracks
+# Layers and capacity as every routing stage sets them (setup.tcl)
+set_flow_route_capacity
 
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_grt_congestion_first.rpt -verbose

@@ -68,3 +68,22 @@ proc straight_buffers {} {
     }
     return [dict keys $buffers]
 }
+
+# ----------------------------------------------------------------------------
+# Global route capacity
+# ----------------------------------------------------------------------------
+
+# Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh.
+# M2 holds the cells' pins, and most of the detailed router's violations:
+# half its tracks stay free, and half of M2 and M3 over each spare group.
+# The global router keeps none of this in the database, so every stage that
+# routes globally, incremental routes included, sets it again: release-7's
+# eco stage, whose incremental route ran at full capacity, left 316 router
+# markers, 306 of them within 10 um of its 158 changed cells (record 2.41).
+proc set_flow_route_capacity {} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2 0.5
+    set_global_routing_layer_adjustment M3-M7 0.25
+    source $::env(FLOW_DIR)/common/spares.tcl
+    reserve_spare_tracks
+}
