@@ -112,10 +112,14 @@ if {$eco} {
         dict set before_locations [$inst getName] [$inst getLocation]
     }
 
-    # Repair. Hold and slew keep 10 ps in hand on every path, not only on
-    # the failing ones, because the route below may lay every signal wire
-    # again, which moves slack by some ps (up to 7.7 ps at FF in release-2's
-    # finish stage; 7 ps in the sign-off help's notes on ECOs). Pins are not
+    # Repair. Slew keeps 10 ps in hand on every net. Hold keeps 5 ps on
+    # every path, not only on the failing ones, since the route below moves
+    # slack by some ps; the finish stage before it has kept 10. At 10 ps
+    # here release-7's eco stage buffered 152 endpoints (146 lay between 0
+    # and 10 ps at FF on its finish database, 5 under 5 ps) with 153 hold
+    # buffers, up to 7 in a 30 by 18 um window, and its route stuck at 312
+    # to 316 markers, 306 of them within 10 um of those buffers, which a
+    # full reroute did not clear either (records 2.41 and 2.43). Pins are not
     # swapped: the extracted parasitics have no node for a net's new pin, and
     # release-3's swap was timed 11.7 ps better than the 0.4 ps it gained.
     global_route -start_incremental
@@ -125,7 +129,7 @@ if {$eco} {
     # incremental global routes stopped trial top-5 on RSZ-0074 (a route
     # that reached 1 of a net's 2 pins)
     repair_timing -setup -setup_margin $setup_margin -sequence vt_swap,sizeup -repair_tns 100 -verbose
-    repair_timing -hold -hold_margin 10 -setup_margin $setup_margin -verbose
+    repair_timing -hold -hold_margin 5 -setup_margin $setup_margin -verbose
 
     # New cells stay one site clear of their neighbours, because an abutting
     # cell can block a neighbour's pin access (DRT-1231)
