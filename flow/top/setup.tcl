@@ -76,10 +76,9 @@ proc straight_buffers {} {
 # Signals on M2 to M7, clocks from M4; M8 and M9 carry the power mesh.
 # M2 holds the cells' pins, and most of the detailed router's violations:
 # half its tracks stay free, and half of M2 and M3 over each spare group.
-# The global router keeps none of this in the database, so every stage that
-# routes globally, incremental routes included, sets it again: release-7's
-# eco stage, whose incremental route ran at full capacity, left 316 router
-# markers, 306 of them within 10 um of its 158 changed cells (record 2.41).
+# The global router keeps none of this in the database, so a later stage
+# that routes globally sets it again: the global route stage and the eco
+# stage do (records 2.41 and 2.43).
 proc set_flow_route_capacity {} {
     set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2 0.5
