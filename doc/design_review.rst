@@ -586,7 +586,9 @@ and what was done with them are listed in the following table.
 ===========================================
 
 Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
-2.39) showed the following, listed with what was done and what stays open.
+2.39) showed the following, listed with what was done and what stays open;
+G1 to G3 are brought up to date, and G6 was added, from release-7 and the
+trials and rehearsals on it (records 2.41 to 2.43).
 
 .. list-table::
    :header-rows: 1
@@ -610,8 +612,11 @@ Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
        a7a8856). Trial tri-6, with the first change, read G0 skew 98.2 ps
        at the finish stage (release-6: 104.3 there); trial tri-6b, with
        both, spread the core_clk flops over 52.1 ps at global route
-       (release-6: 81.7) (record 2.40). Open until a run from a clean
-       checkout passes.
+       (release-6: 81.7) (record 2.40). Release-7, a clean run with both
+       changes, read G0 skew 73.3 ps on its finish stage's database (14 of
+       14 items of the check pass), and so did trial tri-7b on its routed
+       top (records 2.41 and 2.43); release-7 itself stopped in its eco
+       stage (G6). Open until a run from a clean checkout passes.
    * - G2
      - The metal-only route does not converge by listing markers' nets in
        ``LEVEL.free`` where nets are dense: at the top every round of
@@ -619,11 +624,16 @@ Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
        against held neighbours, from 1 to 9. At ``port_west`` it converged
        in two rounds.
      - high
-     - Open. The top rehearsal is signed off with one marker left, and
-       ``eco/rehearsal_top/saponite.free`` keeps the two nets that leave
-       the fewest. A remedy to try is a keep-out on the marker's layer
-       and place for the changed net's route, instead of routing the
-       neighbour again.
+     - Open. The top rehearsal on release-6 was signed off with one
+       marker left. ``make metal-eco`` now takes keep-outs at sign-off's
+       markers (``LEVEL.keepout``, commit 8db7760): routing obstructions
+       for the route alone, which move the routed net's wire off the held
+       wire's corner without routing the neighbour again. They were
+       checked on bad and good files but not yet in a route: on trial
+       tri-7b's top the same change routed with no marker and no listed
+       net (sign-off's routing check passed at once), so
+       ``eco/rehearsal_top/saponite.free``, which named release-6's nets,
+       is removed (record 2.43).
    * - G3
      - The metal-only stage's own extraction, after a route with every
        other net held, reads 120,194 resistor segments for ``port_west``
@@ -632,10 +642,20 @@ Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
        +23.1 ps at ``port_west``, +20.1 against +16.4 at the top, flat
        timing +25.5 against +16.4 ps).
      - medium
-     - Open. Sign-off extracts on its own and read the release's figures
-       (+23.2 against +23.1 ps at ``port_west``), so the rehearsal's
-       verdicts stand on sign-off; its flow figures, flat timing and port
-       budgets are optimistic by up to 11 ps of setup.
+     - Fixed (commit 803d87c). The route's session reads the design from
+       DEF, so its technology had the LEF's layer and via resistances, not
+       the flow's (``set_layer_rc`` of the platform, which the flow's
+       databases carry); the stage's extraction of the database that it
+       wrote then read about half the resistance. The released
+       ``port_west`` DEF extracted in such a session gave 120,124
+       segments, and 174,294, the release's figure, once the flow's
+       resistances were set. The session now sets them after it reads the
+       DEF. On release-7's ``port_west`` the rehearsal's own extraction
+       gives 174,435 segments and setup +23.2 ps at SS against the
+       release's +23.1 (record 2.42). Sign-off extracts on its own, so
+       the earlier rehearsal's verdicts stood on sign-off; its flow
+       figures, flat timing and port budgets (record 2.39) were
+       optimistic.
    * - G4
      - Flat timing left 30,284 clock pins untimed in shift mode on the port
        rehearsal's merged top, because its rule for clock-gate test
@@ -653,4 +673,20 @@ Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
      - Open, listed since record 2.35. The bench's registers run and the
        frozen comparison cover the rehearsal; a later change should act in
        the functional mode.
+   * - G6
+     - Release-7's top eco stage stopped: it repaired hold to 10 ps on
+       every path, which put 153 hold buffers on 152 endpoints (146 lay
+       between 0 and 10 ps at FF, 1 under 0), up to 7 of them in a window
+       of 30 by 18 um, and its route of the changed nets stood at 316
+       markers, 306 of them within 10 um of those buffers; the fallback,
+       every signal wire laid again on the kept guides, stood at 316 too.
+       Setting the design's global route capacity in the stage (it had
+       run at full capacity) changed nothing (trial tri-7: 312).
+     - high
+     - The eco stage repairs hold to 5 ps (commit c663f18), after the
+       finish stage's 10. Trial tri-7b, on release-7's finish database:
+       10 cells changed (5 hold buffers), 175 nets routed again, 0
+       markers after 4 iterations; the flow reads setup +17.5 ps at SS and
+       hold +5.6 ps at FF (records 2.41 and 2.43). Open until a run from a
+       clean checkout passes.
 

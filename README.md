@@ -40,11 +40,18 @@ metal-only change on the released databases with its two rehearsals in
 one: the top's latency group G0 spreads over 104.6 ps against 100, because
 17 flops sit behind a clock gate 35 um from its gated tree's root buffer.
 The tree stage now moves such a root buffer beside its gate and hangs far
-flops at their leaf's level (trials tri-6 and tri-6b, record 2.40);
-release 1.2 needs one more run from a clean checkout with those changes. The
-rehearsals of the metal-only change ran on release-6's databases (record
-2.39). The table below is release-6's; release 1.1 (release-3) remains the
-last release with every check passing.
+flops at their leaf's level (trials tri-6 and tri-6b, record 2.40). The
+second run from a clean checkout (commit 629c0f5, run release-7, record
+2.41) signed off both ports again and brought G0 to 73.3 ps on the top's
+finish stage, but its top stopped in the eco stage: repairing hold to 10 ps
+on every path put 153 hold buffers into crowded rows, and the route stood
+at 316 markers beside them. The eco stage now repairs hold to 5 ps (commit
+c663f18); trial tri-7b ran it on release-7's finish database and routed
+with 0 markers, and the top rehearsal routed on that top at once (record
+2.43). The metal-only stage's own extraction now uses the flow's
+resistances (record 2.42). Release 1.2 needs one more run from a clean
+checkout. The table below is release-6's; release 1.1 (release-3) remains
+the last release with every check passing.
 
 ## Targets and results
 
