@@ -687,6 +687,7 @@ trials and rehearsals on it (records 2.41 to 2.43).
        finish stage's 10. Trial tri-7b, on release-7's finish database:
        10 cells changed (5 hold buffers), 175 nets routed again, 0
        markers after 4 iterations; the flow reads setup +17.5 ps at SS and
-       hold +5.6 ps at FF (records 2.41 and 2.43). Open until a run from a
-       clean checkout passes.
+       hold +5.6 ps at FF, and sign-off gave ``SIGNOFF PASS saponite``, 30
+       checks, setup +11.4 ps and hold +5.6 ps (records 2.41 and 2.43).
+       Open until a run from a clean checkout passes.
 

@@ -355,5 +355,5 @@ rehearsals of a metal-only fix ran on release-6's databases (record 2.39).
 The second run (commit 629c0f5, run release-7, record 2.41) signed off
 both ports and stopped in the top's eco stage with 316 router markers
 beside its 153 new hold buffers; the eco stage now repairs hold to 5 ps,
-and trial tri-7b, on release-7's finish database, routed clean (record
-2.43). Release 1.2 still needs a run from a clean checkout.
+and trial tri-7b, on release-7's finish database, routed clean and was
+signed off (record 2.43). Release 1.2 still needs a run from a clean checkout.

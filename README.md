@@ -46,9 +46,11 @@ second run from a clean checkout (commit 629c0f5, run release-7, record
 finish stage, but its top stopped in the eco stage: repairing hold to 10 ps
 on every path put 153 hold buffers into crowded rows, and the route stood
 at 316 markers beside them. The eco stage now repairs hold to 5 ps (commit
-c663f18); trial tri-7b ran it on release-7's finish database and routed
-with 0 markers, and the top rehearsal routed on that top at once (record
-2.43). The metal-only stage's own extraction now uses the flow's
+c663f18); trial tri-7b ran it on release-7's finish database, routed
+with 0 markers and gave `SIGNOFF PASS saponite` (30 checks, setup +11.4 ps
+at SS, hold +5.6 ps at FF, G0 skew 73.3 ps), and the top rehearsal routed
+on that top at once and passed 28 checks with drc and mutants left out
+(record 2.43). The metal-only stage's own extraction now uses the flow's
 resistances (record 2.42). Release 1.2 needs one more run from a clean
 checkout. The table below is release-6's; release 1.1 (release-3) remains
 the last release with every check passing.
