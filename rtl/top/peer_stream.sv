@@ -50,8 +50,10 @@ module peer_stream (
   // Output register and skid register
   // --------------------------------------------------------------------------
 
-  // The output register is txw_ itself. A word accepted while it is held
-  // waits in the skid register, and ready falls until the skid drains.
+  // The output register is txw_ itself. Ready follows the port's txw_ready
+  // one cycle later, so it is low while the port's transmit session is not up
+  // (txw_ready is low then). A word accepted in the cycle that txw_ready
+  // falls waits in the skid register until txw_ready rises again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       txw_valid  <= 1'b0;
@@ -64,7 +66,7 @@ module peer_stream (
       end else if (accept) begin
         skid_valid <= 1'b1;
       end
-      conv_ready <= enable && (output_free || !(skid_valid || accept));
+      conv_ready <= enable && txw_ready;
     end
   end
 
