@@ -25,6 +25,11 @@ module saponite_tb;
   localparam int TX_RESET_LENGTH   = 32;
   localparam int RING_RESET_LENGTH = 4;
 
+  // convN_ready is low within 6 core_clk cycles of a transmit reset here,
+  // where every synchroniser takes exactly two cycles, with one phy_tx_clk
+  // cycle for the flags and one each for txw_ready and convN_ready
+  localparam int TX_READY_FALL = 6;
+
   // With the idle cycles before the CRC beat, the reads of a packet may wait
   // 1.76 ns (2 core cycles) at 16 entries and 18.04 ns (20.3 cycles) at 24.
   // A stop of 12 cycles lies well between, so 16 entries must drop and 24
@@ -393,10 +398,10 @@ module saponite_tb;
       wait (clocks_ready);
       #(rx_phase[n]);
       forever begin
-        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 1;
-        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 0;
         while (!rx_clock_run[n])
           #(rx_period[n]);
+        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 1;
+        #(half_period(rx_period[n], 6.0 + 0.05 * n, rx_fixed)) phy_rx_clk[n] = 0;
       end
     end
 
@@ -405,10 +410,10 @@ module saponite_tb;
       wait (clocks_ready);
       #(tx_phase[n]);
       forever begin
-        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 1;
-        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 0;
         while (!tx_clock_run[n])
           #(tx_period[n]);
+        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 1;
+        #(half_period(tx_period[n], tx_slow_period[n], tx_fixed)) phy_tx_clk[n] = 0;
       end
     end
   end
@@ -678,6 +683,37 @@ module saponite_tb;
     for (int s = 0; s < 9; s++)
       if (conv_ready[s])
         model.fail($sformatf("conv%0d_ready high during %s", s, phase));
+  endfunction
+
+  // streams of ports whose transmit session is down
+  bit     transmit_down [8];
+  int     down_offers   [8];
+  int     down_ready    [8];
+  int     down_taken    [8];
+  longint down_first_ps [8];
+
+  always @(posedge core_clk) begin
+    for (int n = 0; n < 8; n++) begin
+      if (!transmit_down[n])
+        continue;
+      if (conv_valid[n] && core_rst_n && !core_pause)
+        down_offers[n]++;
+      if (conv_ready[n]) begin
+        if (down_ready[n] == 0)
+          down_first_ps[n] = now_ps();
+        down_ready[n]++;
+        if (conv_valid[n])
+          down_taken[n]++;
+      end
+    end
+  end
+
+  function automatic void check_session_down(int n);
+    if (down_offers[n] == 0)
+      model.fail($sformatf("bench: conv%0d offered no word with the window open while port %0d was down", n, n));
+    if (down_ready[n] > 0)
+      model.fail($sformatf("conv%0d_ready high in %0d cycles from %0.1f ns and %0d words taken while port %0d's transmit session is down",
+                           n, down_ready[n], real'(down_first_ps[n]) / 1000.0, down_taken[n], n));
   endfunction
 
   function automatic void core_asserted();
@@ -1880,14 +1916,98 @@ module saponite_tb;
     finish_run(8'h00, 8'h00);
   endtask
 
+  // A receive clock stops and a receive reset is held in mid-traffic, with
+  // ring accesses to both. Port 7 has no peer and its PHY clocks never run,
+  // and port 2 is held in transmit reset across a core reset, past the tick
+  // that opens the window. Neither stream may take a word until its port's
+  // transmit session is up.
   task automatic run_link_down();
-    int plain_cycles;
+    int     plain_cycles;
+    int     cycles;
+    int     taken;
+    int     limit;
+    int     packets;
+    longint fall_ps;
+    longint bound_ps;
+    longint last_high_ps;
+
     model.marker_mode = 1;
     marker_data = 1;
+
+    // Port 7's clocks never run, so its resets end after their length in time
+    #(real'(TX_RESET_LENGTH + 4) * tx_period[7]);
+    rx_reset_request[7] = 0;
+    tx_reset_request[7] = 0;
+    phy_rx_rst_n[7] = 1'b1;
+    phy_tx_rst_n[7] = 1'b1;
+    transmit_down[7] = 1;
+
     wait_ready();
     start_ticks();
-    start_traffic(8'hFF, 1, 8'hFF);
-    wait_ticks(10);
+    start_traffic(8'h7F, 1, 8'hFF);
+    wait_ticks(16);
+
+    // transmit reset of port 2 in traffic, with conv2_ready high
+    while (!conv_ready[2])
+      @(posedge core_clk);
+    tx_reset_request[2] = 1_000_000;
+    wait (!phy_tx_rst_n[2]);
+    fall_ps = now_ps();
+    bound_ps = fall_ps + longint'(real'(TX_READY_FALL) * core_period * 1000.0);
+    if (!conv_ready[2])
+      model.fail("bench: conv2_ready already low when phy2_tx_rst_n fell");
+
+    // conv2_ready must read low at every core_clk edge past the bound
+    cycles = 0;
+    taken = 0;
+    last_high_ps = fall_ps;
+    @(posedge core_clk);
+    while (conv_ready[2] && cycles < 4 * TX_READY_FALL) begin
+      if (now_ps() > bound_ps)
+        model.fail($sformatf("conv2_ready high at %0.1f ns, %0.2f core_clk periods after phy2_tx_rst_n fell (at most %0d)",
+                             real'(now_ps()) / 1000.0, real'(now_ps() - fall_ps) / (core_period * 1000.0),
+                             TX_READY_FALL));
+      if (conv_valid[2])
+        taken++;
+      cycles++;
+      last_high_ps = now_ps();
+      @(posedge core_clk);
+    end
+    $display("conv2_ready low %0d core_clk cycles after phy2_tx_rst_n fell, last high %0.2f periods after it, %0d words taken on conv2 meanwhile",
+             cycles, real'(last_high_ps - fall_ps) / (core_period * 1000.0), taken);
+    transmit_down[2] = 1;
+
+    // core reset 30 cycles after the transmit reset, window open again
+    core_cycles(29 - cycles);
+    core_reset(CORE_RESET_LENGTH + 1);
+    while (core_pause)
+      @(posedge core_clk);
+    wait_ticks(6);
+
+    // port 2's session comes up again
+    tx_reset_left[2] = 1;
+    while (!phy_tx_rst_n[2])
+      @(posedge core_clk);
+    transmit_down[2] = 0;
+    check_session_down(2);
+    limit = int'($ceil(16.0 * tx_period[2] / core_period)) + 4;
+    cycles = 0;
+    while (!conv_ready[2] && cycles < limit) begin
+      cycles++;
+      @(posedge core_clk);
+    end
+    if (!conv_ready[2])
+      model.fail($sformatf("conv2_ready still low %0d core_clk cycles after phy2_tx_rst_n rose", cycles));
+    else
+      $display("conv2_ready high %0d core_clk cycles after phy2_tx_rst_n rose", cycles);
+
+    taken = conv_accepted[2];
+    packets = tx_packets[2];
+    wait_ticks(12);
+    if (conv_accepted[2] == taken)
+      model.fail("no word taken on conv2 after port 2's transmit session came up");
+    if (tx_packets[2] == packets)
+      model.fail("no packet sent on phy2_tx after port 2's transmit session came up");
 
     // a plain access sets the bound for an error that comes at once
     begin
@@ -1940,6 +2060,9 @@ module saponite_tb;
       ring_access(6, 0, 8'h01, 32'd0, got, done, error, value, cycles);
       if (!got || error || value != 32'h4 + 32'h8)
         model.fail($sformatf("port 5 READY reads %h in receive reset, expected 0000000c", value));
+      ring_access(8, 0, 8'h01, 32'd0, got, done, error, value, cycles);
+      if (!got || error || value != 32'h8)
+        model.fail($sformatf("port 7 READY reads %h with its PHY clocks never started, expected 00000008", value));
       ring_access(1, 0, 8'h20, 32'd0, got, done, error, value, cycles);
       if (!got || error)
         model.fail("port 0 transmit domain not reachable while its receive clock is stopped");
@@ -1965,8 +2088,14 @@ module saponite_tb;
     quiet_clocks(0);
     model.close_window(rx_window[0], now_ps() + 100_000);
     release_ticks();
-    start_traffic(8'hFF, 1, 8'hFF);
+    start_traffic(8'h7F, 1, 8'hFF);
     wait_ticks(30);
+
+    // the convolver drops the epochs that port 7 never took
+    check_session_down(7);
+    transmit_down[7] = 0;
+    conv_enable[7] = 0;
+    conv_count[7] = 0;
     finish_run(8'h25, 8'hFF);
   endtask
 
@@ -2364,6 +2493,12 @@ module saponite_tb;
       gap_mode[n] = (test_name == "aligned" || test_name == "holdback") ? 2 : 0;
     end
 
+    // port 7 has no peer in the link_down run, so its PHY clocks never start
+    if (test_name == "link_down") begin
+      rx_clock_run[7] = 0;
+      tx_clock_run[7] = 0;
+    end
+
     // A clock that a plusarg sets keeps that period through the whole run, as
     // at the signed-off periods for power, and every port gets the same one.
     core_fixed = $value$plusargs("core_period_ns=%f", period);
@@ -2454,6 +2589,13 @@ module saponite_tb;
       conv_last[s] = 1'b0;
       conv_data[s] = 64'd0;
       conv_epoch[s] = 16'd0;
+    end
+    for (int n = 0; n < 8; n++) begin
+      transmit_down[n] = 0;
+      down_offers[n] = 0;
+      down_ready[n] = 0;
+      down_taken[n] = 0;
+      down_first_ps[n] = 0;
     end
     for (int n = 0; n < 8; n++) begin
       peer_enable[n] = 0;
