@@ -175,6 +175,9 @@ within 16 cycles of the slower clock of the crossing after the last reset is
 released (interface specification, section 2.3). After a core reset the
 block clears its SRAMs for 256 core cycles and accepts no word until the
 first ``time_tick`` after the clear (interface specification, section 5.6).
+The convolver must be reset with ``core_rst_n`` and start at pair 0 of an
+epoch, because the top tags the first word after a core reset as pair 0
+(interface specification, section 5.1).
 
 5. Scan
 =======

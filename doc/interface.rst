@@ -80,6 +80,21 @@ session is not up. In that state ``convN_ready``, ``rxw_ready`` and
 ``phyN_tx_valid`` are low, and a packet that arrives on ``phyN_rx_`` is
 dropped and counted as in section 4.4.
 
+The core side learns of a transmit reset only through the session flags'
+synchronisers, and ``txw_ready`` and ``convN_ready`` are registered. At the
+func periods ``convN_ready`` is therefore low within 7 ``core_clk`` cycles of
+the assertion of ``phyN_tx_rst_n``. The time is one ``phyN_tx_clk`` cycle for
+the transmit side's flags, two or three cycles of the synchroniser, and one
+each for ``txw_ready`` and ``convN_ready``. Of the words taken in that time,
+those that reach the port are lost with the flush. Up to two wait in the top
+and enter the new session when ``txw_ready`` rises, where the order rule of
+section 4.3 applies to them, unless a core reset clears them first.
+
+Every output is driven by a flop, and these flops have synchronous resets. A
+registered output therefore takes its reset value at the first edge of its
+clock after the assertion, and a word handed over on ``convN_`` at that edge
+is lost.
+
 SRAM contents survive every reset. After a core reset, the top clears every
 accumulator row and delay-line row (section 5.6) before any stream is ready.
 
@@ -334,7 +349,8 @@ outcomes are listed in the following table in order of precedence.
 condition                                           outcome                counter
 ==================================================  =====================  =============
 fewer than 8 free entries at ``sop``, or session    dropped whole          ``DROPPED``
-not up at ``sop``
+not up at ``sop``, or session down while the
+packet is in progress
 ``sop`` before beat 9 of the current packet         current packet         ``CRC_ERRORS``
                                                     rewound, new packet
                                                     starts
@@ -348,13 +364,16 @@ accepted otherwise                                  committed              ``RX_
 
 L and S are the timestamp and sequence number of the last accepted packet.
 They are undefined after a receive reset and after a session flush, and the
-first packet after either is neither a repeat nor a gap. A counted packet is
-one counted in ``DROPPED``, ``CRC_ERRORS`` or ``SEQ_ERRORS``. Malformed
-packets count as CRC errors. The repeat rule therefore holds within one
-receive session only. A packet that a peer sent before a receive reset and
-sends again after it would be accepted twice, so a peer never resends a
-packet. Valid beats without ``sop``
-outside a packet are ignored.
+first packet after either is neither a repeat nor a gap. The repeat rule
+therefore holds within one receive session only. A packet that a peer sent
+before a receive reset and sends again after it would be accepted twice, so a
+peer never resends a packet. A counted packet is one counted in ``DROPPED``,
+``CRC_ERRORS`` or ``SEQ_ERRORS``. A packet cut short by a ``sop`` and a packet
+with an odd timestamp count as CRC errors. At a ``sop`` that cuts the current
+packet short, the cut packet's entries count as free when the new packet is
+judged for space. The receiver does not check bits 63:32 of beats 0 and 9,
+although those of beat 0 enter the CRC. Valid beats without ``sop`` outside a
+packet are ignored.
 
 A committed packet steps a Gray count of committed packets by one. Only that
 count crosses to the core, because a word pointer would move by eight and
@@ -380,8 +399,9 @@ the epoch of the word and is held with it. The convolver sends the four words
 of an epoch in pair order, with ``convN_last`` on pair 3, and after a stall it
 may discard only whole epochs. The top tags each word with its pair, which is
 the count of words since the last ``convN_last`` or since the first word whose
-``convN_epoch`` differs from the previous word's, whichever is later. The first
-word after a core reset is pair 0.
+``convN_epoch`` differs from the previous word's, whichever is later. The top
+tags the first word after a core reset as pair 0, so the convolver is reset
+with ``core_rst_n`` and starts at pair 0 of an epoch after it.
 
 Streams 0 to 7 go to port N's ``txw_`` interface. Stream 8 (local) joins the
 accumulator crossbar beside the eight ports' ``rxw_`` outputs. ``convN_ready``
@@ -486,10 +506,12 @@ high.
 
 After a core reset the top writes zero into all 128 rows of the eight banks in
 parallel (128 cycles) and into all 256 rows of the four delay lines in
-parallel (256 cycles). During the sweep and until the first ``time_tick``
-after it, every ``convN_ready`` and every ``rxw_ready`` is low and nothing is
-played. At that first tick the sequencer sets P = T without playing, so the
-window opens at epochs T + 1 to T + 256.
+parallel (256 cycles). The sweep ends 258 ``core_clk`` cycles after
+``core_rst_n`` rises (two cycles of the reset synchroniser and 256 of the
+sweep), and the first ``time_tick`` from then on opens the window. During the
+sweep and until that tick, every ``convN_ready`` and every ``rxw_ready`` is
+low and nothing is played. At that first tick the sequencer sets P = T without
+playing, so the window opens at epochs T + 1 to T + 256.
 
 6. Register ring
 ================
@@ -498,7 +520,8 @@ window opens at epochs T + 1 to T + 256.
 ----------
 
 The ring is byte wide and runs on ``ring_clk``. A frame is seven bytes on
-consecutive cycles with ``ring_in_frame`` high. The bytes are listed in the
+consecutive cycles with ``ring_in_frame`` high. A frame may start in the first
+``ring_clk`` cycle after ``ring_rst_n`` rises. The bytes are listed in the
 following table.
 
 ====  ===========================================================
@@ -516,10 +539,11 @@ stores the whole frame and then forwards it with the hop count decremented by
 one, modulo 256. The node that receives hop 0 executes the access, sets done,
 sets error if the access failed, and for a read replaces the data with the
 register's value. A frame therefore leaves ``ring_out_`` with its hop count
-reduced by 9. A frame whose hop count reaches no node passes through with
-done clear. A frame that arrives while a node still holds the previous one is
-ignored, and a frame cut short by a ring reset is dropped. One frame is in flight at a time. The host sends the next frame
-only after the previous one has left ``ring_out_``.
+reduced by 9. The data of a read that ends with error is undefined. A frame
+whose hop count reaches no node passes through with done clear. A frame that
+arrives while a node still holds the previous one is ignored, and a frame cut
+short by a ring reset is dropped. One frame is in flight at a time. The host
+sends the next frame only after the previous one has left ``ring_out_``.
 
 6.2 Domain access
 -----------------
@@ -578,7 +602,8 @@ address  name               access  reset  contents
 0x01     ``READY``          R       0      bit 1 receive, bit 2 transmit,
                                            bit 3 core ready
 0x10     ``RX_PACKETS``     RW      0      packets committed
-0x11     ``CRC_ERRORS``     RW      0      CRC errors and malformed packets
+0x11     ``CRC_ERRORS``     RW      0      CRC mismatches, odd timestamps
+                                           and packets cut short
 0x12     ``SEQ_ERRORS``     RW      0      repeated or old packets dropped
 0x13     ``SEQ_GAPS``       RW      0      sequence gaps accepted
 0x14     ``DROPPED``        RW      0      packets dropped whole

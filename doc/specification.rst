@@ -803,15 +803,17 @@ run                    what it covers
                        ``FIGURE accumulations_per_epoch``, gives the activity for power
 ``aligned``            back-to-back packets on all eight links in step, idle cycles before the CRC
                        beat, no dropped packet
-``link_errors``        CRC errors, malformed packets, a repeated packet, sequence gaps, a peer's
-                       transmit reset after many packets
+``link_errors``        CRC errors, odd timestamps, packets cut short, a repeated packet, sequence
+                       gaps, a peer's transmit reset after many packets
 ``resets_alone``       each reset alone at its minimum length in mid-traffic and in each cycle of a
                        crossing, with an access in the first cycle after it ends
 ``resets_together``    all resets together at their minimum length, from a random start state and
                        in mid-traffic
 ``latency``            ``LATENCY`` raised and lowered by 3 while running, with non-zero node delays
 ``link_down``          a receive clock stopped and a receive reset held in mid-traffic, ring
-                       accesses to them and to other domains
+                       accesses to them and to other domains, a port whose PHY clocks never
+                       run and a port in transmit reset across a core reset, whose streams
+                       take no word until the session is up
 ``window``             words at the window edges, epoch wrap, same-sign saturation
 ``stall``              a peer stream stalled for many epochs while the convolver discards whole
                        epochs

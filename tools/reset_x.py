@@ -16,8 +16,11 @@ import scan_shift
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# Minimum length of every reset, in cycles of its own clock (interface
-# specification, section 2.2)
+# Each reset is held for four rising edges of its own clock, the ring reset's
+# minimum. The core, receive and transmit minima of interface specification
+# section 2.2 are longer only because they must span four ring_clk cycles for
+# the ring's crossings, while a domain's own flops take their reset at the
+# first edge after the asynchronous assertion.
 RESET_CYCLES = 4
 
 # Data outputs that the interface specification leaves undefined while their
