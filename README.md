@@ -107,9 +107,12 @@ The RTL is frozen at commit 0faf8e3. It follows the first freeze (commit
 select stage (commit 13edceb) and that stage's assertions (commit 0faf8e3),
 each with its reason in its commit message and in `doc/design_review.rst`,
 section 4. After it, an RTL change needs a reason from a report, a review
-item or a failing test, written in its commit message. The one change since
-is the `REVISION` register of release 1.2 (commit a1beb68, finding F1 of
-`doc/design_review.rst`, section 5).
+item or a failing test, written in its commit message. Two changes have
+been made since: the `REVISION` register of release 1.2 (commit a1beb68,
+finding F1 of `doc/design_review.rst`, section 5), and the peer stream's
+ready, which follows the port's `txw_ready` so that `convN_ready` is low
+while port N's transmit session is not up (commit eaa68d6, for the failing
+case in its message, which the bench's `link_down` run covers).
 
 ## Building and testing
 
@@ -132,7 +135,7 @@ project's sign-off. Only `SIGNOFF PASS` from it counts as signed off.
 | `make model` | the Murphi models of the link commit rules, the bank pipeline and a ring crossing (outside CI), the ring model with resets one ring edge shorter than the minimum (review item I4) and the bank model with the window pointer one cycle early, both of which must fail |
 | `make bench-registers` | the testbench run `registers`, which reads every register of the ring map after reset, writes and reads back every writable one and writes every read-only one, at the top (part of `make signoff`; left out of the sign-off bench, which holds twelve runs) |
 | `make spares`, `make spares-case` | the spare cells' share of each level's standard-cell area, the farthest row point from a group, and that every group is whole and tied; the case fails it on damaged databases |
-| `make metal-eco ECO=NAME` | a metal-only change `eco/NAME` on the released databases: refuses a start that differs from `runs/LEVEL_base_layers.txt`, rewires spare and tie cells only, routes the changed nets with every other net held, signs each level off against its released database (`[frozen]`); `make metal-eco-refuse-case` shows the refusal |
+| `make metal-eco ECO=NAME` | a metal-only change `eco/NAME` on the released databases: refuses a start that differs from `runs/LEVEL_base_layers.txt`, rewires spare and tie cells only, routes the changed nets with every other net held, signs each level off against its released database (`[frozen]`); `make metal-eco-refuse-case` shows the refusal. The two rehearsals in `eco/` name nets and cells of earlier databases and are outside `make signoff` and CI: they run at commit fb7a913, the port rehearsal on release-7's `port_west` (`runs/runs.rst`, record 2.42; its top half last ran on release-6's top, record 2.39) and the top rehearsal on trial tri-7b's top (record 2.43) |
 | `make bench-fifo16` | the `holdback` run on a copy of the RTL with 16-entry receive FIFOs, which must drop packets |
 
 `build/` holds every generated file and is not committed.
