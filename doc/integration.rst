@@ -359,4 +359,9 @@ The second run (commit 629c0f5, run release-7, record 2.41) signed off
 both ports and stopped in the top's eco stage with 316 router markers
 beside its 153 new hold buffers; the eco stage now repairs hold to 5 ps,
 and trial tri-7b, on release-7's finish database, routed clean and was
-signed off (record 2.43). Release 1.2 still needs a run from a clean checkout.
+signed off (record 2.43). The top's RTL has changed since, so that
+``convN_ready`` is low while port N's transmit session is not up (commit
+eaa68d6), and tri-7b's top is no longer the design. The third run (commit
+eaa68d6, run release-8, record 2.44) ended with the session while the
+ports were in their finish stage. Release 1.2 still needs a run from a
+clean checkout.

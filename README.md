@@ -51,9 +51,15 @@ with 0 markers and gave `SIGNOFF PASS saponite` (30 checks, setup +11.4 ps
 at SS, hold +5.6 ps at FF, G0 skew 73.3 ps), and the top rehearsal routed
 on that top at once and passed 28 checks with drc and mutants left out
 (record 2.43). The metal-only stage's own extraction now uses the flow's
-resistances (record 2.42). Release 1.2 needs one more run from a clean
-checkout. The table below is release-6's; release 1.1 (release-3) remains
-the last release with every check passing.
+resistances (record 2.42). Since then the peer stream's ready follows the
+port's `txw_ready` (commit eaa68d6), so that `convN_ready` is low while
+port N's transmit session is not up. The change is in the top's RTL alone,
+so tri-7b's top is no longer the design and the top must be laid out and
+signed off again. The third run from a clean checkout (commit eaa68d6, run
+release-8, record 2.44) was ended by the session's stop while the ports
+were still in their finish stage. Release 1.2 needs one more run from a
+clean checkout. The table below is release-6's; release 1.1 (release-3)
+remains the last release with every check passing.
 
 ## Targets and results
 
@@ -81,7 +87,7 @@ estimates. The run names are those of `runs/runs.rst`.
 | IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.93%, stacked 1.09% at most (own IR split passes; the SRAMs' power is an estimate) | 71aafe9, release-6 |
 | power | recorded | 5.66 mW (`port_west`), 5.63 mW (`port_south`); top 174.8 mW, 137.7 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 71aafe9, release-6 |
 | partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 29.8 ps left at least (`txw_ready` of `u_port7`), scan (partition maximum 40% + 200 ps) with 26.6 ps left at least (`scan_out[3]` of `u_port3`) | 71aafe9, `make port-budgets` on release-6's build after the run |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 71aafe9, release-6 |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 71aafe9, release-6; cd41f19, CI |
 | cells | about 202,000 planned | 213,396 in the flat timing session of the top; routed: 19,523 (`port_west`) and 19,457 (`port_south`), each placed four times, and 57,456 at the top | 71aafe9, release-6 |
 | spare cells | 1 to 2% of each level's standard-cell area; any point at most 30 um (ports) and 50 um (top) from a group | 20 groups of 14 cells in each port, 1.25% of its standard-cell area, farthest point 11.15 um (`port_west`) and 10.97 um (`port_south`); 56 groups at the top, 1.20%, farthest point 30.16 um (`make spares` passes) | 71aafe9, release-6 |
 | `REVISION` | base and metal revision, metal-programmable | reads 0x00000100 (base revision 1, metal revision 0) in `make bench-registers`; each rehearsal's patched bench reads 0x00000101 | 71aafe9, release-6; rehearsal-6 |
@@ -97,8 +103,15 @@ in `runs/function.rst`; the top's three, listed in
 `runs/saponite_signoff.txt`, are the three of release-3, which the
 lockstep run of `runs/function.rst` section 2 found equivalent at the
 ports. `make bench-registers` checked the ring register map at the top.
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at commits
-71aafe9, f80c86b and a7a8856, 7 of 7 steps at 3 threads each time.
+At commit cd41f19 (the peer stream's ready change, the `link_down` run's
+transmit-session case and the interface specification's corrections) CI's
+function step passed at the top: 32 of 32 bench items in twelve runs,
+lines 99.88% and branches 99.73%, mutants 27 of 30 with the same three
+survivors and 20 of 20, 36.00 accumulations per epoch; `make
+reset-x-saponite` passed on that RTL, and sign-off's gatesim passed all
+twelve runs on the top's synthesised netlist (record 2.44). CI (`.ci/run` in a
+fresh clone with an empty HOME) passed at commits 71aafe9, f80c86b,
+a7a8856 and cd41f19, 7 of 7 steps at 3 threads each time.
 
 ## RTL freeze
 
