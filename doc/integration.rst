@@ -362,6 +362,6 @@ and trial tri-7b, on release-7's finish database, routed clean and was
 signed off (record 2.43). The top's RTL has changed since, so that
 ``convN_ready`` is low while port N's transmit session is not up (commit
 eaa68d6), and tri-7b's top is no longer the design. The third run (commit
-eaa68d6, run release-8, record 2.44) ended with the session while the
-ports were in their finish stage. Release 1.2 still needs a run from a
+eaa68d6, run release-8, record 2.44) ended with the session after the
+ports' layout and before their sign-off and the top's layout. Release 1.2 still needs a run from a
 clean checkout.

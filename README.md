@@ -56,8 +56,8 @@ port's `txw_ready` (commit eaa68d6), so that `convN_ready` is low while
 port N's transmit session is not up. The change is in the top's RTL alone,
 so tri-7b's top is no longer the design and the top must be laid out and
 signed off again. The third run from a clean checkout (commit eaa68d6, run
-release-8, record 2.44) was ended by the session's stop while the ports
-were still in their finish stage. Release 1.2 needs one more run from a
+release-8, record 2.44) built both ports again as before, and was ended
+by the session's stop before their sign-off and the top's layout. Release 1.2 needs one more run from a
 clean checkout. The table below is release-6's; release 1.1 (release-3)
 remains the last release with every check passing.
 
