@@ -202,7 +202,7 @@ $(TOP_DIR)/4_tree.odb: $(TOP_DIR)/stamps/cts.sha
 # The stitching record comes with the global placement
 $(TOP_DIR)/reports/3_scan_chains.txt: $(TOP_DIR)/3_gplace.odb ;
 
-$(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl flow/top/scan_reorder.tcl \
+$(TOP_DIR)/stamps/cts_repair.sha: $(TOP_DIR)/4_tree.odb flow/top/cts_repair.tcl flow/top/clock_cells.tcl flow/top/scan_reorder.tcl \
                                   $(TOP_DIR)/reports/3_scan_chains.txt $(TOP_REPORT_TCL) \
                                   $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) threads=$(TOP_THREADS))
@@ -265,7 +265,7 @@ global-route-saponite: $(TOP_DIR)/5_grt.odb runs/saponite_grt.txt ;
 
 route-saponite: $(TOP_DIR)/5_route.odb runs/saponite_route.txt ;
 
-$(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl flow/common/spares.tcl $(TOP_REPORT_TCL) \
+$(TOP_DIR)/stamps/global_route.sha: $(TOP_DIR)/4_cts.odb flow/top/global_route.tcl flow/top/clock_cells.tcl flow/common/spares.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),$(TOP_REPAIR_CORNERS) threads=$(TOP_THREADS))
 

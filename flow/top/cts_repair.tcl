@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/report.tcl
+source $::env(FLOW_DIR)/top/clock_cells.tcl
 
 read_db $::env(STAGE_DIR)/4_tree.odb
 set block [ord::get_db_block]
@@ -41,8 +42,11 @@ repair_timing -hold -hold_margin 3 -verbose
 
 # optimize_mirroring is left out: two builds of one commit flipped two
 # cells differently after it (runs exp-b and route-7), and nothing else in
-# the placement differed.
+# the placement differed. The clock tree's cells stay where the tree stage
+# put them (clock_cells.tcl).
+set locked [lock_clock_cells]
 detailed_placement
+unlock_cells $locked
 check_placement -verbose
 global_connect
 

@@ -4,6 +4,7 @@
 
 source $::env(FLOW_DIR)/top/setup.tcl
 source $::env(FLOW_DIR)/top/report.tcl
+source $::env(FLOW_DIR)/top/clock_cells.tcl
 
 read_db $::env(STAGE_DIR)/4_cts.odb
 set reports $::env(STAGE_DIR)/reports
@@ -48,11 +49,14 @@ repair_design
 # repair_design lays their repeaters along those routes, far from any row.
 # Legalisation may move a cell up to 100 um (route-9: 92 of 243 new buffers
 # over partitions or channels, 10 unplaced at the default of 27 um, and
-# 61 um the longest move).
+# 61 um the longest move). The clock tree's cells stay where the tree
+# stage put them (clock_cells.tcl).
 set legal_reach {-max_displacement {100 100}}
 
 global_route -start_incremental
+set locked [lock_clock_cells]
 detailed_placement {*}$legal_reach
+unlock_cells $locked
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_design.rpt
 
 estimate_parasitics -global_routing
@@ -60,7 +64,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 3 -verbose
 
 global_route -start_incremental
+set locked [lock_clock_cells]
 detailed_placement {*}$legal_reach
+unlock_cells $locked
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion_timing.rpt
 
 check_placement -verbose
