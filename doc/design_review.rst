@@ -588,7 +588,8 @@ and what was done with them are listed in the following table.
 Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
 2.39) showed the following, listed with what was done and what stays open;
 G1 to G3 are brought up to date, and G6 was added, from release-7 and the
-trials and rehearsals on it (records 2.41 to 2.43).
+trials and rehearsals on it (records 2.41 to 2.43); G1 and G6 also from
+release-8b (record 2.45).
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +617,17 @@ trials and rehearsals on it (records 2.41 to 2.43).
        changes, read G0 skew 73.3 ps on its finish stage's database (14 of
        14 items of the check pass), and so did trial tri-7b on its routed
        top (records 2.41 and 2.43); release-7 itself stopped in its eco
-       stage (G6). Open until a run from a clean checkout passes.
+       stage (G6). Release-8b, with the peer stream's ready change, read
+       G0 139.2 ps on its finish stage's database, 83 sinks over 600 ps:
+       the legalisations of the repair after the tree and of the global
+       route stage had moved 638 tree cells, 60 delay cells by more than
+       5 um, and the late branch's chain by up to 14.4 um. Those two
+       legalisations now lock the clock networks' cells
+       (``flow/top/clock_cells.tcl``). Trial tri-9, at global route: the
+       flops lie at 502.8 to 561.4 ps (58.6 ps of spread) against 511.5 to
+       611.9 ps (100.4 ps), but setup reads -110.6 ps on 74 endpoints
+       against -14.7 ps on 2, for a cause not yet read (record 2.45). Open
+       until that is read and a run from a clean checkout passes.
    * - G2
      - The metal-only route does not converge by listing markers' nets in
        ``LEVEL.free`` where nets are dense: at the top every round of
@@ -689,5 +700,9 @@ trials and rehearsals on it (records 2.41 to 2.43).
        markers after 4 iterations; the flow reads setup +17.5 ps at SS and
        hold +5.6 ps at FF, and sign-off gave ``SIGNOFF PASS saponite``, 30
        checks, setup +11.4 ps and hold +5.6 ps (records 2.41 and 2.43).
-       Open until a run from a clean checkout passes.
+       Release-8b's eco stage changed 22 cells (6 hold buffers) and routed
+       551 nets, and its route stood at 946 markers over the whole core,
+       not beside the changed cells; its fallback was stopped by hand
+       (record 2.45). The 5 ps margin does not settle the finding, and the
+       cause of a stuck route on so few changes is not found. Open.
 

@@ -363,5 +363,9 @@ signed off (record 2.43). The top's RTL has changed since, so that
 ``convN_ready`` is low while port N's transmit session is not up (commit
 eaa68d6), and tri-7b's top is no longer the design. The third run (commit
 eaa68d6, run release-8, record 2.44) ended with the session after the
-ports' layout and before their sign-off and the top's layout. Release 1.2 still needs a run from a
-clean checkout.
+ports' layout and before their sign-off and the top's layout. Resumed at
+commit b3583e4 (run release-8b, record 2.45), it signed off both ports
+again and laid out the top, whose latency group G0 missed on the finish
+stage's database (139.2 ps of skew, 83 sinks over 600 ps) and whose eco
+route stood at 946 markers. Release 1.2 still needs a run from a clean
+checkout.

@@ -57,8 +57,17 @@ port N's transmit session is not up. The change is in the top's RTL alone,
 so tri-7b's top is no longer the design and the top must be laid out and
 signed off again. The third run from a clean checkout (commit eaa68d6, run
 release-8, record 2.44) built both ports again as before, and was ended
-by the session's stop before their sign-off and the top's layout. Release 1.2 needs one more run from a
-clean checkout. The table below is release-6's; release 1.1 (release-3)
+by the session's stop before their sign-off and the top's layout. That
+run, resumed at commit b3583e4 in its own build folder (run release-8b,
+record 2.45), signed off both ports again with release-6's figures and
+laid out the top, but the top's latency group G0 spread over 139.2 ps on
+its finish stage's database, with 83 sinks over 600 ps, because the
+repair stages' legalisations had pulled the tree's delay chains apart;
+those legalisations now hold the clock networks' cells in place (trial
+tri-9, record 2.45). Its eco stage's route then stood at 946 markers and
+was stopped. At this machine's present speed a run from an empty build
+folder takes longer than one session (record 2.44). Release 1.2 needs
+one more run from a clean checkout. The table below is release-6's; release 1.1 (release-3)
 remains the last release with every check passing.
 
 ## Targets and results
