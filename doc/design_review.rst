@@ -626,8 +626,11 @@ release-8b (record 2.45).
        (``flow/top/clock_cells.tcl``). Trial tri-9, at global route: the
        flops lie at 502.8 to 561.4 ps (58.6 ps of spread) against 511.5 to
        611.9 ps (100.4 ps), but setup reads -110.6 ps on 74 endpoints
-       against -14.7 ps on 2, for a cause not yet read (record 2.45). Open
-       until that is read and a run from a clean checkout passes.
+       against -14.7 ps on 2: beside the locked delay chains the repair's
+       hold buffers land up to 11 um farther out (record 2.45). The
+       2,463 delay cells that balance every branch to the latest (520.1
+       ps) crowd that region. Open until the latest branch is brought in
+       and a run from a clean checkout passes.
    * - G2
      - The metal-only route does not converge by listing markers' nets in
        ``LEVEL.free`` where nets are dense: at the top every round of
