@@ -120,7 +120,8 @@ survivors and 20 of 20, 36.00 accumulations per epoch; `make
 reset-x-saponite` passed on that RTL, and sign-off's gatesim passed all
 twelve runs on the top's synthesised netlist (record 2.44). CI (`.ci/run` in a
 fresh clone with an empty HOME) passed at commits 71aafe9, f80c86b,
-a7a8856 and cd41f19, 7 of 7 steps at 3 threads each time.
+a7a8856 and cd41f19, 7 of 7 steps at 3 threads each time, and at commit
+2ecaf63 (the clock-cell lock), 7 of 7 at the default 8 threads (record 2.45).
 
 ## RTL freeze
 
