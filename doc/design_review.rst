@@ -629,8 +629,10 @@ release-8b (record 2.45).
        against -14.7 ps on 2: beside the locked delay chains the repair's
        hold buffers land up to 11 um farther out (record 2.45). The
        2,463 delay cells that balance every branch to the latest (520.1
-       ps) crowd that region. Open until the latest branch is brought in
-       and a run from a clean checkout passes.
+       ps) crowd that region. That latest branch is a group of 16 plain
+       register leaves about 90 ps behind their H-tree tap, 75 to 95 um
+       away (record 2.45). Open until those leaves hang on a nearer tap
+       or a repeater and a run from a clean checkout passes.
    * - G2
      - The metal-only route does not converge by listing markers' nets in
        ``LEVEL.free`` where nets are dense: at the top every round of
