@@ -226,6 +226,70 @@ puts [format "leaf buffers moved beside their flops: %d, by up to %.1f um" \
     [llength $moved] [tcl::mathfunc::max 0 {*}$moved]]
 
 # ----------------------------------------------------------------------------
+# Leaf buffers on their nearest tap
+# ----------------------------------------------------------------------------
+
+# The builder hangs each leaf buffer on an H-tree tap by the tree's
+# topology, not by where the leaf's flops lie. In release-8b, 16 leaves of
+# core_clk's register tree with their flops at (146 to 173, 154 to 176) hung
+# on clkbuf_5_15__f_core_clk_regs at (144.5, 80.6), 90 to 106 um away, while
+# clkbuf_5_18__f_core_clk_regs of the same level stood at (165.2, 167.3).
+# That tap's wire made those leaves' flops the latest register branch
+# (520.1 ps at the tree stage), to which every other branch was delayed
+# with 2,463 delay cells. A leaf buffer farther than tap_reach from its tap
+# moves to the nearest tap of the same tree and level, where that tap is
+# nearer by tap_gain at least; the leaf keeps the tree's depth.
+set tap_reach 40
+set tap_gain 20
+proc output_xy {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+# Taps: the buffers that drive leaf buffers, by tree and level
+set taps {}
+set leaf_inputs {}
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$inst getName] -> tree]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [driver_of [$input getNet]]
+    if {$driver eq ""} continue
+    set tap [$driver getInst]
+    if {![regexp {^clkbuf_(\d+)_\d+_} [$tap getName] -> level]} continue
+    dict set taps $tree $level [$tap getName] $driver
+    lappend leaf_inputs [list $input $tree $level $driver]
+}
+set retapped {}
+foreach entry $leaf_inputs {
+    lassign $entry input tree level driver
+    lassign [output_xy $input] x y
+    lassign [output_xy $driver] tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$distance <= $tap_reach} continue
+    set best $driver
+    set best_distance $distance
+    dict for {name candidate} [dict get $taps $tree $level] {
+        lassign [output_xy $candidate] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_distance} {
+            set best $candidate
+            set best_distance $d
+        }
+    }
+    if {$distance - $best_distance < $tap_gain} continue
+    $input disconnect
+    $input connect [$best getNet]
+    lappend retapped [list [[$input getInst] getName] [[$driver getInst] getName] [[$best getInst] getName] \
+        $distance $best_distance]
+}
+foreach entry $retapped {
+    puts [format "leaf %s: tap %s at %.1f um replaced by %s at %.1f um" {*}[lrange $entry 0 1] \
+        [lindex $entry 3] [lindex $entry 2] [lindex $entry 4]]
+}
+puts "leaf buffers moved to a nearer tap: [llength $retapped]"
+
+# ----------------------------------------------------------------------------
 # Gated roots beside their clock gates
 # ----------------------------------------------------------------------------
 
