@@ -321,13 +321,20 @@ $(TOP_DIR)/stamps/extract_finish.sha: $(TOP_DIR)/6_finish.odb flow/common/extrac
 $(TOP_DIR)/6_finish.spef: $(TOP_DIR)/stamps/extract_finish.sha
 	export EXTRACT_NAME=6_finish; $(call top_run,flow/common/extract.tcl,extract_finish)
 
-$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/supply.tcl flow/common/droute.tcl \
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/stamps/extract_finish.sha $(TOP_DIR)/6_finish.spef flow/top/eco.tcl flow/top/eco_reroute.tcl \
+                           flow/top/supply.tcl flow/common/droute.tcl \
                            $(TOP_REPORT_TCL) $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE
 	$(call content_stamp,$(filter-out FORCE %.spef,$^),$(TOP_REPAIR_CORNERS) eco=$(TOP_ECO) threads=$(TOP_ROUTE_THREADS))
 
-# Also writes 6_final.def and 6_final.v
+# Also writes 6_final.def and 6_final.v. A route of the changed nets that
+# stops or ends with markers leaves 6_eco_reroute.odb, whose wires are all
+# laid again in a new session (eco_reroute.tcl).
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/stamps/eco.sha
+	rm -f $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_eco_reroute.odb
 	$(call top_run,flow/top/eco.tcl,eco,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS))
+	if [ -f $(TOP_DIR)/6_eco_reroute.odb ]; then \
+	    $(call top_run,flow/top/eco_reroute.tcl,eco_reroute,$(TOP_REPAIR_CORNERS),$(TOP_ROUTE_THREADS)); fi
+	test -f $@
 
 $(TOP_DIR)/stamps/final_report.sha: $(TOP_DIR)/6_final.odb flow/top/final_report.tcl $(TOP_REPORT_TCL) \
                                     $(TOP_TCL) $(TOP_SDC) $(TOP_PORT_LIBS_SLOW) $(TOP_PORT_LIBS_FAST) FORCE

@@ -17,31 +17,38 @@ proc destroy_signal_wires {} {
 }
 
 # detailed_route with markers to REPORT (a step report each STEP iterations)
-# and at most ITERATIONS iterations. A pin that a kept wire blocks stops the
-# router (DRT-1231): its net loses its wire too, and the route runs again, at
-# most ATTEMPTS times in all. Any other failure stops the stage. Returns the
-# number of routes run; the caller reads detailed_route_num_drvs.
-proc route_in_detail {report step iterations attempts} {
-    set block [ord::get_db_block]
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc           $report \
-                -drc_report_iter_step $step \
-                -droute_end_iter      $iterations \
-                -verbose              1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} { return $attempt }
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log]
-        if {[llength $pins] == 0 || $attempt == $attempts} { error $message }
-        foreach {line pin} $pins {
-            set slash [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-            puts "route again without the wire of [$net getName], whose pin $pin lost its access point"
-        }
+# and at most ITERATIONS iterations. Returns the pins at which the router
+# stopped because a pin had no access point (DRT-1231), none for a route
+# that ran to its end; any other failure stops the stage. The caller reads
+# detailed_route_num_drvs.
+#
+# A route that stops, or ends with markers, is not run again in the same
+# session: the router keeps its own copy of the design from its first run
+# in a session, and a later detailed_route starts from that copy, with the
+# wires of a route that stopped and without the changes made to the
+# database's wires in between. In release-8b's eco stage the route of the
+# changed nets stopped on DRT-1231 at 80% of its first iteration with 946
+# markers; the route run again in the same session read no design ("Reading
+# design" and pin access appear once in its log), began with the same 946
+# markers and kept them over 13 iterations. In release-7's eco stage the
+# route after destroy_signal_wires stood at the 316 markers of the route
+# before it. The eco stage therefore lays the wires again in a new session
+# (eco_reroute.tcl).
+proc route_in_detail {report step iterations} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc           $report \
+            -drc_report_iter_step $step \
+            -droute_end_iter      $iterations \
+            -verbose              1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} { return {} }
+    set pins {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $log] {
+        lappend pins $pin
     }
+    if {[llength $pins] == 0} { error $message }
+    return $pins
 }

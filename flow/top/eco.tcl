@@ -10,6 +10,7 @@ read_db $::env(STAGE_DIR)/6_finish.odb
 set block [ord::get_db_block]
 set stage_dir $::env(STAGE_DIR)
 set reports $stage_dir/reports
+file delete $stage_dir/6_eco_reroute.odb
 
 # The markers of the last route, which the eco route replaces when it runs
 file delete $reports/6_eco_drc.rpt
@@ -100,7 +101,7 @@ puts "nets with router markers: [llength $marker_nets] $marker_nets"
 set eco [expr {$::env(SAPONITE_ECO) && $failing_setup + $failing_hold + $slews + [llength $marker_nets] > 0}]
 set changed {}
 set touched {}
-set attempt 0
+set reroute 0
 if {$eco} {
     remove_fillers
     set_flow_route_capacity
@@ -178,31 +179,31 @@ if {$eco} {
     # First the nets routed again alone, around the kept wires. Release-2's
     # eco route (71 new cells, 1,355 nets) stood at 71 markers from its 4th
     # to its 64th iteration, and its iterations from the 5th on took no CPU
-    # time: the router left the markers as they were. Ripping the wires of
-    # the 43 signal nets named in them brought it back to 71 markers twice
-    # (eco rerun of a2b8399). A route that ends with markers is therefore
-    # followed by the finish stage's own route: every signal wire goes, the
-    # guides stay, and the router lays them all again (55,213 nets clean in
-    # one route in release-2's finish stage).
+    # time: the router left the markers as they were. A route that stops or
+    # ends with markers is therefore followed by the finish stage's own
+    # route: every signal wire goes, the guides stay, and the router lays
+    # them all again (55,213 nets clean in one route in release-2's finish
+    # stage). That route runs in a new session, eco_reroute.tcl, which the
+    # make recipe starts when this stage leaves 6_eco_reroute.odb, since the
+    # router keeps its copy of the design within a session (droute.tcl).
     file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]
-    set attempt [route_in_detail $reports/6_eco_drc.rpt 8 24 3]
-    set route "the changed nets alone"
-    if {[detailed_route_num_drvs] > 0} {
-        puts "[detailed_route_num_drvs] violations left by the route of the changed nets:\
-              every signal wire is laid again"
-        file delete {*}[glob -nocomplain $reports/6_eco_drc.rpt-*.rpt]
-        set destroyed [destroy_signal_wires]
-        incr attempt [route_in_detail $reports/6_eco_drc.rpt 10 64 3]
-        set route "the changed nets alone, then all $destroyed signal nets"
-        if {[detailed_route_num_drvs] > 0} {
-            error "[detailed_route_num_drvs] violations left by the eco route after every signal wire was laid again"
+    set stopped [route_in_detail $reports/6_eco_drc.rpt 8 24]
+    if {[llength $stopped] || [detailed_route_num_drvs] > 0} {
+        if {[llength $stopped]} {
+            set why "stopped on DRT-1231 at [join $stopped {, }]"
+        } else {
+            set why "[detailed_route_num_drvs] markers left"
         }
+        set destroyed [destroy_signal_wires]
+        puts "route of the changed nets: $why; all $destroyed signal nets are laid again in a new session"
+        set route "the changed nets alone ($why), then of all $destroyed signal nets in a new session"
+        set reroute 1
+    } else {
+        set route "the changed nets alone"
+        # The router writes no marker file for a clean route
+        close [open $reports/6_eco_drc.rpt w]
+        join_supply_pins
     }
-
-    # The router writes no marker file for a clean route
-    close [open $reports/6_eco_drc.rpt w]
-
-    join_supply_pins
 }
 
 # ----------------------------------------------------------------------------
@@ -218,14 +219,19 @@ puts $file ""
 puts $file "endpoints: $failing_setup under $setup_margin ps of setup, $failing_hold failing hold; slew violations: $slews"
 puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
-    puts $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again globally;\
-                detailed route of $route, $attempt detailed route(s), no violation left"
+    puts -nonewline $file "repaired: [llength $changed] cells new or resized, [dict size $touched] nets routed again globally;\
+                           detailed route of $route"
+    if {!$reroute} { puts -nonewline $file ", no violation left" }
+    puts $file ""
 } else {
     puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO) or nothing fails)"
 }
 close $file
 
-set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
-if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
-
-write_final_database $stage_dir
+if {$reroute} {
+    write_db $stage_dir/6_eco_reroute.odb
+} else {
+    set antenna_nets [check_antennas -report_file $reports/6_final_antennas.rpt]
+    if {$antenna_nets > 0} { error "$antenna_nets nets break the antenna rules" }
+    write_final_database $stage_dir
+}

@@ -103,7 +103,11 @@ if {$eco} {
     puts "cells changed: [llength $changed], signal nets routed again: $rerouted"
 
     global_route -end_incremental -congestion_report_file $reports/6_finish_congestion.rpt
-    set attempt [route_in_detail $reports/6_finish_drc.rpt 10 64 3]
+    # One route: a route that stops is not run again in the same session
+    # (droute.tcl), and with every signal wire gone no kept wire can block
+    # a pin
+    set stopped [route_in_detail $reports/6_finish_drc.rpt 10 64]
+    if {[llength $stopped]} { error "the finish stage's route stopped on DRT-1231 at [join $stopped {, }]" }
 }
 
 set file [open $reports/6_finish_summary.txt w]
@@ -117,7 +121,7 @@ puts $file "nets with router markers: [llength $marker_nets]"
 if {$eco} {
     puts $file "repaired and routed again: [llength $changed] cells new or resized,\
                 $rerouted signal nets routed again in detail,\
-                $attempt detailed route(s), [detailed_route_num_drvs] violations left"
+                one detailed route, [detailed_route_num_drvs] violations left"
 } else {
     puts $file "no repair (TOP_ECO=$::env(SAPONITE_ECO))"
 }
