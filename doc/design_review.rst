@@ -708,6 +708,19 @@ release-8b (record 2.45).
        Release-8b's eco stage changed 22 cells (6 hold buffers) and routed
        551 nets, and its route stood at 946 markers over the whole core,
        not beside the changed cells; its fallback was stopped by hand
-       (record 2.45). The 5 ps margin does not settle the finding, and the
-       cause of a stuck route on so few changes is not found. Open.
+       (record 2.45). Cause: the detailed router keeps its own copy of
+       the design from its first run in a session, and a later
+       ``detailed_route`` in the same session starts from that copy, with
+       the wires of a route that stopped and without the wires destroyed
+       in the database in between. Release-8b's first eco route stopped on
+       DRT-1231 at 80% of its first iteration with 946 markers, and the
+       route run again in that session read no design and began at the
+       same 946; release-7's fallback in the same session stood at the
+       316 markers of the route before it. The eco stage now lays every
+       signal wire again in a new session (``flow/top/eco_reroute.tcl``,
+       commit 49be895) when its route of the changed nets stops or ends
+       with markers. Trial tri-12, the stage on release-8b's finish
+       database: the same DRT-1231 stop, then 0 markers after 8
+       iterations of the new session's route (record 2.46). Why the SI
+       pin lost its access point was not read.
 
