@@ -589,7 +589,7 @@ Release-6 (runs/runs.rst, record 2.38) and the rehearsals on it (record
 2.39) showed the following, listed with what was done and what stays open;
 G1 to G3 are brought up to date, and G6 was added, from release-7 and the
 trials and rehearsals on it (records 2.41 to 2.43); G1 and G6 also from
-release-8b (record 2.45).
+release-8b, the trials after it and release-8c (records 2.45 to 2.47).
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +631,17 @@ release-8b (record 2.45).
        2,463 delay cells that balance every branch to the latest (520.1
        ps) crowd that region. That latest branch is a group of 16 plain
        register leaves about 90 ps behind their H-tree tap, 75 to 95 um
-       away (record 2.45). Open until those leaves hang on a nearer tap
-       or a repeater and a run from a clean checkout passes.
+       away (record 2.45). The tree stage now hangs a leaf buffer that
+       stands more than 40 um from its tap on the nearest tap of its tree
+       and level, where that is at least 20 um nearer (commit 0f004f5).
+       Trial tri-10: 48 leaves moved, the branches balanced to 440.9 ps
+       with 900 delay cells, and at global route the core_clk flops lay
+       at 426.6 to 469.9 ps with setup -4.3 ps on 14 endpoints and 2,302
+       hold buffers (record 2.46). Release-8c, with it and the lock: G0
+       403.8 to 461.1 ps, skew 57.3 ps, on the final database, and the
+       check passes 14 of 14 (record 2.47). Closed. The tap that lost all
+       its leaves, ``clkbuf_5_15__f_core_clk_regs``, stays in the tree
+       with no load; removing such a tap is left for a later layout.
    * - G2
      - The metal-only route does not converge by listing markers' nets in
        ``LEVEL.free`` where nets are dense: at the top every round of
@@ -722,5 +731,8 @@ release-8b (record 2.45).
        with markers. Trial tri-12, the stage on release-8b's finish
        database: the same DRT-1231 stop, then 0 markers after 8
        iterations of the new session's route (record 2.46). Why the SI
-       pin lost its access point was not read.
+       pin lost its access point was not read. Release-8c's eco stage
+       routed its 53 nets with 0 markers in the first session and did not
+       need the new one (record 2.47). Closed; the new-session route has
+       run only in tri-12.
 

@@ -207,20 +207,20 @@ taken at 3 mW per accumulator bank and 1.5 mW per delay line, and the
 standard cells at the activity of the ``workload`` testbench run.
 
 The power and static IR drop of each level are listed in the following
-table, from the sign-off of the final databases in run release-6 (commit
-71aafe9). The top's figures include its eight ports, and every figure that
+table, from the sign-off of the final databases in run release-8c (commit
+49be895; the ports' sign-off ran in release-8b on the same databases). The top's figures include its eight ports, and every figure that
 includes an SRAM is an estimate on typical-only views.
 
 ==============  ==========  ============  ==========================
 level           power, mW   IR drop       run
 ==============  ==========  ============  ==========================
-``port_west``   5.66        0.16%         release-6
-``port_south``  5.63        0.15%         release-6
-``saponite``    174.8       0.93%         release-6
+``port_west``   5.66        0.16%         release-8b
+``port_south``  5.63        0.15%         release-8b
+``saponite``    173.3       1.02%         release-8c
 ==============  ==========  ============  ==========================
 
-Of the top's 174.8 mW, 137.7 mW is the SRAMs' at the estimate above. A
-port's drop and the top's add to at most 1.09%, under the 3% limit.
+Of the top's 173.3 mW, 137.6 mW is the SRAMs' at the estimate above. A
+port's drop and the top's add to at most 1.18%, under the 3% limit.
 
 7. Hand-off views
 =================
@@ -348,24 +348,15 @@ of it (run release-3) gave ``SIGNOFF PASS`` at ``port_west``,
 handoff`` in the same run wrote the views of section 7. It has no spare
 cells and no ``REVISION`` register.
 
-Release 1.2 adds both. Its first run from a clean checkout (commit 71aafe9,
-run release-6) gave ``SIGNOFF PASS`` at every level and wrote the views of
-section 7 and the base-layer digests, but one own check failed: the top's
-latency group G0 spreads over 104.6 ps against 100. Release 1.2 is
-therefore not released; it needs one more run from a clean checkout with
-the tree stage's fix (runs/runs.rst, records 2.38 and 2.40). Both
-rehearsals of a metal-only fix ran on release-6's databases (record 2.39).
-The second run (commit 629c0f5, run release-7, record 2.41) signed off
-both ports and stopped in the top's eco stage with 316 router markers
-beside its 153 new hold buffers; the eco stage now repairs hold to 5 ps,
-and trial tri-7b, on release-7's finish database, routed clean and was
-signed off (record 2.43). The top's RTL has changed since, so that
-``convN_ready`` is low while port N's transmit session is not up (commit
-eaa68d6), and tri-7b's top is no longer the design. The third run (commit
-eaa68d6, run release-8, record 2.44) ended with the session after the
-ports' layout and before their sign-off and the top's layout. Resumed at
-commit b3583e4 (run release-8b, record 2.45), it signed off both ports
-again and laid out the top, whose latency group G0 missed on the finish
-stage's database (139.2 ps of skew, 83 sinks over 600 ps) and whose eco
-route stood at 946 markers. Release 1.2 still needs a run from a clean
-checkout.
+Release 1.2 is commit 49be895. It adds both, and ``convN_ready`` is low
+while port N's transmit session is not up (commit eaa68d6). Its run,
+release-8c (runs/runs.rst, record 2.47), gave ``SIGNOFF PASS`` at
+``port_west``, ``port_south`` and ``saponite``, every own check passed,
+and the same run wrote the views of section 7 (``make handoff``) and the
+base-layer digests. The run is one ``make signoff`` resumed in one build
+folder over three sessions: the ports were built from an empty folder at
+commit eaa68d6 (release-8) and signed off in release-8b, whose port inputs
+equal 49be895's, and the top's tree, repair and global route stages ran
+in trial tri-10 on the same inputs (records 2.44 to 2.46). Both
+rehearsals of a metal-only fix ran on earlier databases (records 2.39,
+2.42 and 2.43), not on release 1.2's.

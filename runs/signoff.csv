@@ -88,16 +88,16 @@ saponite,bench_accumulations_per_epoch,36
 saponite,bench_cycles,14995
 saponite,bench_steady_from_ns,781
 saponite,bench_steady_to_ns,2407
-saponite,cell_area_um2,8768.62
+saponite,cell_area_um2,8734.41
 saponite,core_area_um2,115369
 saponite,die_area_um2,116841
 saponite,excepted_endpoints,1252
 saponite,exceptions,26
-saponite,hold_slack_ns,0.007326
+saponite,hold_slack_ns,0.006638
 saponite,max_delays_ns,16.1689
 saponite,period_ns,0.8889
-saponite,power_mw,174.795
-saponite,setup_slack_ns,0.016356
-saponite,synth_cells,46500
+saponite,power_mw,173.338
+saponite,setup_slack_ns,0.013705
+saponite,synth_cells,46327
 saponite,timed_endpoints,54984
-saponite,wire_length_um,562231
+saponite,wire_length_um,527741

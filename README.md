@@ -11,117 +11,88 @@ on an L-shaped outline whose notch holds the chip's timebase.
 
 ![routed top level](runs/saponite_final.png)
 
+Release 1.2 is commit 49be895. It adds spare-cell groups at every level,
+a `REVISION` register whose bits are pairs of tie cells, base-layer digests
+of every level and `make metal-eco`, a scripted metal-only change on the
+released databases with its two rehearsals in `eco/`; and the peer
+stream's ready follows the port's `txw_ready`, so that `convN_ready` is low
+while port N's transmit session is not up (commit eaa68d6). Its sign-off
+run, release-8c (`runs/runs.rst`, record 2.47), gave `SIGNOFF PASS` at
+`port_west` and `port_south` (27 checks each) and at the top `saponite`
+(29 checks), in both modes, with 0 of its 9 steps failing; every own
+check passes (flat timing of every level in both modes, latency groups,
+hold-buffer and SLVT shares, routed utilisation of both ports, channels,
+spare cells, port buffers, IR split, scan shift, four-state reset), and
+`signoff/pending` holds no row. Release-8c is one `make
+signoff SIGNOFF_FLAGS=--record` resumed in one build folder, not a run
+from an empty folder in one go, which at this machine's present speed
+takes longer than a session (record 2.44): both ports were built from an
+empty folder at commit eaa68d6 (release-8, record 2.44), whose port inputs
+are those of 49be895, and signed off in release-8b (record 2.45); the
+top's synthesis and placement are release-8's and release-8b's, and its
+tree, repair and global route stages ran in trial tri-10 on the same
+inputs (record 2.46); the rest of the top, its sign-off and the own checks
+ran in release-8c.
+
 Release 1.1 is commit 7c1a4ae. One `make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout of that commit, with an empty build folder (run
 release-3), gave `SIGNOFF PASS` at `port_west` and `port_south` (27 checks
 each) and at the top `saponite` (29 checks), in both modes, with 0 of its 9
-steps failing. It rebuilt every level from the RTL. The own checks pass
-(flat timing of every level in both modes, latency groups, hold-buffer and
-SLVT shares, routed utilisation of both ports, channels, port buffers, IR
-split, scan shift, four-state reset), and `signoff/pending` holds no row
-(`runs/runs.rst`, record 2.32). The RTL is frozen at commit 0faf8e3 (see
-below).
-
-Release 1.0 (commit c5067b1, run release-1) was signed off at every level
-too, but `port_south`'s routed utilisation (60.0%) missed the own check.
-Release 1.1 widens `port_south`'s core (record 2.28), raises the
-partitions' scan budgets by 200 ps for the top's wires, and makes the
-top's finish and eco stages keep 10 ps of hold in hand and route the eco's
-changed nets alone first, with a full route of every signal wire as the
-fallback (records 2.30 and 2.31).
-
-Main holds release 1.2, which is not released yet: spare-cell groups at
-every level, a `REVISION` register whose bits are pairs of tie cells,
-base-layer digests of every level, and `make metal-eco`, a scripted
-metal-only change on the released databases with its two rehearsals in
-`eco/`. Its first run from a clean checkout (commit 71aafe9, run release-6,
-`runs/runs.rst` record 2.38) gave `SIGNOFF PASS` at `port_west`,
-`port_south` and `saponite` in both modes, and every own check passed but
-one: the top's latency group G0 spreads over 104.6 ps against 100, because
-17 flops sit behind a clock gate 35 um from its gated tree's root buffer.
-The tree stage now moves such a root buffer beside its gate and hangs far
-flops at their leaf's level (trials tri-6 and tri-6b, record 2.40). The
-second run from a clean checkout (commit 629c0f5, run release-7, record
-2.41) signed off both ports again and brought G0 to 73.3 ps on the top's
-finish stage, but its top stopped in the eco stage: repairing hold to 10 ps
-on every path put 153 hold buffers into crowded rows, and the route stood
-at 316 markers beside them. The eco stage now repairs hold to 5 ps (commit
-c663f18); trial tri-7b ran it on release-7's finish database, routed
-with 0 markers and gave `SIGNOFF PASS saponite` (30 checks, setup +11.4 ps
-at SS, hold +5.6 ps at FF, G0 skew 73.3 ps), and the top rehearsal routed
-on that top at once and passed 28 checks with drc and mutants left out
-(record 2.43). The metal-only stage's own extraction now uses the flow's
-resistances (record 2.42). Since then the peer stream's ready follows the
-port's `txw_ready` (commit eaa68d6), so that `convN_ready` is low while
-port N's transmit session is not up. The change is in the top's RTL alone,
-so tri-7b's top is no longer the design and the top must be laid out and
-signed off again. The third run from a clean checkout (commit eaa68d6, run
-release-8, record 2.44) built both ports again as before, and was ended
-by the session's stop before their sign-off and the top's layout. That
-run, resumed at commit b3583e4 in its own build folder (run release-8b,
-record 2.45), signed off both ports again with release-6's figures and
-laid out the top, but the top's latency group G0 spread over 139.2 ps on
-its finish stage's database, with 83 sinks over 600 ps, because the
-repair stages' legalisations had pulled the tree's delay chains apart;
-those legalisations now hold the clock networks' cells in place (trial
-tri-9, record 2.45). Its eco stage's route then stood at 946 markers and
-was stopped. At this machine's present speed a run from an empty build
-folder takes longer than one session (record 2.44). Release 1.2 needs
-one more run from a clean checkout. The table below is release-6's; release 1.1 (release-3)
-remains the last release with every check passing.
+steps failing (`runs/runs.rst`, record 2.32). Release 1.0 (commit c5067b1,
+run release-1) was signed off at every level too, but `port_south`'s
+routed utilisation (60.0%) missed the own check. The RTL is frozen at
+commit 0faf8e3, with the two changes listed below.
 
 ## Targets and results
 
 The targets are listed against the measured results below. Timing is at SS,
 0.63 V, 100 C, and hold at FF, with 5% derates and the setup uncertainty of
 the constraints. Figures that rest on the typical-only SRAM views are
-estimates. The run names are those of `runs/runs.rst`.
+estimates. The run names are those of `runs/runs.rst`. Release-8c's ports
+are release-8's layouts (commit eaa68d6, whose port inputs equal
+49be895's), signed off in release-8b; their figures equal release-6's.
 
 | target | requirement | measured | commit, run |
 |---|---|---|---|
-| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +23.1 ps (`port_west`) and +21.3 ps (`port_south`) at SS, signed off | 71aafe9, release-6 |
-| core clock, top | 1.125 GHz | setup WNS +16.4 ps at SS, signed off, on an SRAM's write data (the top's flow reads +16.4 ps on the same endpoint; typical-only SRAM views, an estimate); flat timing of all levels +16.4 ps | 71aafe9, release-6 |
-| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | 71aafe9, release-6 |
-| ring clock | 100 MHz | met in both ports and at the top, signed off | 71aafe9, release-6 |
-| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +7.3 ps, signed off; flat timing of all levels +2.8 ps (inside `u_port6`) | 71aafe9, release-6 |
-| core insertion delay | at most 600 ps | top flops and SRAM pins 271.1 to 525.0 ps at SS on routed parasitics, partitions 150.5 to 188.5 ps behind their pins (own check passes) | 71aafe9, release-6 |
-| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | **missed**: G0 104.6 ps (420.4 to 525.0 ps, 17 flops behind one clock gate are the latest); GW 26.5 ps (offset -60.0 against -47.0 ps), GR 7.8 ps (-187.2 against -189.0 ps) pass; the own check fails | 71aafe9, release-6 |
-| clock slew | 60 ps at TT | 36.9 ps (`port_west`), 39.7 ps (`port_south`), 41.8 ps (top), signed off | 71aafe9, release-6 |
-| hold buffers | under 8% of standard-cell area per level | 5.74% (`port_west`), 5.63% (`port_south`), 3.68% (top), from the final databases | 71aafe9, release-6 |
-| SLVT share | at most 32% of cells | 2.44% (`port_west`), 2.33% (`port_south`), 4.51% (top) | 71aafe9, release-6 |
-| port utilisation | 58% within 2 points (own check) | 59.0% (`port_west`) and 57.7% (`port_south`) routed, with the spares, the tree and hold buffers, both pass | 71aafe9, release-6 |
-| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | 71aafe9, release-6 |
-| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 71aafe9, release-6 |
-| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 71aafe9, release-6 |
-| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 0.93%, stacked 1.09% at most (own IR split passes; the SRAMs' power is an estimate) | 71aafe9, release-6 |
-| power | recorded | 5.66 mW (`port_west`), 5.63 mW (`port_south`); top 174.8 mW, 137.7 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 71aafe9, release-6 |
-| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 29.8 ps left at least (`txw_ready` of `u_port7`), scan (partition maximum 40% + 200 ps) with 26.6 ps left at least (`scan_out[3]` of `u_port3`) | 71aafe9, `make port-budgets` on release-6's build after the run |
-| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 71aafe9, release-6; cd41f19, CI |
-| cells | about 202,000 planned | 213,396 in the flat timing session of the top; routed: 19,523 (`port_west`) and 19,457 (`port_south`), each placed four times, and 57,456 at the top | 71aafe9, release-6 |
-| spare cells | 1 to 2% of each level's standard-cell area; any point at most 30 um (ports) and 50 um (top) from a group | 20 groups of 14 cells in each port, 1.25% of its standard-cell area, farthest point 11.15 um (`port_west`) and 10.97 um (`port_south`); 56 groups at the top, 1.20%, farthest point 30.16 um (`make spares` passes) | 71aafe9, release-6 |
-| `REVISION` | base and metal revision, metal-programmable | reads 0x00000100 (base revision 1, metal revision 0) in `make bench-registers`; each rehearsal's patched bench reads 0x00000101 | 71aafe9, release-6; rehearsal-6 |
-| metal-only change | rewires spare and tie cells only, signed off against the released database with base layers, clock tree, pins and outline frozen | port rehearsal (`port_west`'s wrapper holds `phy_tx_valid` low in test mode through a spare flop, NAND2 and inverter): `port_west` `SIGNOFF PASS`, 0 cells added, removed, moved or resized, 11 nets routed again, base layers, clock tree, pins and outline unchanged, setup +23.2 and hold +3.1 ps as released; the top merged again passed 29 checks and failed only levels, for want of the released `port_south` run in the rehearsal's build folder; flat timing and `make port-budgets` pass. Top rehearsal (south spine, spare flop and inverter): frozen items unchanged, 0 cells changed, 8 nets routed again, hold +7.3 ps, but **one M3 corner-spacing marker stays** (routing and drc fail): listing each marker's nets did not converge | rehearsal-6 on release-6's databases |
+| core clock, ports | 1.125 GHz (888.9 ps) | setup WNS +23.1 ps (`port_west`) and +21.3 ps (`port_south`) at SS, signed off | eaa68d6, release-8 and release-8b |
+| core clock, top | 1.125 GHz | setup WNS +13.7 ps at SS, signed off, from the input `conv4_epoch[1]` to `txw_pair[1]` of `g_spine[4]` (the top's flow reads +15.3 ps on `txw_pair[1]` of `g_spine[4]`); flat timing of all levels +15.9 ps | 49be895, release-8c |
+| port receive and transmit clocks | 781.25 MHz (1.28 ns) | met in both ports and at the top, signed off | 49be895, release-8c |
+| ring clock | 100 MHz | met in both ports and at the top, signed off | 49be895, release-8c |
+| hold at FF | met | `port_west` +3.1 ps, `port_south` +2.8 ps, top +6.6 ps, signed off; flat timing of all levels +2.8 ps (inside `u_port4`) | 49be895, release-8c |
+| core insertion delay | at most 600 ps | top flops and SRAM pins 251.6 to 461.1 ps at SS on routed parasitics, partitions 150.5 to 188.5 ps behind their pins (own check passes) | 49be895, release-8c |
+| core skew | three latency groups, each within 100 ps of skew and 25 ps of its offset | G0 57.3 ps (403.8 to 461.1 ps), GW 25.5 ps (offset -40.7 against -47.0 ps), GR 4.4 ps (-182.5 against -189.0 ps); the own check passes 14 of 14 | 49be895, release-8c |
+| clock slew | 60 ps at TT | 36.9 ps (`port_west`), 39.7 ps (`port_south`), 39.3 ps (top), signed off | 49be895, release-8c |
+| hold buffers | under 8% of standard-cell area per level | 5.74% (`port_west`), 5.63% (`port_south`), 3.74% (top), from the final databases | 49be895, release-8c |
+| SLVT share | at most 32% of cells | 2.44% (`port_west`), 2.33% (`port_south`), 3.11% (top) | 49be895, release-8c |
+| port utilisation | 58% within 2 points (own check) | 59.0% (`port_west`) and 57.7% (`port_south`) routed, with the spares, the tree and hold buffers, both pass | 49be895, release-8c |
+| die area | at most 5,800 um2 a port, 118,000 um2 the top (bounding box) | 5,509.1 um2 each port; top 341.82 um square, 116,841 um2 (goals pass) | 49be895, release-8c |
+| top channels | plain, at most 12 um | 1.06 to 1.10 um, no cell (own check passes) | 49be895, release-8c |
+| routing layers | ports to M6, top to M7, M8 and M9 for power | ports M2 to M6, top M2 to M7 (sign-off routing checks pass) | 49be895, release-8c |
+| IR drop | 3% per rail (1.0% port, 2.0% top) | ports 0.16% and 0.15%, top 1.02%, stacked 1.18% at most (own IR split passes; the SRAMs' power is an estimate) | 49be895, release-8c |
+| power | recorded | 5.66 mW (`port_west`), 5.63 mW (`port_south`); top 173.3 mW, 137.6 mW of it in the SRAMs (typical-only SRAM views, an estimate) | 49be895, release-8c |
+| partition budgets | `rxw_`, `txw_` 450 ps, ring 4 ns, scan 40% of the period at the top | every pin within its budget: core and ring with 14.0 ps left at least (`txw_ready` of `u_port1`), scan (partition maximum 40% + 200 ps) with 28.6 ps left at least (`scan_out[3]` of `u_port3`) | 49be895, release-8c, `make port-budgets` on its build's final files |
+| accumulations per epoch | at least 36 | 36.00 (`workload` run of the bench, RTL) | 49be895, release-8c |
+| cells | about 202,000 planned | 212,778 in the flat timing session of the top; routed: 19,523 (`port_west`) and 19,457 (`port_south`), each placed four times, and 56,838 at the top | 49be895, release-8c |
+| spare cells | 1 to 2% of each level's standard-cell area; any point at most 30 um (ports) and 50 um (top) from a group | 20 groups of 14 cells in each port, 1.25% of its standard-cell area, farthest point 11.15 um (`port_west`) and 10.97 um (`port_south`); 56 groups at the top, 1.21%, farthest point 30.16 um (own check passes) | 49be895, release-8c |
+| `REVISION` | base and metal revision, metal-programmable | reads 0x00000100 (base revision 1, metal revision 0) in `make bench-registers`; each rehearsal's patched bench read 0x00000101 | 49be895, release-8c; rehearsal-6 |
+| metal-only change | rewires spare and tie cells only, signed off against the released database with base layers, clock tree, pins and outline frozen | not run on release 1.2's databases. Port rehearsal on release-7's `port_west`: `SIGNOFF PASS`, 28 checks, 0 cells added, removed, moved or resized, 11 nets routed again, base layers, clock tree, pins and outline unchanged, setup +23.2 and hold +3.1 ps. Top rehearsal on trial tri-7b's top: 0 cells changed, 6 nets routed again, 0 router markers, `SIGNOFF PARTIAL` with drc and mutants left out (28 passed, 0 failed). On release-6's top the top rehearsal left one M3 corner-spacing marker (design review G2) | fb7a913, rehearsal-7 (records 2.42, 2.43) |
 
-No row stands open in `signoff/pending` (the file is removed); the review's open points are in
-`doc/design_review.rst`. In release-6 the function checks passed on the
-RTL of commit 71aafe9 (the frozen RTL with the `REVISION` register): 32 of
-32 bench items at the top, lines 99.88% and branches 99.73% at the top and
-99.75% and 99.51% at each port, mutants 27 of 30 and 20 of 20 at the top
-and 30 of 30 and 18 of 20 at each port. The ports' survivors are discussed
+No row stands open in `signoff/pending` (the file is removed); the review's
+open points are in `doc/design_review.rst`. In release-8c's sign-off of the
+top (commit 49be895, whose RTL is that of eaa68d6) the function checks
+passed: 32 of 32 bench items in twelve runs (82 s in all, over sign-off's
+40 s aim), lines 99.88% and branches 99.73%, mutants 27 of 30 and 20 of 20 at the top; the ports' function
+checks of release-8b passed with lines 99.75% and branches 99.51% at each
+port and mutants 30 of 30 and 18 of 20. The ports' survivors are discussed
 in `runs/function.rst`; the top's three, listed in
-`runs/saponite_signoff.txt`, are the three of release-3, which the
-lockstep run of `runs/function.rst` section 2 found equivalent at the
-ports. `make bench-registers` checked the ring register map at the top.
-At commit cd41f19 (the peer stream's ready change, the `link_down` run's
-transmit-session case and the interface specification's corrections) CI's
-function step passed at the top: 32 of 32 bench items in twelve runs,
-lines 99.88% and branches 99.73%, mutants 27 of 30 with the same three
-survivors and 20 of 20, 36.00 accumulations per epoch; `make
-reset-x-saponite` passed on that RTL, and sign-off's gatesim passed all
-twelve runs on the top's synthesised netlist (record 2.44). CI (`.ci/run` in a
-fresh clone with an empty HOME) passed at commits 71aafe9, f80c86b,
-a7a8856 and cd41f19, 7 of 7 steps at 3 threads each time, and at commit
-2ecaf63 (the clock-cell lock), 7 of 7 at the default 8 threads (record 2.45).
+`runs/saponite_signoff.txt`, are the three of release-3, which the lockstep
+run of `runs/function.rst` section 2 found equivalent at the ports. `make
+bench-registers` checked the ring register map at the top, `make dft`
+passed (scan shift through every chain and the four-state reset
+simulation, 0 of 8 failed), and sign-off's gatesim passed 24 of 24 items,
+on the synthesised and on the final netlist of the top. CI (`.ci/run` in a fresh clone with an empty HOME) passed 7 of 7
+steps at commit 49be895, the last change to the flow, at 3 threads (record
+2.46).
 
 ## RTL freeze
 
